@@ -1,0 +1,135 @@
+# ==============================================================================
+# tsu_port.func.sdc: port partition, functional mode
+# ==============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+set rx_period   1280.0
+set tx_period   1280.0
+set core_period 941.0
+
+create_clock -name rx_clk    -period $rx_period   [get_ports rx_clk]
+create_clock -name tx_clk    -period $tx_period   [get_ports tx_clk]
+create_clock -name core_clk  -period $core_period [get_ports core_clk]
+
+# core_gclk is the tile's gated copy of core_clk, with the same waveform, so
+# paths between the two are timed as synchronous.
+create_clock -name core_gclk -period $core_period [get_ports core_gclk]
+
+# Setup uncertainty is 3% of each period, rounded up to 0.1 ps.
+foreach {clock period} [list rx_clk $rx_period tx_clk $tx_period core_clk $core_period core_gclk $core_period] {
+  set_clock_uncertainty -setup [expr {ceil($period * 0.3) / 10.0}] [get_clocks $clock]
+  set_clock_uncertainty -hold  8.0 [get_clocks $clock]
+}
+
+# ------------------------------------------------------------------------------
+# Derates
+# ------------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ------------------------------------------------------------------------------
+# Test mode
+# ------------------------------------------------------------------------------
+# Scan enable is held low in this mode. The flow leaves it free so that the
+# shift paths get hold repair as well.
+if {![info exists ::env(TSU_SCAN_EN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Free in the flow, scan enable is a static test input: bounded by the
+  # shortest period, without hold checks.
+  set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+}
+
+# ------------------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10.0 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Receive taps
+# ------------------------------------------------------------------------------
+set rx_taps [get_ports {rx_tap_data[*] rx_tap_sync[*] rx_tap_valid rx_tap_am}]
+set rx_edge [at_mean_arrival rx_clk]
+set_input_delay {*}$rx_edge -max 540.0 $rx_taps
+set_input_delay {*}$rx_edge -min 0.0   $rx_taps
+
+# ------------------------------------------------------------------------------
+# Transmit taps
+# ------------------------------------------------------------------------------
+set tx_taps [get_ports {tx_tap_data[*] tx_tap_sync[*] tx_tap_valid tx_tap_am}]
+set tx_edge [at_mean_arrival tx_clk]
+set_input_delay {*}$tx_edge -max 540.0 $tx_taps
+set_input_delay {*}$tx_edge -min 0.0   $tx_taps
+
+# ------------------------------------------------------------------------------
+# Core side
+# ------------------------------------------------------------------------------
+set gclk_edge [at_mean_arrival core_gclk]
+
+set rx_tags [get_ports {rx_tag_data[*] rx_tag_valid}]
+set_output_delay {*}$gclk_edge -max 500.0 $rx_tags
+set_output_delay {*}$gclk_edge -min 0.0   $rx_tags
+set_input_delay  {*}$gclk_edge -max 500.0 [get_ports rx_tag_ready]
+set_input_delay  {*}$gclk_edge -min 0.0   [get_ports rx_tag_ready]
+
+set tx_recs [get_ports {tx_rec_data[*] tx_rec_valid}]
+set_output_delay {*}$gclk_edge -max [expr {$core_period / 2}] $tx_recs
+set_output_delay {*}$gclk_edge -min 0.0                       $tx_recs
+set_input_delay  {*}$gclk_edge -max [expr {$core_period / 2}] [get_ports tx_rec_ready]
+set_input_delay  {*}$gclk_edge -min 0.0                       [get_ports tx_rec_ready]
+
+# The gate enable crosses the strip to the port gate, which sits ahead of the
+# regional tree, so it gets half the period.
+set clk_edge [at_mean_arrival core_clk]
+set_output_delay {*}$clk_edge -max [expr {$core_period / 2}] [get_ports core_gate_en]
+set_output_delay {*}$clk_edge -min 0.0                       [get_ports core_gate_en]
+
+# ------------------------------------------------------------------------------
+# Asynchronous inputs
+# ------------------------------------------------------------------------------
+set crossing_bound $core_period
+
+# Configuration is static while a direction is enabled, the time of day is held
+# 16 core cycles around each toggle, and the raw resets enter reset
+# synchronizers, so each is bounded by the shortest period and has no hold check.
+set async_inputs [get_ports {cfg_* tod_* rx_rst_n tx_rst_n core_rst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $async_inputs
+set_false_path -hold -from $async_inputs
+
+# ------------------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------------------
+set core_clocks [get_clocks {core_clk core_gclk}]
+
+# Receive FIFO write side to core: Gray write pointer into its three-stage
+# synchronizer and the FIFO words, read only under that pointer.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks rx_clk] -to $core_clocks
+set_false_path -hold -from [get_clocks rx_clk] -to $core_clocks
+
+# Transmit FIFO write side to core, as for receive.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tx_clk] -to $core_clocks
+set_false_path -hold -from [get_clocks tx_clk] -to $core_clocks
+
+# Core to both FIFO write sides: Gray read pointers into their three-stage
+# synchronizers.
+set_max_delay $crossing_bound -ignore_clock_latency -from $core_clocks -to [get_clocks {rx_clk tx_clk}]
+set_false_path -hold -from $core_clocks -to [get_clocks {rx_clk tx_clk}]
+
+# ------------------------------------------------------------------------------
+# Scan ports
+# ------------------------------------------------------------------------------
+# The chains are shifted only in the shift mode. Here scan_in still reaches the
+# first flop's scan input and the last flop still drives scan_out, so both are
+# bounded by the shortest period, without hold checks.
+set_max_delay $crossing_bound -from [get_ports {scan_in[*]}]
+set_max_delay $crossing_bound -to   [get_ports {scan_out[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_false_path -hold -to   [get_ports {scan_out[*]}]

@@ -1,0 +1,138 @@
+# ==============================================================================
+# tsu_port.shift.sdc: port partition, scan shift mode
+# ==============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+set shift_period 5000.0
+
+create_clock -name rx_clk    -period $shift_period [get_ports rx_clk]
+create_clock -name tx_clk    -period $shift_period [get_ports tx_clk]
+create_clock -name core_clk  -period $shift_period [get_ports core_clk]
+create_clock -name core_gclk -period $shift_period [get_ports core_gclk]
+
+set_clock_uncertainty -setup 150.0 [all_clocks]
+set_clock_uncertainty -hold  8.0   [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Derates
+# ------------------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ------------------------------------------------------------------------------
+# Test mode
+# ------------------------------------------------------------------------------
+# Scan enable is held high: every scan flop shifts.
+set_case_analysis 1 [get_ports scan_en]
+
+# ------------------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10.0 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Scan chains
+# ------------------------------------------------------------------------------
+# Each chain holds the flops of one clock domain, so each scan port is timed
+# against the clock that reaches the flops at its end of the chain. A port that
+# reaches no flop yet (an unstitched netlist) is given core_clk.
+set clock_of_source {rx_clk rx_clk tx_clk tx_clk core_clk core_clk core_gclk core_gclk}
+
+proc scan_port_clock {port clock_of_source} {
+  if {[get_property $port direction] eq "input"} {
+    set flops [all_fanout -from $port -endpoints_only -only_cells]
+  } else {
+    set flops [all_fanin -to $port -startpoints_only -only_cells]
+  }
+  foreach flop $flops {
+    set clock_pin [get_pins -quiet [get_full_name $flop]/CLK]
+    if {$clock_pin eq ""} continue
+    foreach source [all_fanin -to $clock_pin -startpoints_only] {
+      set name [get_full_name $source]
+      if {[dict exists $clock_of_source $name]} { return [dict get $clock_of_source $name] }
+    }
+  }
+  return core_clk
+}
+
+foreach port [get_ports {scan_in[*]}] {
+  set edge [at_mean_arrival [scan_port_clock $port $clock_of_source]]
+  set_input_delay {*}$edge -max 2000.0 $port
+  set_input_delay {*}$edge -min 0.0    $port
+}
+foreach port [get_ports {scan_out[*]}] {
+  set edge [at_mean_arrival [scan_port_clock $port $clock_of_source]]
+  set_output_delay {*}$edge -max 2000.0 $port
+  set_output_delay {*}$edge -min 0.0    $port
+}
+
+# ------------------------------------------------------------------------------
+# Receive and transmit taps
+# ------------------------------------------------------------------------------
+set rx_taps [get_ports {rx_tap_data[*] rx_tap_sync[*] rx_tap_valid rx_tap_am}]
+set rx_edge [at_mean_arrival rx_clk]
+set_input_delay {*}$rx_edge -max 540.0 $rx_taps
+set_input_delay {*}$rx_edge -min 0.0   $rx_taps
+
+set tx_taps [get_ports {tx_tap_data[*] tx_tap_sync[*] tx_tap_valid tx_tap_am}]
+set tx_edge [at_mean_arrival tx_clk]
+set_input_delay {*}$tx_edge -max 540.0 $tx_taps
+set_input_delay {*}$tx_edge -min 0.0   $tx_taps
+
+# ------------------------------------------------------------------------------
+# Core side
+# ------------------------------------------------------------------------------
+set gclk_edge [at_mean_arrival core_gclk]
+
+set rx_tags [get_ports {rx_tag_data[*] rx_tag_valid}]
+set_output_delay {*}$gclk_edge -max 500.0 $rx_tags
+set_output_delay {*}$gclk_edge -min 0.0   $rx_tags
+set_input_delay  {*}$gclk_edge -max 500.0 [get_ports rx_tag_ready]
+set_input_delay  {*}$gclk_edge -min 0.0   [get_ports rx_tag_ready]
+
+set tx_recs [get_ports {tx_rec_data[*] tx_rec_valid}]
+set_output_delay {*}$gclk_edge -max 470.5 $tx_recs
+set_output_delay {*}$gclk_edge -min 0.0   $tx_recs
+set_input_delay  {*}$gclk_edge -max 470.5 [get_ports tx_rec_ready]
+set_input_delay  {*}$gclk_edge -min 0.0   [get_ports tx_rec_ready]
+
+set clk_edge [at_mean_arrival core_clk]
+set_output_delay {*}$clk_edge -max 470.5 [get_ports core_gate_en]
+set_output_delay {*}$clk_edge -min 0.0   [get_ports core_gate_en]
+
+# ------------------------------------------------------------------------------
+# Asynchronous inputs
+# ------------------------------------------------------------------------------
+set crossing_bound 941.0
+
+# Configuration, time of day and raw resets are asynchronous to the port
+# clocks here too: bounded by the functional core period, without hold checks.
+set async_inputs [get_ports {cfg_* tod_* rx_rst_n tx_rst_n core_rst_n}]
+set_max_delay $crossing_bound -ignore_clock_latency -from $async_inputs
+set_false_path -hold -from $async_inputs
+
+# ------------------------------------------------------------------------------
+# Clock domain crossings
+# ------------------------------------------------------------------------------
+set core_clocks [get_clocks {core_clk core_gclk}]
+
+# No chain crosses a domain. The functional crossings (FIFO Gray pointers and
+# words, pointer synchronizers) keep the bound of the functional mode, without
+# hold checks, because the tester's clocks are not balanced between domains.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks rx_clk] -to $core_clocks
+set_false_path -hold -from [get_clocks rx_clk] -to $core_clocks
+
+# Transmit FIFO write side to core, as for receive.
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks tx_clk] -to $core_clocks
+set_false_path -hold -from [get_clocks tx_clk] -to $core_clocks
+
+# Core to both FIFO write sides: Gray read pointers into their synchronizers.
+set_max_delay $crossing_bound -ignore_clock_latency -from $core_clocks -to [get_clocks {rx_clk tx_clk}]
+set_false_path -hold -from $core_clocks -to [get_clocks {rx_clk tx_clk}]

@@ -1,0 +1,166 @@
+# ============================================================================
+# tsu_tile.shift.sdc
+# Tile constraints, scan shift mode
+# ============================================================================
+
+# Times in ps, capacitance in fF. The file is read before and after the clock
+# tree (::clock_tree_built set to 1 by the flow and by sign-off).
+
+set clock_tree_ready [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+# Every clock pin runs at the shift rate.
+set clock_ports {core_clk rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 tx_clk hclk}
+foreach clock_port $clock_ports {
+  create_clock -name $clock_port -period 5000 [get_ports $clock_port]
+}
+set_clock_uncertainty -setup 150 [all_clocks]
+
+set_clock_uncertainty -hold 8 [all_clocks]
+
+if {$clock_tree_ready} {
+  set_propagated_clock [all_clocks]
+}
+
+# ============================================================================
+# Variation
+# ============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM has a typical view only, so it takes twice the cell derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Shift mode: every scan flop takes its scan input and every clock gate is open.
+set_case_analysis 1 [get_ports scan_en]
+
+# ============================================================================
+# Drivers and loads
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+
+# north: receive taps
+foreach port_index {0 1 2 3} {
+  set rx_taps [get_ports [list rx_tap_data_${port_index}[*] rx_tap_sync_${port_index}[*] \
+                            rx_tap_valid_$port_index rx_tap_am_$port_index]]
+  set rx_clock [at_mean_arrival rx_clk_$port_index]
+  set_input_delay {*}$rx_clock -max 510 $rx_taps
+  set_input_delay {*}$rx_clock -min 0 $rx_taps
+}
+
+# north: transmit taps
+set tx_taps {}
+foreach port_index {0 1 2 3} {
+  lappend tx_taps {*}[get_ports [list tx_tap_data_${port_index}[*] tx_tap_sync_${port_index}[*] \
+                                   tx_tap_valid_$port_index tx_tap_am_$port_index]]
+}
+set tx_clock [at_mean_arrival tx_clk]
+set_input_delay {*}$tx_clock -max 510 $tx_taps
+set_input_delay {*}$tx_clock -min 0 $tx_taps
+
+# south: rx tag streams
+set core_clock [at_mean_arrival core_clk]
+set tag_outputs [get_ports {rx_tag_data_*[*] rx_tag_valid_*}]
+set_output_delay {*}$core_clock -max 380 $tag_outputs
+set_output_delay {*}$core_clock -min 0 $tag_outputs
+set tag_ready [get_ports rx_tag_ready_*]
+set_input_delay {*}$core_clock -max 380 $tag_ready
+set_input_delay {*}$core_clock -min 0 $tag_ready
+
+# west: time-of-day load
+set tod_load [get_ports {tod_load_value[*] tod_load_strobe}]
+set_input_delay {*}$core_clock -max 520 $tod_load
+set_input_delay {*}$core_clock -min 0 $tod_load
+
+# east: AHB-Lite
+set bus_clock [at_mean_arrival hclk]
+set bus_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*]
+                           ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
+set bus_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_input_delay {*}$bus_clock -max 2000 $bus_inputs
+set_input_delay {*}$bus_clock -min 0 $bus_inputs
+set_output_delay {*}$bus_clock -max 2000 $bus_outputs
+set_output_delay {*}$bus_clock -min 0 $bus_outputs
+
+# ============================================================================
+# Scan ports
+# ============================================================================
+
+# Each chain holds one clock domain, and every clock has the same waveform in
+# this mode, so all scan ports are timed against the core clock.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay {*}$core_clock -max 2000 $scan_inputs
+set_input_delay {*}$core_clock -min 0 $scan_inputs
+set_output_delay {*}$core_clock -max 2000 $scan_outputs
+set_output_delay {*}$core_clock -min 0 $scan_outputs
+
+# ============================================================================
+# Asynchronous inputs and crossings
+# ============================================================================
+
+set partitions [get_cells * -filter "ref_name == tsu_port"]
+proc partition_pins {partitions names} {
+  set pins {}
+  foreach partition $partitions {
+    foreach name $names {
+      lappend pins {*}[get_pins -quiet [get_full_name $partition]/$name]
+    }
+  }
+  return $pins
+}
+
+# Core and bus resets are asserted asynchronously and released through a
+# synchronizer in each domain, so they are bounded by the shortest period and
+# have no hold check.
+set top_resets [get_ports {core_rst_n hresetn}]
+set_max_delay 941 -ignore_clock_latency -from $top_resets
+set_false_path -hold -from $top_resets
+
+# Raw resets reach the partitions' own reset and peer synchronizers, so they
+# are bounded like the top resets and have no hold check.
+set partition_resets [partition_pins $partitions {rx_rst_n tx_rst_n core_rst_n}]
+set_max_delay 941 -ignore_clock_latency -to $partition_resets
+set_false_path -hold -to $partition_resets
+
+# Configuration is static while a direction is enabled, and the enable reaches
+# the port clock through a synchronizer, so each configuration pin is bounded
+# by the shortest period and has no hold check.
+set partition_config [partition_pins $partitions {cfg_*}]
+set_max_delay 941 -ignore_clock_latency -to $partition_config
+set_false_path -hold -to $partition_config
+
+# The time-of-day value, valid and step are held 16 core cycles around each
+# change of tod_toggle, which each port direction synchronizes before use. They
+# are bounded by the shortest period and have no hold check.
+set partition_tod [partition_pins $partitions {tod_value[*] tod_valid tod_step tod_toggle}]
+set_max_delay 941 -ignore_clock_latency -to $partition_tod
+set_false_path -hold -to $partition_tod
+
+# The bus bridge carries each access across a four-phase level handshake whose
+# request and acknowledge are synchronized on the far side, and the data it
+# holds is stable until the handshake completes. Every path between the two
+# clocks is bounded by the shortest period and has no hold check.
+set_max_delay 941 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
+set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]

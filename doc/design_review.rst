@@ -1,0 +1,198 @@
+.. =====================================================================
+.. design_review.rst
+.. Failing cases of the tile architecture and their fixes
+.. =====================================================================
+
+=========================
+Papeete-TSU Design Review
+=========================
+
+The architecture of the Papeete-TSU tile was worked through concrete cases
+before design work: area and pin counts against the floorplan, timing budgets
+across boundaries and corners, the clock tree and power grid, and the design's own
+hazards. Every case below failed on the architecture as first drawn. The fix
+is part of the specification or the interface specification, in the section
+named. Bench runs are named by their ``+test`` argument to the testbench. A
+run named here covers the case. It does not mean the run passes.
+
+1 Findings
+==========
+
+The following table lists each failing case with its severity, its fix and
+the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 32 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - A Sync behind two VLAN tags, three MPLS labels, IPv4 or IPv6 and UDP.
+       With one registered step per tag and label the FIFO write lands at W+7
+       to W+9, and the rx tag leaves 13.67 to 16.2 ns after the window ends,
+       over the 13.665 ns bound.
+     - The VLAN stack and the MPLS stack are each resolved in one registered
+       step by parallel compares, which leaves four dependent selects and the
+       FIFO write by W+5 for every stack (specification, sections 3.2 and
+       3.3).
+     - ``+test=deep_stacks`` (deepest stacks, start in every column, back to
+       back), ``+test=workload`` (``FIGURE tag_latency_ns``)
+   * - R2
+     - high
+     - Port 2 sends one Sync and goes idle. Its gate closes when the
+       partition's FIFOs are empty, so a host match on port 2 never runs and a
+       record waiting for its store slot stays there until the next frame.
+     - Gate N opens for partition N's ``core_gate_en`` or a free-clock busy
+       flop of ``tsu_txfifo`` N, set by a match request, an accepted record or
+       a pending age tick (specification, section 6).
+     - ``+test=gate_idle``, flat timing (scripts/flat_timing.tcl) for enable
+       setup at the gates
+   * - R3
+     - high
+     - The rx clock of port 1 stops, and ``rx_rst_n_1`` is asserted and
+       released before the clock returns. With synchronous per-side resets the
+       core side sees the old write pointer and then a jump, and sends up to
+       16 stale tags.
+     - The pointers and pointer synchronizers of each side are cleared
+       asynchronously by that side's reset, and each side blocks on a
+       synchronized copy of the other side's reset (specification, section
+       1.3).
+     - ``+test=reset_rx`` (including a stopped rx clock), ``+test=reset_tx``,
+       ``+test=reset_core``
+   * - R4
+     - high
+     - A core reset alone after a bus access leaves the toggle handshake out
+       of step, so the bridge replays a failed access or completes every later
+       access one early with the previous data. The same fault lets a core
+       reset reload the port counters with a stale value, and two reloads one
+       core cycle apart are missed by a port 26% of the time.
+     - The bus bridge uses a four-phase level handshake under the reset rule,
+       and an access in flight at a core reset ends with ERROR. A reload is
+       held 16 core cycles, requests during a hold merge, receivers take their
+       toggle history from the synchronized value after reset, and a reload
+       caused by a core reset carries ``tod_valid`` low (interface specification, sections
+       6.2, 10 and 11).
+     - ``+test=reset_core``, ``+test=reset_bus``, ``+test=registers``,
+       ``+test=tod_accuracy``
+   * - R5
+     - medium
+     - Two domains send Sync with equal sequenceIds, so each host thread gets
+       the other's timestamp. A query for one message type discards waiting
+       records of other types, a query made before its record arrives empties
+       the FIFO, and a full FIFO drops the newest record.
+     - The match key is sequenceId, messageType and domainNumber. A miss
+       changes nothing, a match is marked taken, the head passes taken and
+       aged records, and a full FIFO replaces its oldest record, counted lost
+       (interface specification, section 7).
+     - ``+test=match``
+   * - R6
+     - medium
+     - A record rate that counted records stored and matched is bounded by
+       the host: five bus transfers per match allow at most 4.7% of the
+       presented rate, and 256 entries fill in 964 ns.
+     - ``FIGURE record_rate_pct`` counts records written into the SRAMs per
+       event frame presented, in bursts of at most 256 per port. Matched
+       contents are checked in a separate run (specification, section 9).
+     - ``+test=workload``, ``+test=match``
+   * - R7
+     - medium
+     - Each reload of a port counter carries up to one port cycle (1.28 ns,
+       four column steps) of sampling error, redrawn at every reload, and a
+       counter 200 ppm off drifts one column in 1.6 us.
+     - Reloads after the first are phase comparisons corrected by a
+       programmed fraction. The counter is overwritten only on the first
+       reload, a master step or a large error. The accuracy is 1.7 ns at the
+       reset values with port clocks within 100 ppm (interface specification, section 6.3).
+     - ``+test=tod_accuracy``
+   * - R8
+     - medium
+     - Frame A ends in /E/ without /T/, and frame B starts in the same word.
+       A's window stays open to byte 127 and overlaps B's, so B gets no tag
+       or A is tagged with B's fields.
+     - The window also ends at /E/, at any other control or invalid block and
+       at the next /S/, and gives one result marked not parsed (interface,
+       section 3.2).
+     - ``+test=window_cut``
+   * - R9
+     - medium
+     - An outline sized at 58% on a netlist of plain flops reaches 63 to 65%
+       once scan flops are swapped in, before clock tree and repair.
+     - Starting utilization is counted on the scan netlist with every flop at
+       ``SDFHx1`` area, which gives about 101 um x 84 um and a tile of
+       448 um x 186 um (specification, section 7).
+     - floorplan check (scripts/check_floorplan.py)
+   * - R10
+     - medium
+     - Latencies planned from 430 to 520 ps give 1.05 x 520 - 0.95 x 430 =
+       137 ps of skew with 5% OCV, over the 100 ps limit.
+     - Every core clock region gets one nominal latency of 480 ps with at
+       most 50 ps of nominal spread, which leaves 45 ps for OCV
+       (specification, section 6).
+     - trunk report (scripts/trunk_report.tcl), flat timing
+       (scripts/flat_timing.tcl)
+   * - R11
+     - medium
+     - A split of 1% in the partition and 2% at the top, with bumps
+       alternating VDD and VSS on one 40 um grid, gives 2.2 to 4.5% at the
+       top, and a 6 mW SRAM draws more than one bump's share.
+     - The split is 0.5% and 2.5%. Each rail has its own 50 um bump grid,
+       offset by half a pitch, modelled as 16 um sources on M9, and each SRAM
+       lies under a bump pair (specification, section 7.3).
+     - signoff ir
+   * - R12
+     - note
+     - Back-to-back 64-byte tx event frames arrive every 3.36 ns, faster
+       than the store rate of one per 3.765 ns, so a long burst overflows the
+       transmit crossing FIFO.
+     - None, because the store rate is a requirement. A burst of 45 frames is
+       absorbed, 85 always lose records, and a drop is counted and flagged on
+       the next record (interface specification, section 5.3).
+     - ``+test=burst``
+   * - S1
+     - high
+     - An asynchronous clear of FIFO pointers or bridge flops by another
+       domain's reset can clear a flop in the live domain mid-cycle, which
+       gives a false or mixed tag or a repeated bus write.
+     - Each side clears only its own flops asynchronously, by its own reset,
+       and blocks and clears synchronously on a synchronized copy of the other
+       side's reset. Pointer synchronizers have one stage more than reset
+       synchronizers (specification, section 1.3).
+     - ``+test=reset_rx``, ``+test=reset_tx``, ``+test=reset_core``,
+       ``+test=reset_bus``
+   * - S2
+     - medium
+     - A search reads the head slot of a full FIFO, a new record then
+       overwrites that slot, and the search finds its match there. Marking
+       the slot taken destroys the newest record.
+     - The taken mark is cancelled. The host still receives the old record,
+       which is not counted lost (interface specification, section 11).
+     - ``+test=match``
+   * - S3
+     - medium
+     - The meaning of a tap word with the marker flag was undefined, so the
+       AM correction and the parser's handling of that word could differ
+       between blocks.
+     - The flag marks the first word after a removed or to-be-inserted
+       marker. The word carries ordinary blocks, its valid has the usual
+       meaning, and the parser treats it as any word (interface specification, section 3.1).
+     - ``+test=deep_stacks`` (starts in column 3 with and without the flag)
+   * - S4
+     - medium
+     - A port could not tell a small step of the master time from sampling
+       error, so a step below the phase bound was only corrected by a
+       fraction at each reload.
+     - The partition port ``tod_step`` marks a reload after a master load or
+       set, and the port overwrites its counter (interface specification, section 6.2).
+     - ``+test=tod_accuracy``
+   * - S5
+     - medium
+     - Ageing by comparison with the master time discarded fresh records when
+       the master stepped forward.
+     - Ageing uses a free-running tick and a saved tail pointer, so a record
+       lives one to two tick periods (interface specification, section 7).
+     - ``+test=match``

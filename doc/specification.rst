@@ -1,0 +1,446 @@
+.. =====================================================================
+.. specification.rst
+.. Papeete-TSU design, clocking, floorplan and targets
+.. =====================================================================
+
+=========================
+Papeete-TSU Specification
+=========================
+
+Papeete-TSU is the PTP timestamp and event-classifier tile of a 25.6 Tb/s
+switch. One tile serves a group of four 200GbE ports, and the chip carries 32
+tiles. For each port the tile taps the 256-bit receive and transmit PCS words,
+finds the start of every frame, stamps it with the port's time of day, parses
+the first 128 bytes of the frame for PTP and passes a 128-bit result into the
+1.0625 GHz core clock. Receive results leave the tile as rx tags. Transmit
+results for PTP event messages are stored in one SRAM FIFO per port, where the
+host finds them by sequenceId over AHB-Lite. What is seen at the ports and
+registers is defined in the interface specification.
+
+The tile is built on ASAP7 at two levels. The port partition ``tsu_port`` is
+hardened once and placed four times. The top ``tsu_tile`` holds the four
+partitions, four SRAM macros, the master time of day, the transmit timestamp
+FIFOs, the register block and the core clock trunk.
+
+
+1 Clocks, Modes and Resets
+==========================
+
+1.1 Clocks
+----------
+
+All clocks are asynchronous to each other, and the SDC names each clock after
+its port. The following table lists them with their functional period and
+setup uncertainty, which is 3% of the period. Hold uncertainty is 8 ps on
+every clock.
+
+=============  =======================  ========================  =========  ===========  ==================================================
+Clock          Tile port                Partition port            Period     Setup unc.   Contents
+=============  =======================  ========================  =========  ===========  ==================================================
+core           ``core_clk``             ``core_clk``,             0.941 ns   28.3 ps      master ToD, FIFO read sides, transmit FIFOs, SRAMs,
+                                        ``core_gclk``                                       registers
+receive        ``rx_clk_0`` to ``_3``   ``rx_clk``                1.280 ns   38.4 ps      rx tap, rx ToD counter, rx parser, FIFO write side
+transmit       ``tx_clk``               ``tx_clk``                1.280 ns   38.4 ps      tx tap, tx ToD counter, tx parser, FIFO write side
+bus            ``hclk``                 none                      4.000 ns   120 ps       AHB-Lite slave, bridge bus side
+=============  =======================  ========================  =========  ===========  ==================================================
+
+Every path between clocks and from every asynchronous input is bounded by a
+``set_max_delay`` of 0.941 ns, the shortest period, with its hold check
+removed. The bound keeps every crossing within one core cycle, which the
+latency count of section 3.3 relies on.
+
+1.2 Modes
+---------
+
+There are two modes. In ``func`` the test control ``scan_en`` is 0 and the
+clocks run at the periods above. In ``shift`` ``scan_en`` is 1 and every
+clock pin runs at 5.000 ns with 150 ps of setup uncertainty.
+
+1.3 Resets
+----------
+
+Every clock domain has its own raw active-low reset (``core_rst_n``,
+``rx_rst_n_N``, ``tx_rst_n``, ``hresetn``) and a two-stage reset synchronizer
+with asynchronous assertion and synchronous release. Datapath flops use
+synchronous resets from the synchronizer output, because no ASAP7 scan flop
+has an asynchronous reset. A reset of one domain clears only that domain's
+state.
+
+The two crossing FIFOs of each partition and the bus bridge follow one rule:
+
+- The pointer, handshake and pointer synchronizer flops of each side are
+  cleared asynchronously by that side's own synchronized reset (unscanned
+  ``DFFASRHQNx1``), so a side whose clock has stopped still clears.
+- Each side also synchronizes the other side's raw reset in two stages. While
+  that copy is asserted the side blocks (no read, write or bridge access,
+  outputs idle) and clears its own pointer and handshake flops synchronously.
+- Pointer synchronizers have three stages, one more than the reset
+  synchronizers, so the block always takes effect before a pointer jump
+  caused by the other side's asynchronous clear can be seen.
+- No flop of a running domain is cleared asynchronously by another domain's
+  reset.
+
+Every reset pulse is at least 16 ns long, so that the slowest observing clock
+(``hclk``) samples it on at least three edges. Every core clock gate is open
+while the core reset is asserted, so that the synchronous resets behind it
+take effect.
+
+
+2 Units
+=======
+
+The design is written one module per file. The following table lists the
+units with their level and function. Cell counts are planning estimates.
+
+====================  ==============  ========================================================================
+Unit                  Level           Function
+====================  ==============  ========================================================================
+``tsu_port``          partition       one port, both directions, about 24,000 cells (estimate)
+``tsu_tap``           partition, x2   tap input register, /S/ and /T/ detection per column
+``tsu_tod_counter``   partition, x2   port time of day, stepped by the period and reloaded from the top
+``tsu_capture``       partition, x2   time of day latch and timestamp sum
+``tsu_parser``        partition, x2   header window alignment and layered parser
+``tsu_result``        partition, x2   rx tag or tx record assembly
+``tsu_cdc_fifo``      partition, x2   8-entry Gray-pointer FIFO into the core clock, with gate wake-up
+``tsu_tile``          top             about 13,000 cells of its own logic (estimate)
+``tsu_tod_master``    top             master time of day, rate adjust, west load, bus set, reload issue
+``tsu_txfifo``        top, x4         transmit timestamp FIFO on one SRAM, sequenceId match, ageing
+``tsu_regs``          top             AHB-Lite slave, bus to core bridge, configuration and status registers
+``tsu_sram_256x128``  both            wrapper of ``fakeram_256x128``
+``tsu_clock_gate``    both            wrapper of ``ICGx1_ASAP7_75t_R``
+``tsu_sync``          both            data synchronizer, two or three stages
+``tsu_reset_sync``    both            reset synchronizer, two stages
+====================  ==============  ========================================================================
+
+
+3 Data Path
+===========
+
+3.1 Pipeline
+------------
+
+Both directions of a port use the same pipeline. The following table counts
+port clock edges, with the tap input register loaded at edge 0 and W the edge
+that loads the word ending the header window.
+
+============  ==========================================================================================
+Edge          Stage
+============  ==========================================================================================
+0             tap input register
+1             start detect per column, port time of day latched
+2 to 4        timestamp sum of latched time, column offset, latency constant and AM correction
+1 to W        header window aligned to the DA by column and parsed layer by layer as words arrive
+W+1 to W+5    last field selects, result assembly, crossing FIFO write
+============  ==========================================================================================
+
+Start detect and the time of day latch finish in the cycle after the input
+register, as the architecture of the switch fixes. The FIFO write happens by
+edge W+5 for every allowed header stack, also for back-to-back 64-byte frames
+and a start in the same word as the previous frame's end.
+
+3.2 Parser
+----------
+
+Every header layer after the Ethernet header starts at a byte offset of 2 mod
+4. The Ethernet header is 14 bytes, and VLAN tags, MPLS labels, IPv4 headers
+(IHL x 4), IPv6 headers (40) and UDP headers (8) are all multiples of 4 bytes.
+Each field select is therefore a multiplexer over at most 32 positions of the
+1,024-bit window instead of 128, which is what lets each select fit in one
+1.28 ns cycle.
+
+The layers are resolved in four dependent selects, each registered one-hot
+before the next use:
+
+1. The VLAN depth, by comparing the types at bytes 12, 16 and 20 in parallel.
+2. The MPLS depth, by comparing the bottom-of-stack bits at their five fixed
+   candidate positions (bytes 16 to 32 in steps of 4).
+3. The IP header, its kind and, for IPv4, its length and protocol.
+4. The PTP header offset, from which messageType, domainNumber and sequenceId
+   are taken.
+
+The deepest stack (two VLAN tags, three labels, IPv6, UDP) places sequenceId
+at bytes 112 and 113. The header window depth is the parameter HEADER_BYTES,
+a multiple of 8 from 96 to 160, planned at 128. A depth of 96 would not reach
+that stack. The depth changes only the deepest stack parsed, not the
+throughput.
+
+3.3 Crossing FIFOs and Latency
+------------------------------
+
+Each direction writes an 8-entry Gray-pointer FIFO in its port clock, read in
+the core clock. The read side runs on the port's gated clock and wakes its
+gate through ``core_gate_en``. An rx tag must be taken at most 7 rx clock plus
+5 core clock periods after the edge that loads the word ending its header
+window:
+
+.. math::
+
+   7 \times 1.280\ \mathrm{ns} + 5 \times 0.941\ \mathrm{ns} = 8.960 + 4.705 = 13.665\ \mathrm{ns}
+
+The following table counts the planned path with the gate closed, which is
+the worst case.
+
+========================================================  ==============  ============
+Step                                                      Clock           Worst time
+========================================================  ==============  ============
+field selects, result, FIFO write (edges W+1 to W+5)      ``rx_clk``      6.400 ns
+write pointer reaches synchronizer stage 1                crossing        1.882 ns
+synchronizer stages 2 and 3                               ``core_clk``    1.882 ns
+``core_gate_en`` set, gate opens                          ``core_clk``    0.941 ns
+output register loaded                                    ``core_gclk``   0.941 ns
+tag taken with valid and ready high                       ``core_clk``    0.941 ns
+total                                                                     12.987 ns
+========================================================  ==============  ============
+
+The crossing step is the 0.941 ns maximum delay plus up to one core period
+before the next core edge. It fits within the two rx periods (2.560 ns) that
+the bound leaves after edge W+5, and the five core periods that follow match
+the bound's five. The margin is 0.678 ns.
+
+The transmit FIFO stores at most one record per port every four core cycles
+(3.765 ns), while back-to-back 64-byte event frames arrive every 3.36 ns (84
+bytes with preamble and minimum gap at 200 Gb/s). The backlog grows by
+1 - 3.36/3.765 = 0.1075 records per frame. The crossing FIFO and the output
+register hold 9 records. The worst time from a FIFO write to its store is
+9.41 ns (the 1.882 ns crossing, five core cycles to the output register and
+the store, and three cycles of waiting for the store slot). The read pointer
+needs up to 6.06 ns to return to the write side (0.941 ns plus four tx
+periods). Together they keep 15.47 ns / 3.765 ns = 4.11 places in flight, so
+(9 - 4.11) / 0.1075 = 45 frames are always absorbed. Even with no latency at
+all, 9 places overflow after 9 / 0.1075 + 1 = 84.7 frames, so a burst of 85
+frames always loses records. A dropped result sets the lost flag of the next
+one, as the interface specification states.
+
+
+4 Memories and Top Functions
+============================
+
+Each port has one ``fakeram_256x128`` behind ``tsu_sram_256x128``. The macro
+is 16.72 um x 84 um, single port, with its pins on the left edge on M4. Its
+Liberty model is typical only, so every SRAM timing figure is an estimate, and
+sign-off counts it at 6 mW. The SRAM holds the port's tx records as a FIFO. A
+record write has priority over the match search, and records arrive at most
+one in four core cycles, which leaves three cycles in four for the search.
+The taken mark is bit 0 (``ptp``) cleared in the stored word.
+
+The master time of day runs on the free core clock. It adds a 32-bit period
+and a signed rate adjust in 2\ :sup:`-40` ns every cycle. A reload of the port
+counters holds ``tod_value``, ``tod_valid`` and ``tod_step`` for at least 16
+core cycles, several periods of the slowest port clock, and marks it by
+changing ``tod_toggle``. Each port direction synchronizes the toggle, and
+after its own reset takes its toggle history from the synchronized value, so
+its reset never causes a reload. Periodic reloads after the first are phase
+comparisons that correct the counter by a programmed fraction of the error,
+which averages the one-port-cycle sampling error of each reload. The first
+reload after a reset, a reload with ``tod_step`` and a reload with a large
+error overwrite the counter. ``tod_step`` lets a port tell a step of the
+master from sampling error.
+
+Configuration lives in core clock registers in ``tsu_regs`` and reaches the
+partitions as static buses. A direction's configuration changes only while
+that direction is disabled, and the enable crosses through a synchronizer, so
+the static bits have settled before use. The AHB-Lite slave carries each
+access into the core clock through a four-phase level handshake.
+
+
+5 Partition Ports
+=================
+
+The partition ``tsu_port`` has the ports in the following table. The
+receive taps, ``rx_clk`` and ``rx_rst_n`` lie over the west half of its north
+edge and the transmit taps, ``tx_clk`` and ``tx_rst_n`` over the east half.
+All other ports lie on the south edge.
+
+==============================  ===  =====  ==============  =====================================================================
+Port                            Dir  Width  Clock           Notes
+==============================  ===  =====  ==============  =====================================================================
+``rx_clk``, ``tx_clk``          in   1                      port clocks
+``rx_rst_n``, ``tx_rst_n``      in   1      async           raw resets
+``rx_tap_data``, ``_sync``      in   256,8  ``rx_clk``      receive tap
+``rx_tap_valid``, ``_am``       in   1      ``rx_clk``      receive tap
+``tx_tap_data``, ``_sync``      in   256,8  ``tx_clk``      transmit tap
+``tx_tap_valid``, ``_am``       in   1      ``tx_clk``      transmit tap
+``core_clk``                    in   1                      free core clock
+``core_gclk``                   in   1                      the port's gated core clock
+``core_rst_n``                  in   1      async           raw core reset
+``core_gate_en``                out  1      ``core_clk``    flop: a FIFO is not empty, an output is pending, or core reset
+``rx_tag_data``, ``_valid``     out  128,1  ``core_gclk``   registered
+``rx_tag_ready``                in   1      ``core_gclk``   
+``tx_rec_data``, ``_valid``     out  128,1  ``core_gclk``   registered, event messages only
+``tx_rec_ready``                in   1      ``core_gclk``   
+``cfg_*``                       in   238    static          enables, periods, column steps, latencies, AM corrections, phase bound and shift
+``tod_value``                   in   96     held            master value at the toggle change
+``tod_valid``, ``tod_step``     in   1      held            master valid, master stepped since the last reload
+``tod_toggle``                  in   1      ``core_clk``    changes once per reload
+``scan_en``                     in   1                      
+``scan_in``, ``scan_out``       in   16                     chains stitched by the flow
+==============================  ===  =====  ==============  =====================================================================
+
+
+6 Clock Structure
+=================
+
+The core clock enters at the southwest corner and runs east along the top's
+strip as a placed trunk of large buffers on M6 and M7, with double width and
+spacing. The trunk has one tap under each partition and one at the east end
+for ``tsu_regs``. Each of the five regional gates (``tsu_clock_gate``, test
+enable on ``scan_en``) sits at its tap. Port gate N drives partition N's
+``core_gclk``, SRAM N and the gated logic of ``tsu_txfifo`` N. The
+configuration gate drives the configuration registers. Only the master time
+of day, the bridge's core side, the status counters, the age tick counter,
+the wake-up synchronizers and the gate enable flops stay on the free clock.
+At least 85% of core clock flops must sit behind a gate, and the share is
+measured on the netlist by the project's own scripts.
+
+Gate N opens when ``core_gate_en`` of partition N or the busy flop of
+``tsu_txfifo`` N is high. The busy flop sits beside the gate and is high from
+a match request, an accepted record or a pending age tick until the search,
+every staged SRAM write and the age step are done. The configuration gate
+opens for a pending bus access. Every gate is open during core reset. Because
+each gate sits at its tap, an enable path loses only the regional tree below
+the tap, about 150 ps (estimate), instead of the whole trunk latency.
+
+The following table gives the clock budgets at the slow corner with 5% OCV.
+
+==========================  ===========================================  ==============================================
+Clock                       Insertion from the tile pin                  Skew
+==========================  ===========================================  ==============================================
+``core_clk``                at most 595 ps, planned 480 ps nominal for   at most 100 ps over the top and all partitions,
+                            every region                                 planned 50 ps nominal spread
+``rx_clk_N``, ``tx_clk``    at most 350 ps                               at most 80 ps in each partition
+==========================  ===========================================  ==============================================
+
+The far corner of partition 3 lies about 470 um of trunk and regional tree
+from the clock pin (estimate: about 390 um to its tap and 80 um into the
+partition), so
+the near regions receive balancing delay at their taps, and every region gets
+the same nominal latency of 480 ps. The root is shared, and about 450 ps of
+clock path between the root region and the far region is not. A 5% derate on
+each side of that path costs 0.10 x 450 ps = 45 ps of skew, so the nominal
+spread, balancing chains included, must stay within 50 ps to meet 100 ps.
+Separate latencies from 430 ps to 520 ps would cost 1.05 x 520 - 0.95 x 430 =
+137 ps. The latest late arrival is 1.05 x (480 + 25) ps = 530 ps, which leaves
+65 ps below the 595 ps limit. Registers on port paths must lie within 5% of
+the period of their clock's mean arrival. The rx tag output and ToD load input
+registers are the tightest of these.
+
+
+7 Floorplan
+===========
+
+7.1 Partition
+-------------
+
+The partition is a rectangle about 1.2:1 wide at 58% starting utilization,
+routed on M1 to M6. Utilization is counted on the scan netlist, with every
+flop at ``SDFHx1`` area (0.3645 um\ :sup:`2`), because the scan flop is
+0.0729 um\ :sup:`2` larger than ``DFFHQNx1``. The planning estimate of 24,000
+cells at an average of 0.205 um\ :sup:`2` gives 4,921 um\ :sup:`2` of cells
+and an area of 4,921 / 0.58 = 8,484 um\ :sup:`2`. At 1.2:1 that is
+sqrt(1.2 x 8,484) = 101 um wide and 8,484 / 101 = 84 um high. This outline is
+an estimate and is fixed from the first synthesis.
+
+Data flows north to south. The tap input registers lie along the north edge,
+the receive path fills the west half and the transmit path the east half, and
+the FIFO read sides and output registers lie along the south edge. Signal pins
+are on M5, whose vertical tracks have a pitch of 0.048 um, so a 101 um edge
+has 2,104 tracks. The following table gives the pin count of each edge with
+pins on every third track (0.144 um), which leaves two free tracks between
+neighbouring pins.
+
+=================  =================================================  ======  ===========  =====
+Edge               Pins                                               Count   Slots        Used
+=================  =================================================  ======  ===========  =====
+north, each half   one tap (266) and its clock and reset (2)          268     350          77%
+south              rx tag (130), tx record (130), clocks, reset and   634     701          90%
+                   gate enable (4), ``cfg_*`` (238), ToD (99), scan
+                   (33)
+=================  =================================================  ======  ===========  =====
+
+The grid has M1 and M2 rails, M5 vertical straps and M6 horizontal straps,
+with the supply pins on M6.
+
+7.2 Tile
+--------
+
+The tile is routed on M1 to M7, with M8 and M9 for power only. The four
+partitions stand in a row under the north edge, 0 to 3 from west to east,
+12 um apart, with a 6 um band above them for the tap input buffers. Each tap
+pin lies directly over its partition pin. The top's strip runs under the
+partitions and is 96 um high, the 84 um SRAM height plus a 12 um channel.
+SRAM N stands in R0 flush with the south core edge under the east half of
+partition N, with its pins facing ``tsu_txfifo`` N and gate N to its west.
+The rx tag pins lie under the west half. ``tsu_tod_master`` sits at the west
+end beside the clock and ToD load pins, and ``tsu_regs`` at the east end
+beside the AHB pins. With the partition estimate the die is
+
+- 4 x 101 um + 3 x 12 um + 2 x 4 um = 448 um wide,
+- 6 um + 84 um + 96 um = 186 um high.
+
+7.3 Power
+---------
+
+The tile grid has M1 and M2 rails, M5 and M6 straps in the strip, M5 straps
+over each SRAM to its M4 pins, M7 straps over everything joined to the
+partitions' M6 pins, and M8 and M9 straps fed from the chip's bump array. The
+static drop from a bump to a partition cell adds the top's drop to the
+partition's, so the 3% limit per rail (18.9 mV at 0.63 V) is shared out as
+0.5% (3.2 mV) inside a partition and 2.5% (15.8 mV) at the top. The
+partition takes the small share because its M6 pins are fed from M7 straps
+over its whole area.
+
+Each rail's bumps lie on their own 50 um grid, with the VDD and VSS grids
+offset by 25 um in x and y, and each bump is given to sign-off as a 16 um
+square source on M9. The die holds about 33 bumps per rail. One bump then
+feeds 2,500 um\ :sup:`2`, which is about 5 mW of logic at the estimated
+2 W/mm\ :sup:`2`. Each SRAM counts at 6 mW, more than one bump's share, so
+every SRAM lies under a VDD and VSS bump pair.
+
+
+8 Test
+======
+
+Scan uses ``SDFH`` flops without reset, replaced after floorplan and stitched
+by location after global placement. Every chain holds flops of one clock
+domain and at most 600 flops. The partition has 16 chains, assigned to the
+rx, tx and core domains by flop count, which leaves room for 9,600 flops. The
+tile has 80 chains, 16 for each partition and 16 for the top's own logic.
+Reset and data synchronizer stages are not scanned, and no chain ends on a
+synchronizer. The regional gates and inferred clock gates open on
+``scan_en``. A chain of 600 flops shifts in 3 us at 200 MHz. A scan shift
+simulation flushes every chain.
+
+
+9 Sign-off
+==========
+
+The levels are ``tsu_port`` and ``tsu_tile``, in the modes ``func`` and
+``shift``. The following table lists the targets. Cell ceilings are twice the
+planned counts.
+
+=============================  ==============================================================================
+Target                         Limit
+=============================  ==============================================================================
+timing                         setup and hold in both modes at SS (0.63 V, 100 C) with 5% OCV, hold also at FF
+``core_clk`` insertion         at most 595 ps from the corner pin to every flop and SRAM
+``core_clk`` skew              at most 100 ps over the top and all partitions
+port clock insertion, skew     at most 350 ps and 80 ps in each partition
+gated core flops               at least 85%, every gate enable meeting setup against the gate's latency
+partition                      about 1.2:1, 58% starting utilization, M1 to M6
+tile                           M1 to M7, channels at most 12 um, M8 and M9 for power
+SLVT cells                     at most 32%
+static IR drop                 0.5% in the partition, 2.5% at the top, 3% per rail in all
+cells                          at most 48,000 in ``tsu_port``, 26,000 of the top's own in ``tsu_tile``
+rx tag latency                 at most 13.665 ns (``FIGURE tag_latency_ns``)
+rx tag rate                    100% of frames at full line rate on all ports (``FIGURE tag_rate_pct``)
+tx record rate                 100% of event frames at one per port every four core cycles, bursts of at most
+                               256 (``FIGURE record_rate_pct``)
+=============================  ==============================================================================
+
+``FIGURE tag_rate_pct`` counts rx tags delivered as a percentage of frames
+presented, with all four ports at full line rate and ready held high.
+``FIGURE record_rate_pct`` counts tx records written into the SRAMs as a
+percentage of tx event frames presented. The contents of matched records are
+checked in a separate run at a host rate that the bus supports.
+``FIGURE tag_latency_ns`` is the largest rx tag latency measured as in section
+3.3.

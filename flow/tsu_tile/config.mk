@@ -1,0 +1,92 @@
+# ==============================================================================
+# config.mk
+# tsu_tile flow settings for ASAP7
+# ==============================================================================
+
+export TILE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT   := $(abspath $(TILE_FLOW)/../..)
+
+export DESIGN_NAME = tsu_tile
+export PLATFORM    = asap7
+
+# ------------------------------------------------------------------------------
+# Partition and SRAM views
+# ------------------------------------------------------------------------------
+# The partition's abstract and timing views, one Liberty file per corner.
+PORT_VIEWS    ?= $(PROJECT)/build/tsu_port/views
+export PORT_LEF ?= $(PORT_VIEWS)/tsu_port.lef
+PORT_LIB_SLOW ?= $(PORT_VIEWS)/tsu_port_slow.lib
+PORT_LIB_FAST ?= $(PORT_VIEWS)/tsu_port_fast.lib
+
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+export ADDITIONAL_LEFS = $(SRAM_LEF) $(PORT_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB) $(PORT_LIB_SLOW)
+
+# ------------------------------------------------------------------------------
+# Sources and constraints
+# ------------------------------------------------------------------------------
+export VERILOG_FILES = $(sort $(wildcard $(PROJECT)/rtl/*.sv))
+export SDC_FILE      = $(PROJECT)/constraints/tsu_tile.func.sdc
+
+# The flow reads the committed SDC again after the clock tree.
+export TILE_SDC = $(SDC_FILE)
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+# LVT first: flops and clock buffers come from the first Vt.
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(PORT_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(PORT_LIB_FAST)
+export DFF_LIB_FILE   = $(firstword $(WC_NLDM_DFF_LIB_FILE))
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+# The partitions are hardened apart: synthesis sees only their ports.
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_BLACKBOXES       = tsu_port
+export SYNTH_HIERARCHICAL     = 0
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
+export ABC_CLOCK_PERIOD_IN_PS = 941
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+# Outline from the partition's LEF and the tile plan
+TILE_PLAN = echo 'source $(TILE_FLOW)/plan.tcl; puts $$plan($(1))' | tclsh
+export DIE_AREA  := $(shell $(call TILE_PLAN,die_area))
+export CORE_AREA := $(shell $(call TILE_PLAN,core_area))
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+export MACRO_PLACEMENT_TCL  = $(TILE_FLOW)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(TILE_FLOW)/pins.tcl
+export TAPCELL_TCL          = $(TILE_FLOW)/tapcell.tcl
+export POST_TAPCELL_TCL     = $(TILE_FLOW)/clock_sites.tcl
+export PDN_TCL              = $(TILE_FLOW)/pdn.tcl
+
+# Rows beside a macro keep 2 um clear of it, and rows shorter than 14 um get
+# no tap, so they are removed.
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TILE_ROW_MIN      = 14
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY          = 0.60
+
+# ------------------------------------------------------------------------------
+# Timing repair
+# ------------------------------------------------------------------------------
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 0

@@ -1,0 +1,25 @@
+// ============================================================================
+// tsu_sram_256x128.sv
+// Single-port 256 x 128 SRAM macro wrapper
+// ============================================================================
+
+module tsu_sram_256x128 (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  // rdata is defined only in the cycle after a read with ce high.
+  fakeram_256x128 u_ram (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (rdata)
+  );
+
+endmodule

@@ -1,0 +1,273 @@
+// ============================================================================
+// tsu_tod_master.sv
+// Master time of day and port reload generation
+// ============================================================================
+
+module tsu_tod_master (
+  input  logic        core_clk,
+  input  logic        core_rst_n,
+  input  logic [95:0] tod_load_value,
+  input  logic        tod_load_strobe,
+  input  logic [31:0] cfg_period,
+  input  logic [31:0] cfg_rate_adj,
+  input  logic        set_strobe,
+  input  logic [95:0] set_value,
+  input  logic        snapshot_strobe,
+  input  logic [23:0] cfg_reload_interval,
+  output logic [95:0] snapshot_value,
+  output logic        master_valid,
+  output logic        set_discarded,
+  output logic [95:0] tod_value,
+  output logic        tod_valid,
+  output logic        tod_step,
+  output logic        tod_toggle
+);
+
+  // 2^30 - 10^9: adding it carries out of 30 bits exactly when a sum reaches 10^9.
+  // Its low nine bits are zero, so an integer step below 512 ns can be ORed in.
+  localparam logic [30:0] WRAP_OFFSET   = 31'd73_741_824;
+  localparam logic [29:0] NS_LAST       = 30'd999_999_999;
+  localparam int          HOLD_CYCLES   = 16;
+  localparam logic [23:0] MIN_INTERVAL  = 24'd32;
+
+  // Loads enter the accumulator this many cycles after the cycle that they stand for.
+  localparam int          LOAD_LATENCY  = 3;
+
+  // ==========================================================================
+  // Step per core cycle, in 2^-40 ns
+  // ==========================================================================
+
+  logic [47:0] step_q;
+  logic [49:0] step_load_q;
+  logic [30:0] step_load_wrap_q;
+  logic [39:0] step_frac;
+  logic [7:0]  step_ns;
+
+  // Configuration is registered before use; a change settles in three cycles.
+  always_ff @(posedge core_clk) begin
+    step_q           <= {cfg_period, 16'h0000} + {{16{cfg_rate_adj[31]}}, cfg_rate_adj};
+    step_load_q      <= 50'(step_q) * 50'(LOAD_LATENCY);
+    step_load_wrap_q <= WRAP_OFFSET + 31'(step_load_q[49:40]);
+  end
+
+  assign step_frac = step_q[39:0];
+  assign step_ns   = step_q[47:40];
+
+  // ==========================================================================
+  // West load and bus SET
+  // ==========================================================================
+
+  logic        west_strobe_q;
+  logic [95:0] west_value_q;
+  logic        load_request;
+  logic [95:0] load_source;
+  logic [40:0] load_frac_sum;
+  logic [30:0] load_ns_plain;
+  logic [30:0] load_ns_wrapped;
+
+  logic        load_q;
+  logic [47:0] load_sec_q;
+  logic        load_sec_carry_q;
+  logic [29:0] load_ns_q;
+  logic        load_ns_carry_q;
+  logic [39:0] load_frac_q;
+
+  // West input register
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      west_strobe_q <= 1'b0;
+    end else begin
+      west_strobe_q <= tod_load_strobe;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    west_value_q <= tod_load_value;
+  end
+
+  // The west load wins over a SET in the same cycle
+  assign load_request = west_strobe_q || set_strobe;
+  assign load_source  = west_strobe_q ? west_value_q : set_value;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      set_discarded <= 1'b0;
+    end else begin
+      set_discarded <= west_strobe_q && set_strobe;
+    end
+  end
+
+  // Loaded value advanced by the load latency
+  assign load_frac_sum   = {1'b0, load_source[15:0], 24'h000000} + {1'b0, step_load_q[39:0]};
+  assign load_ns_plain   = {1'b0, load_source[45:16]} + {21'b0, step_load_q[49:40]};
+  assign load_ns_wrapped = {1'b0, load_source[45:16]} + step_load_wrap_q;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      load_q <= 1'b0;
+    end else begin
+      load_q <= load_request;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    load_sec_q       <= load_source[95:48];
+    load_sec_carry_q <= load_ns_wrapped[30];
+    load_ns_q        <= load_ns_wrapped[30] ? load_ns_wrapped[29:0] : load_ns_plain[29:0];
+    load_ns_carry_q  <= load_frac_sum[40];
+    load_frac_q      <= load_frac_sum[39:0];
+  end
+
+  // ==========================================================================
+  // Accumulator
+  // ==========================================================================
+
+  // Carries into nanoseconds and seconds are registered and added one cycle
+  // later, so no path holds more than one 40-bit adder.
+  logic [47:0] sec_q;
+  logic        sec_carry_q;
+  logic [29:0] ns_q;
+  logic        ns_carry_q;
+  logic [39:0] frac_q;
+  logic [40:0] frac_sum;
+  logic [30:0] ns_plain;
+  logic [30:0] ns_wrapped;
+
+  assign frac_sum   = {1'b0, frac_q} + {1'b0, step_frac};
+  assign ns_plain   = {1'b0, ns_q} + {23'b0, step_ns} + {30'b0, ns_carry_q};
+  assign ns_wrapped = {1'b0, ns_q} + (WRAP_OFFSET | {23'b0, step_ns}) + {30'b0, ns_carry_q};
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      sec_q       <= '0;
+      sec_carry_q <= 1'b0;
+      ns_q        <= '0;
+      ns_carry_q  <= 1'b0;
+      frac_q      <= '0;
+    end else if (load_q) begin
+      sec_q       <= load_sec_q;
+      sec_carry_q <= load_sec_carry_q;
+      ns_q        <= load_ns_q;
+      ns_carry_q  <= load_ns_carry_q;
+      frac_q      <= load_frac_q;
+    end else begin
+      sec_q       <= sec_q + 48'(sec_carry_q);
+      sec_carry_q <= ns_wrapped[30];
+      ns_q        <= ns_wrapped[30] ? ns_wrapped[29:0] : ns_plain[29:0];
+      ns_carry_q  <= frac_sum[40];
+      frac_q      <= frac_sum[39:0];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      master_valid <= 1'b0;
+    end else if (load_q) begin
+      master_valid <= 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Master time with carries resolved
+  // ==========================================================================
+
+  logic [95:0] master_next;
+  logic [95:0] master_q;
+  logic        ns_rollover;
+
+  // A pending second and a nanosecond carry into 999,999,999 never come together.
+  assign ns_rollover = ns_carry_q && (ns_q == NS_LAST);
+
+  assign master_next[95:48] = sec_q + 48'(sec_carry_q || ns_rollover);
+  assign master_next[47:16] = ns_rollover ? 32'd0 : 32'(ns_q) + 32'(ns_carry_q);
+  assign master_next[15:0]  = frac_q[39:24];
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      master_q <= '0;
+    end else begin
+      master_q <= master_next;
+    end
+  end
+
+  // Snapshot of the master time in the strobe cycle
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      snapshot_value <= '0;
+    end else if (snapshot_strobe) begin
+      snapshot_value <= master_q;
+    end
+  end
+
+  // ==========================================================================
+  // Reload requests
+  // ==========================================================================
+
+  logic [23:0] interval_count_q;
+  logic [23:0] interval_cycles;
+  logic        periodic_request;
+  logic        reload_pending_q;
+  logic        step_pending_q;
+  logic [3:0]  hold_q;
+  logic        reload_issue;
+
+  // Periodic
+  assign interval_cycles  = (cfg_reload_interval < MIN_INTERVAL) ? MIN_INTERVAL : cfg_reload_interval;
+  assign periodic_request = (cfg_reload_interval != '0) && (interval_count_q == '0);
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      interval_count_q <= '0;
+    end else if (cfg_reload_interval == '0) begin
+      interval_count_q <= '0;
+    end else if (interval_count_q == '0) begin
+      interval_count_q <= interval_cycles - 24'd1;
+    end else begin
+      interval_count_q <= interval_count_q - 24'd1;
+    end
+  end
+
+  // Pending request, merged while the outputs are held
+  assign reload_issue = reload_pending_q && (hold_q == '0);
+
+  // Reset leaves one reload pending, with the master still invalid.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      reload_pending_q <= 1'b1;
+      step_pending_q   <= 1'b0;
+    end else begin
+      reload_pending_q <= (reload_pending_q && !reload_issue) || periodic_request || load_q;
+      step_pending_q   <= (step_pending_q && !reload_issue) || load_q;
+    end
+  end
+
+  // The reset value counts as a change, so the first reload also waits out the hold.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      hold_q <= 4'(HOLD_CYCLES - 1);
+    end else if (reload_issue) begin
+      hold_q <= 4'(HOLD_CYCLES - 1);
+    end else if (hold_q != '0) begin
+      hold_q <= hold_q - 4'd1;
+    end
+  end
+
+  // ==========================================================================
+  // Reload outputs
+  // ==========================================================================
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      tod_value  <= '0;
+      tod_valid  <= 1'b0;
+      tod_step   <= 1'b0;
+      tod_toggle <= 1'b0;
+    end else if (reload_issue) begin
+      tod_value  <= master_next;
+      tod_valid  <= master_valid;
+      tod_step   <= step_pending_q;
+      tod_toggle <= !tod_toggle;
+    end
+  end
+
+endmodule
