@@ -53,7 +53,10 @@ module tsu_cdc_fifo #(
   // Write side
   // ==========================================================================
 
-  // Core reset and read pointer in wr_clk
+  // Core reset and read pointer in wr_clk. Each side blocks and clears its
+  // pointer while the other side's raw reset is asserted. Pointer synchronizers
+  // have one stage more than the reset synchronizer, so the block always takes
+  // effect no later than a pointer cleared by the other side's reset.
   tsu_sync #(
     .WIDTH  (1),
     .STAGES (2)

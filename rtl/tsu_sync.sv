@@ -13,7 +13,7 @@ module tsu_sync #(
   output logic [WIDTH-1:0] q
 );
 
-  // Stage 0 takes the foreign signal; every stage feeds only the next one.
+  // Each stage feeds only the next one
   logic [STAGES-1:0][WIDTH-1:0] stage_q;
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -23,35 +23,36 @@ module tsu_tod_master (
   output logic        tod_toggle
 );
 
-  // 2^30 - 10^9: adding it carries out of 30 bits exactly when a sum reaches 10^9.
-  // Its low nine bits are zero, so an integer step below 512 ns can be ORed in.
+  // Adding 2^30 - 10^9 carries out of 30 bits exactly when a sum reaches 10^9.
+  // The offset has nine low zero bits, so an integer step below 512 ns is ORed in.
   localparam logic [30:0] WRAP_OFFSET   = 31'd73_741_824;
   localparam logic [29:0] NS_LAST       = 30'd999_999_999;
   localparam int          HOLD_CYCLES   = 16;
   localparam logic [23:0] MIN_INTERVAL  = 24'd32;
 
-  // Loads enter the accumulator this many cycles after the cycle that they stand for.
-  localparam int          LOAD_LATENCY  = 3;
+  // A loaded value stands for the cycle of its strobe and reaches the master
+  // time 2^LOAD_SHIFT cycles later, advanced by as many steps.
+  localparam int          LOAD_SHIFT    = 2;
 
   // ==========================================================================
   // Step per core cycle, in 2^-40 ns
   // ==========================================================================
 
   logic [47:0] step_q;
-  logic [49:0] step_load_q;
+  logic [49:0] step_load;
   logic [30:0] step_load_wrap_q;
   logic [39:0] step_frac;
   logic [7:0]  step_ns;
 
-  // Configuration is registered before use; a change settles in three cycles.
+  // Configuration is registered before use, so a change settles in two cycles.
   always_ff @(posedge core_clk) begin
     step_q           <= {cfg_period, 16'h0000} + {{16{cfg_rate_adj[31]}}, cfg_rate_adj};
-    step_load_q      <= 50'(step_q) * 50'(LOAD_LATENCY);
-    step_load_wrap_q <= WRAP_OFFSET + 31'(step_load_q[49:40]);
+    step_load_wrap_q <= WRAP_OFFSET + 31'(step_load[49:40]);
   end
 
   assign step_frac = step_q[39:0];
   assign step_ns   = step_q[47:40];
+  assign step_load = 50'(step_q) << LOAD_SHIFT;
 
   // ==========================================================================
   // West load and bus SET
@@ -61,8 +62,15 @@ module tsu_tod_master (
   logic [95:0] west_value_q;
   logic        load_request;
   logic [95:0] load_source;
+  logic [29:0] load_source_ns;
+
+  logic        source_q;
+  logic [47:0] source_sec_q;
+  logic [29:0] source_ns_q;
+  logic [15:0] source_frac_q;
+
   logic [40:0] load_frac_sum;
-  logic [30:0] load_ns_plain;
+  logic [29:0] load_ns_plain;
   logic [30:0] load_ns_wrapped;
 
   logic        load_q;
@@ -97,23 +105,40 @@ module tsu_tod_master (
     end
   end
 
-  // Loaded value advanced by the load latency
-  assign load_frac_sum   = {1'b0, load_source[15:0], 24'h000000} + {1'b0, step_load_q[39:0]};
-  assign load_ns_plain   = {1'b0, load_source[45:16]} + {21'b0, step_load_q[49:40]};
-  assign load_ns_wrapped = {1'b0, load_source[45:16]} + step_load_wrap_q;
+  // A nanosecond field above 999,999,999 loads as 999,999,999.
+  assign load_source_ns = (load_source[47:16] > 32'(NS_LAST)) ? NS_LAST : load_source[45:16];
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      source_q <= 1'b0;
+    end else begin
+      source_q <= load_request;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    source_sec_q  <= load_source[95:48];
+    source_ns_q   <= load_source_ns;
+    source_frac_q <= load_source[15:0];
+  end
+
+  // Source value advanced by the load latency
+  assign load_frac_sum   = {1'b0, source_frac_q, 24'h000000} + {1'b0, step_load[39:0]};
+  assign load_ns_plain   = source_ns_q + 30'(step_load[49:40]);
+  assign load_ns_wrapped = {1'b0, source_ns_q} + step_load_wrap_q;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
       load_q <= 1'b0;
     end else begin
-      load_q <= load_request;
+      load_q <= source_q;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    load_sec_q       <= load_source[95:48];
+    load_sec_q       <= source_sec_q;
     load_sec_carry_q <= load_ns_wrapped[30];
-    load_ns_q        <= load_ns_wrapped[30] ? load_ns_wrapped[29:0] : load_ns_plain[29:0];
+    load_ns_q        <= load_ns_wrapped[30] ? load_ns_wrapped[29:0] : load_ns_plain;
     load_ns_carry_q  <= load_frac_sum[40];
     load_frac_q      <= load_frac_sum[39:0];
   end
@@ -123,18 +148,18 @@ module tsu_tod_master (
   // ==========================================================================
 
   // Carries into nanoseconds and seconds are registered and added one cycle
-  // later, so no path holds more than one 40-bit adder.
+  // later, so no path holds more than one 40-bit adder. master_q resolves them.
   logic [47:0] sec_q;
   logic        sec_carry_q;
   logic [29:0] ns_q;
   logic        ns_carry_q;
   logic [39:0] frac_q;
   logic [40:0] frac_sum;
-  logic [30:0] ns_plain;
+  logic [29:0] ns_plain;
   logic [30:0] ns_wrapped;
 
   assign frac_sum   = {1'b0, frac_q} + {1'b0, step_frac};
-  assign ns_plain   = {1'b0, ns_q} + {23'b0, step_ns} + {30'b0, ns_carry_q};
+  assign ns_plain   = ns_q + 30'(step_ns) + 30'(ns_carry_q);
   assign ns_wrapped = {1'b0, ns_q} + (WRAP_OFFSET | {23'b0, step_ns}) + {30'b0, ns_carry_q};
 
   always_ff @(posedge core_clk) begin
@@ -153,7 +178,7 @@ module tsu_tod_master (
     end else begin
       sec_q       <= sec_q + 48'(sec_carry_q);
       sec_carry_q <= ns_wrapped[30];
-      ns_q        <= ns_wrapped[30] ? ns_wrapped[29:0] : ns_plain[29:0];
+      ns_q        <= ns_wrapped[30] ? ns_wrapped[29:0] : ns_plain;
       ns_carry_q  <= frac_sum[40];
       frac_q      <= frac_sum[39:0];
     end
