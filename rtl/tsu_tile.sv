@@ -86,7 +86,9 @@ module tsu_tile (
   output logic         ahb_hresp,
 
   input  logic         scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [79:0]  scan_in,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [79:0]  scan_out
 );
 

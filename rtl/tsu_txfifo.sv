@@ -59,6 +59,7 @@ module tsu_txfifo (
   logic         stale_c_q;
   logic         owed_c_q;
   logic         live_c_q;
+  logic         key_equal_q;
   logic [127:0] data_q;
 
   // Match result
@@ -88,7 +89,6 @@ module tsu_txfifo (
   logic         write_hits_c;
   logic         stale_c;
   logic         owed_c;
-  logic         key_equal;
   logic         hit_c;
   logic         at_head_c;
   logic         taken_at_head_c;
@@ -120,7 +120,9 @@ module tsu_txfifo (
   assign rec_write = rec_valid & rec_ready_q;
   assign overwrite = rec_write & full;
 
-  // Record write, then taken mark, then head probe, then search read
+  // Record write, then taken mark, then head probe, then search read.
+  // The head slot is probed after every head move, so that taken records are passed
+  // and an overwrite in a full FIFO always replaces a record that was not delivered.
   assign port_free       = ~rec_write & ~mark_q;
   assign need_probe      = ~head_known_q & ~empty;
   assign probe_in_flight = (valid_b_q & probe_b_q) | (valid_c_q & probe_c_q);
@@ -144,10 +146,7 @@ module tsu_txfifo (
   assign stale_c      = stale_c_q | write_hits_c;
   assign owed_c       = owed_c_q | (write_hits_c & search_c_q);
 
-  assign key_equal = (data_q[31:16] == match_key[15:0])
-                   & (data_q[7:4] == match_key[19:16])
-                   & (data_q[15:8] == match_key[27:20]);
-  assign hit_c     = valid_c_q & search_c_q & data_q[0] & key_equal;
+  assign hit_c = valid_c_q & search_c_q & live_c_q & key_equal_q;
 
   // Head status from any read of the head slot
   assign at_head_c       = valid_c_q & ~stale_c & ~empty & (addr_c_q == head_q[7:0]);
@@ -309,10 +308,14 @@ module tsu_txfifo (
     end
   end
 
+  // Key compare on the SRAM output, registered beside the data
   always_ff @(posedge core_gclk) begin
-    addr_b_q <= read_addr;
-    addr_c_q <= addr_b_q;
-    live_c_q <= sram_rdata[0];
+    addr_b_q    <= read_addr;
+    addr_c_q    <= addr_b_q;
+    live_c_q    <= sram_rdata[0];
+    key_equal_q <= (sram_rdata[31:16] == match_key[15:0])
+                 & (sram_rdata[7:4] == match_key[19:16])
+                 & (sram_rdata[15:8] == match_key[27:20]);
   end
 
   // Record data freezes on a hit and stays until the next search

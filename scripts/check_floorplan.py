@@ -62,6 +62,7 @@ def is_filler(inst):
 # ------------------------------------------------------------------------------
 def pin_places(block):
     die = block.getDieArea()
+    margin = block.getDbUnitsPerMicron()
     places = {}
     for bterm in block.getBTerms():
         if bterm.getSigType() in ("POWER", "GROUND"):
@@ -70,13 +71,13 @@ def pin_places(block):
             for box in bpin.getBoxes():
                 x = (box.xMin() + box.xMax()) / 2
                 y = (box.yMin() + box.yMax()) / 2
-                if y >= die.yMax() - 1:
+                if y >= die.yMax() - margin:
                     side = "north"
-                elif y <= die.yMin() + 1:
+                elif y <= die.yMin() + margin:
                     side = "south"
-                elif x <= die.xMin() + 1:
+                elif x <= die.xMin() + margin:
                     side = "west"
-                elif x >= die.xMax() - 1:
+                elif x >= die.xMax() - margin:
                     side = "east"
                 else:
                     side = "inside"
@@ -139,11 +140,23 @@ def next_stage(net):
 
 
 def output_port(net, ports):
-    if net is None:
-        return None
-    for bterm in net.getBTerms():
-        if bterm.getName() in ports:
-            return bterm.getName()
+    """The scan output port that this net reaches, through buffers and inverters."""
+    seen = set()
+    waiting = [net]
+    while waiting:
+        net = waiting.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for bterm in net.getBTerms():
+            if bterm.getName() in ports:
+                return bterm.getName()
+        for iterm in net.getITerms():
+            inst = iterm.getInst()
+            if iterm.isInputSignal() and re.match(r"^(BUF|INV|HB)", inst.getMaster().getName()):
+                for out in inst.getITerms():
+                    if out.isOutputSignal():
+                        waiting.append(out.getNet())
     return None
 
 

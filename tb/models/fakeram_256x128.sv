@@ -1,0 +1,31 @@
+// ============================================================================
+// fakeram_256x128.sv
+// SRAM model for the project's own simulations
+// ============================================================================
+
+// The kit's model ORs write data into the old word and does not parse in
+// Icarus, so the four-state and scan simulations use this one instead.
+module fakeram_256x128 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  logic [127:0] memory [256];
+
+  // Write and read
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
