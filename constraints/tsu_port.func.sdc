@@ -42,7 +42,9 @@ if {![info exists ::env(TSU_SCAN_EN_FREE)]} {
   set_case_analysis 0 [get_ports scan_en]
 } else {
   # Free in the flow, scan enable is a static test input: bounded by the
-  # shortest period, without hold checks.
+  # shortest period, without hold checks. The zero input delay only starts
+  # its paths.
+  set_input_delay 0.0 -clock core_clk [get_ports scan_en]
   set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_en]
   set_false_path -hold -from [get_ports scan_en]
 }
@@ -99,8 +101,10 @@ set crossing_bound $core_period
 
 # Configuration is static while a direction is enabled, the time of day is held
 # 16 core cycles around each toggle, and the raw resets enter reset
-# synchronizers, so each is bounded by the shortest period and has no hold check.
+# synchronizers, so each is bounded by the shortest period and has no hold
+# check. The zero input delay only starts their paths.
 set async_inputs [get_ports {cfg_* tod_* rx_rst_n tx_rst_n core_rst_n}]
+set_input_delay 0.0 -clock core_clk $async_inputs
 set_max_delay $crossing_bound -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 
@@ -126,10 +130,32 @@ set_false_path -hold -from $core_clocks -to [get_clocks {rx_clk tx_clk}]
 # ------------------------------------------------------------------------------
 # Scan ports
 # ------------------------------------------------------------------------------
-# The chains are shifted only in the shift mode. Here scan_in still reaches the
-# first flop's scan input and the last flop still drives scan_out, so both are
-# bounded by the shortest period, without hold checks.
-set_max_delay $crossing_bound -from [get_ports {scan_in[*]}]
-set_max_delay $crossing_bound -to   [get_ports {scan_out[*]}]
-set_false_path -hold -from [get_ports {scan_in[*]}]
-set_false_path -hold -to   [get_ports {scan_out[*]}]
+# Each chain holds the flops of one clock domain, so each scan port is timed
+# against the clock of the flop at its end of the chain, with half the core
+# period as its budget. A port that reaches no flop yet (an unstitched netlist)
+# is given core_clk.
+proc scan_port_clock {port} {
+  if {[get_property $port direction] eq "input"} {
+    set flops [get_fanout -from $port -endpoints_only -only_cells]
+  } else {
+    set flops [get_fanin -to $port -startpoints_only -only_cells]
+  }
+  foreach flop $flops {
+    foreach pin [get_pins -of_objects $flop] {
+      if {![get_property $pin is_register_clock]} continue
+      foreach clock [get_property $pin clocks] { return [get_name $clock] }
+    }
+  }
+  return core_clk
+}
+
+foreach port [get_ports {scan_in[*]}] {
+  set edge [at_mean_arrival [scan_port_clock $port]]
+  set_input_delay {*}$edge -max [expr {$core_period / 2}] $port
+  set_input_delay {*}$edge -min 0.0                       $port
+}
+foreach port [get_ports {scan_out[*]}] {
+  set edge [at_mean_arrival [scan_port_clock $port]]
+  set_output_delay {*}$edge -max [expr {$core_period / 2}] $port
+  set_output_delay {*}$edge -min 0.0                       $port
+}

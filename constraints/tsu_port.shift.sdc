@@ -41,34 +41,30 @@ set_load 10.0 [all_outputs]
 # Scan chains
 # ------------------------------------------------------------------------------
 # Each chain holds the flops of one clock domain, so each scan port is timed
-# against the clock that reaches the flops at its end of the chain. A port that
-# reaches no flop yet (an unstitched netlist) is given core_clk.
-set clock_of_source {rx_clk rx_clk tx_clk tx_clk core_clk core_clk core_gclk core_gclk}
-
-proc scan_port_clock {port clock_of_source} {
+# against the clock of the flop at its end of the chain. A port that reaches no
+# flop yet (an unstitched netlist) is given core_clk.
+proc scan_port_clock {port} {
   if {[get_property $port direction] eq "input"} {
-    set flops [all_fanout -from $port -endpoints_only -only_cells]
+    set flops [get_fanout -from $port -endpoints_only -only_cells]
   } else {
-    set flops [all_fanin -to $port -startpoints_only -only_cells]
+    set flops [get_fanin -to $port -startpoints_only -only_cells]
   }
   foreach flop $flops {
-    set clock_pin [get_pins -quiet [get_full_name $flop]/CLK]
-    if {$clock_pin eq ""} continue
-    foreach source [all_fanin -to $clock_pin -startpoints_only] {
-      set name [get_full_name $source]
-      if {[dict exists $clock_of_source $name]} { return [dict get $clock_of_source $name] }
+    foreach pin [get_pins -of_objects $flop] {
+      if {![get_property $pin is_register_clock]} continue
+      foreach clock [get_property $pin clocks] { return [get_name $clock] }
     }
   }
   return core_clk
 }
 
 foreach port [get_ports {scan_in[*]}] {
-  set edge [at_mean_arrival [scan_port_clock $port $clock_of_source]]
+  set edge [at_mean_arrival [scan_port_clock $port]]
   set_input_delay {*}$edge -max 2000.0 $port
   set_input_delay {*}$edge -min 0.0    $port
 }
 foreach port [get_ports {scan_out[*]}] {
-  set edge [at_mean_arrival [scan_port_clock $port $clock_of_source]]
+  set edge [at_mean_arrival [scan_port_clock $port]]
   set_output_delay {*}$edge -max 2000.0 $port
   set_output_delay {*}$edge -min 0.0    $port
 }
@@ -114,7 +110,9 @@ set crossing_bound 941.0
 
 # Configuration, time of day and raw resets are asynchronous to the port
 # clocks here too: bounded by the functional core period, without hold checks.
+# The zero input delay only starts their paths.
 set async_inputs [get_ports {cfg_* tod_* rx_rst_n tx_rst_n core_rst_n}]
+set_input_delay 0.0 -clock core_clk $async_inputs
 set_max_delay $crossing_bound -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
 

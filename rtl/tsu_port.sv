@@ -4,7 +4,7 @@
 // ============================================================================
 
 module tsu_port #(
-  parameter int HEADER_BYTES = 128
+  parameter int HEADER_BYTES = 96
 ) (
   input  logic         rx_clk,
   input  logic         rx_rst_n,

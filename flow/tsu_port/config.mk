@@ -14,12 +14,16 @@ export PLATFORM    = asap7
 # ------------------------------------------------------------------------------
 PORT_RTL_DIR ?= $(PROJECT)/rtl
 PORT_MODULES ?= tsu_port tsu_tap tsu_tod_counter tsu_capture tsu_parser tsu_result \
-                tsu_cdc_fifo tsu_sync tsu_reset_sync tsu_clock_gate
-HEADER_BYTES ?= 128
+                tsu_cdc_fifo tsu_sync tsu_reset_sync
+HEADER_BYTES ?= 96
+
+PORT_FUNC_SDC ?= $(PROJECT)/constraints/tsu_port.func.sdc
 
 export VERILOG_FILES      = $(wildcard $(foreach module,$(PORT_MODULES),$(PORT_RTL_DIR)/$(module).sv))
 export VERILOG_TOP_PARAMS = HEADER_BYTES $(HEADER_BYTES)
-export SDC_FILE           = $(PROJECT)/constraints/tsu_port.func.sdc
+export SDC_FILE           = $(PORT_FUNC_SDC)
+export GATE_SDC_FILES     = $(PORT_FUNC_SDC) $(PROJECT)/constraints/tsu_port.shift.sdc
+export COMMON_FLOW
 
 # The flow times scan_en free, so that shift paths get hold repair; sign-off holds it per mode.
 export TSU_SCAN_EN_FREE = 1
@@ -48,8 +52,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 # Floorplan
 # ------------------------------------------------------------------------------
 # Outline from flow/tsu_port/outline.tcl on the synthesized netlist (58% on the scan netlist, 1.2:1).
-PORT_DIE_AREA  ?= 0 0 108.864 90.720
-PORT_CORE_AREA ?= 1.296 1.080 107.568 89.640
+PORT_DIE_AREA  ?= 0 0 114.912 96.120
+PORT_CORE_AREA ?= 1.296 1.080 113.616 95.040
 export DIE_AREA  = $(PORT_DIE_AREA)
 export CORE_AREA = $(PORT_CORE_AREA)
 
@@ -60,19 +64,32 @@ export FOOTPRINT_TCL      = $(PORT_FLOW)/pins.tcl
 export PDN_TCL            = $(PORT_FLOW)/pdn.tcl
 export POST_FLOORPLAN_TCL = $(PORT_FLOW)/post_floorplan.tcl
 
+# ------------------------------------------------------------------------------
+# Scan (flow/common/scan.tcl)
+# ------------------------------------------------------------------------------
+# Domains name the clock ports whose flops share chains. Flops fed straight
+# from an asynchronous port or another domain, and the stages behind them,
+# are synchronizers and stay out of the chains.
+SCAN_INDICES = 0 1 2 3 4 5 6 7 8 9 10 11 12 13 14 15
+
+export SCAN_DOMAINS     = rx:rx_clk tx:tx_clk core:core_clk,core_gclk
 export SCAN_ASYNC_PORTS = cfg_* tod_* rx_rst_n tx_rst_n core_rst_n scan_en
 export SCAN_EXCLUDE     =
-export SCAN_CHAIN_COUNT = 16
+export SCAN_IN_PORTS    = $(foreach index,$(SCAN_INDICES),scan_in[$(index)])
+export SCAN_OUT_PORTS   = $(foreach index,$(SCAN_INDICES),scan_out[$(index)])
 export SCAN_CHAIN_LIMIT = 600
 export SCAN_CHAIN_FILE  = $(WORK_HOME)/scan_chains.txt
+export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
 
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+# Above the 59% that the scan netlist and taps fill, leaving room for repair buffers.
 export PLACE_DENSITY          = 0.66
 export POST_GLOBAL_PLACE_TCL  = $(PORT_FLOW)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL  = $(PORT_FLOW)/post_detail_place.tcl
 
 # ------------------------------------------------------------------------------
 # Timing repair

@@ -21,10 +21,11 @@ ORFS = $(MAKE) --no-print-directory -C $(PROJECT) -f $(FLOW_HOME)/Makefile \
        NUM_CORES=$(NUM_CORES) \
        DONT_USE_CELLS='$(DONT_USE)'
 
-OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+OPENROAD   = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+PYTHON_EXE ?= /opt/eda/bin/python
 
 .PHONY: tsu_port-synth tsu_port-outline tsu_port-floorplan tsu_port-place \
-        tsu_port-ci-place tsu_port-timing tsu_port-clean
+        tsu_port-ci-place tsu_port-early tsu_port-timing tsu_port-picture tsu_port-clean
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -33,7 +34,7 @@ tsu_port-synth:
 	$(ORFS) synth
 
 tsu_port-outline: tsu_port-synth
-	$(ORFS) run RUN_SCRIPT=$(PORT_FLOW)/outline.tcl
+	$(ORFS) run RUN_SCRIPT=$(PORT_FLOW)/outline.tcl RUN_LOG_NAME_STEM=outline
 
 tsu_port-floorplan:
 	$(ORFS) floorplan
@@ -46,8 +47,30 @@ tsu_port-place:
 tsu_port-ci-place:
 	$(ORFS) 3_3_place_gp
 
+# ------------------------------------------------------------------------------
+# Checks and reports
+# ------------------------------------------------------------------------------
+# Sign-off's early checks (constraints and taps) on the placed database.
+tsu_port-early:
+	cd $(PROJECT) && signoff run signoff/tsu_port.toml --early $(BUILD)/results/3_place.odb
+
+# Slow-corner timing of the placed database in both modes.
+TIMING_DB ?= 3_place.odb
+
 tsu_port-timing:
-	$(ORFS) run RUN_SCRIPT=$(PORT_FLOW)/report_timing.tcl
+	$(ORFS) run RUN_SCRIPT=$(PORT_FLOW)/report_timing.tcl RUN_LOG_NAME_STEM=timing_func \
+	  TIMING_DB=$(TIMING_DB) TIMING_SDC=$(PROJECT)/constraints/tsu_port.func.sdc
+	$(ORFS) run RUN_SCRIPT=$(PORT_FLOW)/report_timing.tcl RUN_LOG_NAME_STEM=timing_shift \
+	  TIMING_DB=$(TIMING_DB) TIMING_SDC=$(PROJECT)/constraints/tsu_port.shift.sdc
+
+PICTURE_DB ?= 3_place.odb
+
+tsu_port-picture:
+	RESULTS_DIR=$(BUILD)/results PICTURE_DB=$(PICTURE_DB) PICTURE_BOXES=$(BUILD)/reports/picture.boxes \
+	  COMMON_FLOW=$(PROJECT)/flow/common SCAN_DOMAINS='rx:rx_clk tx:tx_clk core:core_clk,core_gclk' \
+	  $(OPENROAD) $(PORT_FLOW)/picture.tcl
+	$(PYTHON_EXE) $(PORT_FLOW)/picture.py $(BUILD)/reports/picture.boxes \
+	  $(BUILD)/reports/$(basename $(PICTURE_DB)).png
 
 tsu_port-clean:
 	rm -rf $(BUILD)/results $(BUILD)/logs $(BUILD)/reports $(BUILD)/objects $(BUILD)/scan_chains.txt

@@ -20,7 +20,14 @@ set margin_y 1.08
 # Cell area on the scan netlist
 # ------------------------------------------------------------------------------
 set block [ord::get_db_block]
-set scan_area [ord::dbu_to_microns [ord::dbu_to_microns [[[ord::get_db] findMaster $scan_master] getArea]]]
+set dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+
+proc master_area {master} {
+  global dbu
+  expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+set scan_area [master_area [[ord::get_db] findMaster $scan_master]]
 
 set flops       0
 set cells       0
@@ -28,7 +35,7 @@ set flop_area   0.0
 set other_area  0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set area [ord::dbu_to_microns [ord::dbu_to_microns [$master getArea]]]
+  set area [master_area $master]
   incr cells
   if {[regexp {^(DFF|SDF)} [$master getName]]} {
     incr flops
