@@ -138,7 +138,7 @@ wire order. Byte 0 of the frame is the first byte of the destination address
 (DA), which is byte 0 of column c+1 when the /S/ is in column c, or byte 0 of
 column 0 of the next valid word when c = 3.
 
-The header window holds frame bytes 0 to HEADER_BYTES-1 (HEADER_BYTES = 128).
+The header window holds frame bytes 0 to HEADER_BYTES-1 (HEADER_BYTES = 96).
 The window ends at the first of the following:
 
 - the word holding frame byte HEADER_BYTES-1,
@@ -230,10 +230,13 @@ The PTP header is 34 bytes. The parser takes messageType from byte 0 bits
 is not cut, and its whole PTP header lies inside the window and before the
 frame's end. An event message is a PTP frame with messageType 0 to 3.
 
-The deepest stack of two VLAN tags, three MPLS labels, IPv6 and UDP places the
-PTP header at bytes 82 to 115, inside the 128-byte window. IPv4 headers with
-options can push the PTP header past the window, and such frames are not
-parsed.
+The PTP header must end by byte 95. Every stack with IPv4 without options fits,
+up to two VLAN tags and three MPLS labels (PTP header at bytes 62 to 95). IPv6
+fits only directly after the Ethernet header (bytes 62 to 95). IPv6 behind a
+VLAN tag or an MPLS label, and IPv4 with options behind the deepest stacks,
+place the PTP header past the window, and such frames are not parsed. The
+deepest stack of two VLAN tags, three labels, IPv6 and UDP places the PTP
+header at bytes 82 to 115.
 
 
 5 Results

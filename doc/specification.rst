@@ -11,7 +11,7 @@ Papeete-TSU is the PTP timestamp and event-classifier tile of a 25.6 Tb/s
 switch. One tile serves a group of four 200GbE ports, and the chip carries 32
 tiles. For each port the tile taps the 256-bit receive and transmit PCS words,
 finds the start of every frame, stamps it with the port's time of day, parses
-the first 128 bytes of the frame for PTP and passes a 128-bit result into the
+the first 96 bytes of the frame for PTP and passes a 128-bit result into the
 1.0625 GHz core clock. Receive results leave the tile as rx tags. Transmit
 results for PTP event messages are stored in one SRAM FIFO per port, where the
 host finds them by sequenceId over AHB-Lite. What is seen at the ports and
@@ -160,9 +160,12 @@ before the next use:
 
 The deepest stack (two VLAN tags, three labels, IPv6, UDP) places sequenceId
 at bytes 112 and 113. The header window depth is the parameter HEADER_BYTES,
-a multiple of 8 from 96 to 160, planned at 128. A depth of 96 would not reach
-that stack. The depth changes only the deepest stack parsed, not the
-throughput.
+a multiple of 8 from 96 to 160, planned at 128 and set to 96 after trial
+synthesis. The trial synthesis of the partition gave 41,430 cells at 96 bytes,
+43,045 at 128 and 43,702 at 160, so 96 comes nearest the planned 24,000 cells.
+At 96 bytes IPv6 is parsed only directly after the Ethernet header, and every
+IPv4 stack without options is parsed. The depth changes only the deepest stack
+parsed, not the throughput.
 
 3.3 Crossing FIFOs and Latency
 ------------------------------
