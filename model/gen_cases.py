@@ -188,19 +188,22 @@ def deep_stacks(header_bytes):
                 encoder.frame(model.build_frame(**stack), name="d%d" % len(stacks))
                 stacks.append(stack)
 
-    # header ending past the window
-    for ihl in (14, 15):
+    # headers ending at the last window byte and just past it, for either depth
+    for ihl in (5, 6, 13, 14, 15):
         stack = dict(vlans=(0x88A8, 0x8100), mpls=3, l3="ipv4", ihl=ihl, message_type=0,
                      domain=7, sequence_id=numbers.next(), length=200)
         encoder.frame(model.build_frame(**stack), name="d%d" % len(stacks))
-        stacks.append(None)
+        stacks.append(stack)
     encoder.idle(4)
     expect = encoder.finish()
     check(expect, stacks, encoder)
-    for entry in expect[:48]:
-        assert entry["fields"] is not None, entry["name"]
-    for entry in expect[48:]:
-        assert entry["fields"] is None, entry["name"]
+    for entry in expect:
+        fits = True
+        data = encoder.frames[expect.index(entry)]["data"]
+        full = model.parse(data)
+        if full is None or full["ptp_offset"] + 34 > header_bytes:
+            fits = False
+        assert (entry["fields"] is not None) == fits, entry["name"]
     return encoder, expect
 
 
@@ -243,7 +246,7 @@ def window_cut(header_bytes):
     encoder.frame(ptp(), name="after_no_t_long")
     encoder.idle(2)
     for column in range(4):
-        encoder.frame(ptp(length=96), end="none", column=column, name="no_t_start%d" % column)
+        encoder.frame(ptp(length=88), end="none", column=column, name="no_t_start%d" % column)
         encoder.frame(ptp(length=80, l3="ipv6"), name="start_in_window%d" % column)
         encoder.idle(1)
 
@@ -262,7 +265,7 @@ def window_cut(header_bytes):
     encoder.frame(ptp(length=96, l3="ipv4")[:88], end="none", column=0, name="cut_ordered_set")
     encoder.ordered_set()
     encoder.idle(1)
-    encoder.frame(ptp(length=160), end="E", column=2, name="error_after_window")
+    encoder.frame(ptp(length=200), end="E", column=2, name="error_after_window")
     encoder.idle(2)
     encoder.ordered_set()
     encoder.idle(1)
@@ -423,7 +426,8 @@ def write_stream(directory, name, encoder, expect, header_bytes):
 
     lines = header(name, "expect", header_bytes)
     lines.append("// fields: [127:104] start line, [103:80] window end line, [79:76] column,")
-    lines.append("// [75] am hit, [74] tx record, [73] window cut, [63:32] length, [31:0] result")
+    lines.append("// [75] am hit, [74] tx record, [73] window cut, [71:48] last line, [47:32] length,")
+    lines.append("// [31:0] result")
     lines.append("%032x" % len(expect))
     lines += [model.expect_line(entry) for entry in expect]
     with open(os.path.join(directory, name + ".expect.hex"), "w") as handle:

@@ -4,7 +4,7 @@
 
 import random
 
-HEADER_BYTES = 128
+HEADER_BYTES = 96
 NS_PER_SECOND = 10**9
 FRACTION_ONE = 1 << 16
 
@@ -398,10 +398,14 @@ class Encoder:
         window = record["data"][:min(record["received"], self.header_bytes)]
         fields = None if cut else parse(window)
         am_hit = column == 3 and (word + 1) in self.am_words
+        last_block = start + record["received"] // 8
+        if record["end"] != "none":
+            last_block += 1
         return {
             "name": record["name"],
             "start_line": self.line_of_word[word],
             "end_line": self.line_of_word[end_block // 4],
+            "last_line": self.line_of_word[last_block // 4],
             "column": column,
             "am_hit": 1 if am_hit else 0,
             "record": 1 if fields is not None and fields["event"] else 0,
@@ -429,7 +433,8 @@ def expect_line(entry):
     value |= entry["am_hit"] << 75
     value |= entry["record"] << 74
     value |= entry["cut"] << 73
-    value |= (entry["length"] & 0xFFFFFFFF) << 32
+    value |= entry["last_line"] << 48
+    value |= (entry["length"] & 0xFFFF) << 32
     value |= entry["result"]
     return "%032x" % value
 

@@ -71,7 +71,20 @@ module tsu_tod_counter (
     toggle_seen_q <= toggle_sync;
   end
 
-  assign detect = toggle_sync ^ toggle_seen_q;
+  // A toggle that changed while the clock was stopped in reset reaches the
+  // synchronizer output as the reset ends. Detection starts three cycles after
+  // release, so that change is taken as history and not as a stale reload.
+  logic [1:0] settle_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle_q <= '0;
+    end else if (settle_q != 2'd3) begin
+      settle_q <= settle_q + 2'd1;
+    end
+  end
+
+  assign detect = (toggle_sync ^ toggle_seen_q) && (settle_q == 2'd3);
 
   // Capture the held master value (edge 3)
   logic        reference_valid_q;

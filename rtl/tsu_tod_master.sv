@@ -30,9 +30,10 @@ module tsu_tod_master (
   localparam int          HOLD_CYCLES   = 16;
   localparam logic [23:0] MIN_INTERVAL  = 24'd32;
 
-  // A loaded value stands for the cycle of its strobe and reaches the master
-  // time 2^LOAD_SHIFT cycles later, advanced by as many steps.
-  localparam int          LOAD_SHIFT    = 2;
+  // A loaded value stands for the second cycle after the edge that samples its
+  // strobe, and reaches the accumulator two cycles after that, so it is
+  // advanced by 2^LOAD_SHIFT steps.
+  localparam int          LOAD_SHIFT    = 1;
 
   // ==========================================================================
   // Step per core cycle, in 2^-40 ns

@@ -30,7 +30,7 @@ module tsu_tile_tb;
   localparam longint HCLK_PERIOD_FS = 4000000;
 
   // master step matching the bench core period: 0.941 ns in 2^-24 ns
-  localparam logic [31:0] TOD_PERIOD_BENCH = 32'h00F0_E460;
+  localparam logic [31:0] TOD_PERIOD_BENCH = 32'h00F0_E560;
 
   // latency bound: 7 rx clock plus 5 core clock cycles
   localparam real TAG_LATENCY_BOUND_NS = 7 * 1.28 + 5 * 0.941;
@@ -290,17 +290,25 @@ module tsu_tile_tb;
   task automatic fail(input string message);
     mismatches++;
     $display("[%0t] MISMATCH %s", $time, message);
-    if (mismatches >= 25)
-      finish_bench();
   endtask
 
+  initial begin
+    wait (mismatches >= 25);
+    finish_bench();
+  end
+
+  bit bench_over = 1'b0;
+
   task automatic finish_bench();
-    if (mismatches == 0) begin
+    if (bench_over)
+      return;
+    bench_over = 1'b1;
+    if (mismatches == 0)
       $display("BENCH PASS");
-      $finish;
+    else begin
+      $display("BENCH FAIL");
+      $error("%s: %0d mismatches", test_name, mismatches);
     end
-    $display("BENCH FAIL");
-    $error("%s: %0d mismatches", test_name, mismatches);
     $finish;
   endtask
 
@@ -414,16 +422,15 @@ module tsu_tile_tb;
   bit frame_end_known [LANES][MAX_FRAMES];
   bit frame_droppable [LANES][MAX_FRAMES];
   bit frame_received [LANES][MAX_FRAMES];
-  bit frame_absolute_ok [LANES][MAX_FRAMES];
+  bit frame_forbidden [LANES][MAX_FRAMES];
   bit lane_drop_mode [LANES];
-  bit lane_absolute_off [LANES];
+  bit lane_forbid_mode [LANES];
 
   // play commands
   int command_stream [LANES];
   int command_first [LANES];
   int command_lines [LANES];
   bit command_busy [LANES];
-  bit command_abort [LANES];
 
   task automatic lane_posedge(input int lane);
     case (lane)
@@ -477,18 +484,9 @@ module tsu_tile_tb;
       ending.delete();
 
       lane_negedge(lane);
-      if (command_abort[lane]) begin
-        command_abort[lane] = 1'b0;
-        command_busy[lane] = 1'b0;
-        remaining = 0;
+      if (remaining == 0 && command_busy[lane] && command_lines[lane] > 0) begin
         waiting.delete();
         waiting_line.delete();
-      end
-      if (remaining == 0 && command_busy[lane] && command_lines[lane] > 0) begin
-        if (command_stream[lane] != stream) begin
-          waiting.delete();
-          waiting_line.delete();
-        end
         stream = command_stream[lane];
         line = command_first[lane] % stream_lines[stream];
         remaining = command_lines[lane];
@@ -509,10 +507,11 @@ module tsu_tile_tb;
                && expect_start(stream_expect(stream, next_frame)) == line) begin
           int serial = lane_frames[lane] % MAX_FRAMES;
           frame_info[lane][serial] = stream_expect(stream, next_frame);
-          frame_droppable[lane][serial] = lane_drop_mode[lane];
+          frame_droppable[lane][serial] = lane_drop_mode[lane] || lane_forbid_mode[lane];
+          frame_forbidden[lane][serial] = lane_forbid_mode[lane];
           frame_received[lane][serial] = 1'b0;
           frame_end_known[lane][serial] = 1'b0;
-          frame_absolute_ok[lane][serial] = !lane_absolute_off[lane];
+          frame_edge[lane][serial] = 0;
           started.push_back(serial);
           waiting.push_back(serial);
           waiting_line.push_back(expect_end(frame_info[lane][serial]));
@@ -549,9 +548,8 @@ module tsu_tile_tb;
       lane_frames[l] = 0;
       lane_checked[l] = 0;
       lane_drop_mode[l] = 1'b0;
-      lane_absolute_off[l] = 1'b0;
+      lane_forbid_mode[l] = 1'b0;
       command_busy[l] = 1'b0;
-      command_abort[l] = 1'b0;
       command_lines[l] = 0;
       #0.001;
       lane_driver(l);
@@ -559,6 +557,7 @@ module tsu_tile_tb;
   end
 
   task automatic play(input int lane, input int stream, input int first_line, input int lines);
+    wait (!command_busy[lane]);
     command_stream[lane] = stream;
     command_first[lane] = first_line;
     command_lines[lane] = lines;
@@ -577,6 +576,37 @@ module tsu_tile_tb;
     return expect_start(stream_expect(stream, frame % stream_frames[stream]));
   endfunction
 
+  function automatic int expect_last(input logic [127:0] entry);
+    return int'(entry[71:48]);
+  endfunction
+
+  // first frame at or after frame whose start word no earlier frame reaches
+  function automatic int clean_frame(input int stream, input int frame);
+    int f = frame % stream_frames[stream];
+    while (f > 0 && f < stream_frames[stream]
+           && expect_start(stream_expect(stream, f)) <= expect_last(stream_expect(stream, f - 1)))
+      f++;
+    return f % stream_frames[stream];
+  endfunction
+
+  // one whole pass of a stream, starting at a frame near first
+  task automatic play_rotated(input int lane, input int stream, input int first);
+    play(lane, stream, frame_line(stream, clean_frame(stream, first)), stream_lines[stream]);
+  endtask
+
+  // Plays at least count frames from first and stops at a frame boundary
+  // that no frame crosses, so that no frame is cut short.
+  task automatic play_frames(input int lane, input int stream, input int frame, input int count);
+    int first = clean_frame(stream, frame);
+    int last = first + count;
+    int end_line;
+    while (last < stream_frames[stream]
+           && expect_start(stream_expect(stream, last)) <= expect_last(stream_expect(stream, last - 1)))
+      last++;
+    end_line = last < stream_frames[stream] ? expect_start(stream_expect(stream, last)) : stream_lines[stream];
+    play(lane, stream, frame_line(stream, first), end_line - frame_line(stream, first));
+  endtask
+
   task automatic wait_lanes();
     for (int l = 0; l < LANES; l++)
       wait (!command_busy[l]);
@@ -586,18 +616,34 @@ module tsu_tile_tb;
   // Master time model
   // ==========================================================================
 
-  // Master value at a point in time, from the last west load. The load takes
-  // effect LOAD_DELAY core edges after the edge that samples the strobe.
-  localparam int LOAD_DELAY = 2;
+  // Master value at a point in time, from the loads seen so far. A load
+  // sampled at edge e is held in the cycle after edge e+1, so the master
+  // equals the loaded value at edge e+1 and advances linearly from there.
+  localparam int LOAD_DELAY = 1;
 
-  logic [95:0] master_origin = '0;
-  realtime master_origin_time = 0;
+  logic [95:0] origin_value [$];
+  realtime origin_time [$];
+  realtime step_time [$];
   bit master_known = 1'b0;
 
   function automatic logic [127:0] master_units(input realtime at);
-    longint elapsed = longint'((at - master_origin_time) * 65536.0);
-    return tod_units(master_origin) + 128'(elapsed);
+    int index = 0;
+    longint elapsed;
+    if (origin_value.size() == 0)
+      return '0;
+    for (int i = 0; i < origin_value.size(); i++)
+      if (origin_time[i] <= at)
+        index = i;
+    elapsed = longint'((at - origin_time[index]) * 65536.0);
+    return tod_units(origin_value[index]) + 128'(elapsed);
   endfunction
+
+  task automatic forget_master();
+    origin_value.delete();
+    origin_time.delete();
+    step_time.delete();
+    master_known = 1'b0;
+  endtask
 
   // the strobe is driven at a falling edge and sampled at the next rising one
   task automatic west_load(input logic [95:0] value);
@@ -605,12 +651,39 @@ module tsu_tile_tb;
     tod_load_value <= value;
     tod_load_strobe <= 1'b1;
     @(posedge core_clk);
-    master_origin = value;
-    master_origin_time = $realtime + LOAD_DELAY * 0.941;
+    origin_value.push_back(value);
+    origin_time.push_back($realtime + LOAD_DELAY * 0.941);
+    step_time.push_back($realtime);
     master_known = 1'b1;
     @(negedge core_clk);
     tod_load_strobe <= 1'b0;
   endtask
+
+  // west load of the present master time plus a step
+  task automatic west_step(input longint step_units);
+    realtime effective;
+    logic [95:0] value;
+    @(negedge core_clk);
+    effective = $realtime + 0.4705 + LOAD_DELAY * 0.941;
+    value = units_tod(master_units(effective) + 128'(step_units));
+    tod_load_value <= value;
+    tod_load_strobe <= 1'b1;
+    @(posedge core_clk);
+    origin_value.push_back(value);
+    origin_time.push_back($realtime + LOAD_DELAY * 0.941);
+    step_time.push_back($realtime);
+    @(negedge core_clk);
+    tod_load_strobe <= 1'b0;
+  endtask
+
+  // The accuracy bound is not kept between a master step and the step
+  // reload, which reaches every port within 50 ns.
+  function automatic bit near_step(input realtime at);
+    foreach (step_time[i])
+      if (at > step_time[i] - 2.0 && at < step_time[i] + 50.0)
+        return 1'b1;
+    return 1'b0;
+  endfunction
 
   // ==========================================================================
   // Rx tag monitors
@@ -628,7 +701,7 @@ module tsu_tile_tb;
   // ts_valid: 0 expect low, 1 expect high, 2 low then high
   int lane_tsv_mode [LANES];
   bit lane_tsv_seen_high [LANES];
-  // lost: 0 expect low, 1 either
+  // lost: 0 expect low, 1 either, 2 either on the next result only
   int lane_lost_mode [LANES];
 
   int tags_taken [4];
@@ -659,10 +732,6 @@ module tsu_tile_tb;
     end
   end
 
-  function automatic longint lane_period_units(input int lane);
-    return longint'(PORT_PERIOD);
-  endfunction
-
   function automatic longint capture_offset(input int lane, input int column, input bit am_hit);
     longint offset = longint'(column + 1) * longint'(COLUMN_STEP);
     offset += longint'($signed(lane_latency[lane]));
@@ -689,14 +758,15 @@ module tsu_tile_tb;
         lane_reference_column[lane] = column;
         lane_reference_am[lane] = am_hit;
       end else begin
-        longint expected = (frame_edge[lane][serial] - lane_reference_edge[lane]) * lane_period_units(lane)
+        longint expected = (frame_edge[lane][serial] - lane_reference_edge[lane]) * longint'(PORT_PERIOD)
             + capture_offset(lane, column, am_hit)
             - capture_offset(lane, lane_reference_column[lane], lane_reference_am[lane]);
         longint seen = units_difference(stamp, lane_reference_ts[lane]);
         if (seen != expected)
           fail($sformatf("%s: timestamp difference %0d, expected %0d (2^-16 ns)", what, seen, expected));
       end
-    end else if (lane_ts_mode[lane] == 2 && master_known && frame_absolute_ok[lane][serial]) begin
+    end else if (lane_ts_mode[lane] == 2 && master_known
+                 && !near_step(frame_time[lane][serial])) begin
       realtime sample = frame_time[lane][serial] + real'(lane_period_fs(lane)) * 1.0e-6;
       logic [127:0] reference = master_units(sample) + 128'(capture_offset(lane, column, am_hit));
       longint error_units = longint'(tod_units(stamp) - reference);
@@ -724,6 +794,8 @@ module tsu_tile_tb;
     endcase
     if (lane_lost_mode[lane] == 0 && result[3])
       fail($sformatf("%s: lost set", what));
+    if (lane_lost_mode[lane] == 2)
+      lane_lost_mode[lane] = 0;
   endtask
 
   function automatic bit fields_match(input logic [127:0] info, input logic [127:0] result);
@@ -734,8 +806,10 @@ module tsu_tile_tb;
     int serial = lane_checked[port];
     string what;
     while (serial < lane_frames[port] && frame_droppable[port][serial % MAX_FRAMES]
-           && !fields_match(frame_info[port][serial % MAX_FRAMES], tag))
+           && !(fields_match(frame_info[port][serial % MAX_FRAMES], tag) && tag[0]))
       serial++;
+    if (serial < lane_frames[port] && frame_forbidden[port][serial % MAX_FRAMES])
+      fail($sformatf("rx port %0d frame %0d: result for a frame that must give none", port, serial));
     if (serial >= lane_frames[port]) begin
       fail($sformatf("rx port %0d: tag %h with no frame presented", port, tag));
       return;
@@ -766,17 +840,32 @@ module tsu_tile_tb;
       logic valid;
       logic ready;
       logic [127:0] data;
+      logic held = 1'b0;
+      logic [127:0] held_data;
+      int quiet = 0;
       forever begin
         @(negedge core_clk);
         valid = rx_tag_valid[p];
-        ready = rx_tag_ready[p];
         data = rx_tag_data[p];
         if (tag_idle_required[p] && valid !== 1'b0)
           fail($sformatf("rx port %0d: tag valid %b while it must be idle", p, valid));
+
+        // a waiting tag stays unchanged unless a reset withdraws it
+        if (!core_rst_n || !rx_rst_n[p])
+          quiet = 8;
+        else if (quiet > 0)
+          quiet--;
+        if (held && quiet == 0 && (valid !== 1'b1 || data !== held_data))
+          fail($sformatf("rx port %0d: waiting tag withdrawn or changed", p));
+
+        // ready changes at falling edges, so it is read at the rising one
         @(posedge core_clk);
+        ready = rx_tag_ready[p];
+        held = valid === 1'b1 && ready !== 1'b1;
+        held_data = data;
         if (valid === 1'b1 && ready === 1'b1)
           check_tag(p, data, $realtime);
-        else if (core_rst_n && valid !== 1'b0 && valid !== 1'b1 && !tag_idle_required[p])
+        else if (core_rst_n && quiet == 0 && valid !== 1'b0 && valid !== 1'b1)
           fail($sformatf("rx port %0d: tag valid unknown", p));
       end
     end
@@ -790,9 +879,18 @@ module tsu_tile_tb;
                        expect_start(frame_info[port][serial % MAX_FRAMES])));
   endtask
 
+  // Results that a reset may discard: tags not yet taken, and records of
+  // frames loaded in the last 100 ns.
   task automatic drop_pending(input int lane);
-    for (int serial = lane_checked[lane]; serial < lane_frames[lane]; serial++)
-      frame_droppable[lane][serial % MAX_FRAMES] = 1'b1;
+    if (lane < 4) begin
+      for (int serial = lane_checked[lane]; serial < lane_frames[lane]; serial++)
+        frame_droppable[lane][serial % MAX_FRAMES] = 1'b1;
+    end else begin
+      for (int serial = lane_frames[lane] - 1; serial >= 0 && serial >= lane_frames[lane] - 64; serial--)
+        if (frame_time[lane][serial % MAX_FRAMES] > $realtime - 100.0
+            || frame_edge[lane][serial % MAX_FRAMES] == 0)
+          frame_droppable[lane][serial % MAX_FRAMES] = 1'b1;
+    end
   endtask
 
   // ==========================================================================
@@ -800,56 +898,120 @@ module tsu_tile_tb;
   // ==========================================================================
 
   int bus_cycles_limit = 2000;
+  bit bus_strict = 1'b1;
 
-  // One single transfer without pipelining. Signals change at the falling
-  // edge of hclk and the response is read there, before the rising edge that
-  // ends the data phase.
+  // Every transfer goes through one server process, so that the protocol
+  // code is expanded once and not at every call site.
+  bit bus_request = 1'b0;
+  bit bus_request_now;
+  bit bus_request_write;
+  logic [11:0] bus_request_address;
+  logic [31:0] bus_request_wdata;
+  logic [2:0] bus_request_size;
+  logic [1:0] bus_request_trans;
+  logic [31:0] bus_response_data;
+  bit bus_response_error;
+
+  // one transfer, starting at the next falling edge of hclk
   task automatic bus(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                      input logic [2:0] size, input logic [1:0] trans,
                      output logic [31:0] rdata, output bit error);
-    int cycles = 0;
-    bit first_error_cycle = 1'b0;
-    @(negedge hclk);
-    ahb_hsel <= 1'b1;
-    ahb_haddr <= address;
-    ahb_htrans <= trans;
-    ahb_hwrite <= write;
-    ahb_hsize <= size;
-    ahb_hburst <= 3'($urandom_range(0, 7));
-    ahb_hprot <= 4'($urandom);
-    while (!ahb_hreadyout) begin
-      @(negedge hclk);
-      if (++cycles > bus_cycles_limit) begin
-        fail("bus: address phase never accepted");
-        return;
-      end
-    end
-    @(negedge hclk);
-    ahb_hsel <= 1'b0;
-    ahb_htrans <= 2'b00;
-    ahb_haddr <= 12'($urandom);
-    ahb_hwrite <= 1'($urandom);
-    ahb_hwdata <= write ? wdata : 32'($urandom);
-    cycles = 0;
-    while (ahb_hreadyout !== 1'b1) begin
-      if (ahb_hresp === 1'b1)
-        first_error_cycle = 1'b1;
-      else if (first_error_cycle)
-        fail("bus: ERROR response dropped before its second cycle");
-      @(negedge hclk);
-      if (++cycles > bus_cycles_limit) begin
-        fail($sformatf("bus: no response at %h", address));
-        error = 1'b1;
-        return;
-      end
-    end
-    rdata = ahb_hrdata;
-    error = ahb_hresp;
-    if (error && !first_error_cycle)
-      fail($sformatf("bus: one-cycle ERROR response at %h", address));
-    if (!error && first_error_cycle)
-      fail($sformatf("bus: ERROR first cycle then OKAY at %h", address));
+    bus_post(1'b0, write, address, wdata, size, trans, rdata, error);
   endtask
+
+  // one transfer presented at once, for a caller standing at a falling edge
+  task automatic bus_at_negedge(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                input logic [2:0] size, input logic [1:0] trans,
+                                output logic [31:0] rdata, output bit error);
+    bus_post(1'b1, write, address, wdata, size, trans, rdata, error);
+  endtask
+
+  task automatic bus_post(input bit now, input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                          input logic [2:0] size, input logic [1:0] trans,
+                          output logic [31:0] rdata, output bit error);
+    wait (!bus_request);
+    bus_request_now = now;
+    bus_request_write = write;
+    bus_request_address = address;
+    bus_request_wdata = wdata;
+    bus_request_size = size;
+    bus_request_trans = trans;
+    bus_request = 1'b1;
+    wait (!bus_request);
+    rdata = bus_response_data;
+    error = bus_response_error;
+  endtask
+
+  // Single transfers without pipelining. Signals change at the falling edge
+  // of hclk and the response is read there, before the rising edge that
+  // ends the data phase.
+  initial begin
+    forever begin
+      int cycles;
+      bit first_error_cycle;
+      bit write;
+      logic [11:0] address;
+      logic [1:0] trans;
+      wait (bus_request);
+      if (!bus_request_now)
+        @(negedge hclk);
+      write = bus_request_write;
+      address = bus_request_address;
+      trans = bus_request_trans;
+      cycles = 0;
+      first_error_cycle = 1'b0;
+      bus_response_error = 1'b0;
+      bus_response_data = '0;
+      ahb_hsel <= 1'b1;
+      ahb_haddr <= address;
+      ahb_htrans <= trans;
+      ahb_hwrite <= write;
+      ahb_hsize <= bus_request_size;
+      ahb_hburst <= 3'($urandom_range(0, 7));
+      ahb_hprot <= 4'($urandom);
+      #0.01;
+      while (ahb_hreadyout !== 1'b1 && cycles <= bus_cycles_limit) begin
+        @(negedge hclk);
+        cycles++;
+      end
+      if (cycles > bus_cycles_limit) begin
+        fail("bus: address phase never accepted");
+        bus_response_error = 1'b1;
+      end else begin
+        @(negedge hclk);
+        ahb_hsel <= 1'b0;
+        ahb_htrans <= 2'b00;
+        ahb_haddr <= 12'($urandom);
+        ahb_hwrite <= 1'($urandom);
+        ahb_hwdata <= write ? bus_request_wdata : 32'($urandom);
+        cycles = 0;
+        while (ahb_hreadyout !== 1'b1 && cycles <= bus_cycles_limit) begin
+          if (ahb_hresp === 1'b1)
+            first_error_cycle = 1'b1;
+          else if (first_error_cycle)
+            fail("bus: ERROR response dropped before its second cycle");
+          @(negedge hclk);
+          cycles++;
+        end
+        if (cycles > bus_cycles_limit) begin
+          fail($sformatf("bus: no response at %h", address));
+          bus_response_error = 1'b1;
+        end else begin
+          bus_response_data = ahb_hrdata;
+          bus_response_error = ahb_hresp;
+          if (trans[1] == 1'b0 && cycles != 0)
+            fail($sformatf("bus: %0d wait states for an IDLE or BUSY transfer", cycles));
+          if (bus_strict && !bus_response_error && cycles > 16)
+            fail($sformatf("bus: transfer at %h took %0d cycles", address, cycles));
+          if (bus_response_error && !first_error_cycle)
+            fail($sformatf("bus: one-cycle ERROR response at %h", address));
+          if (!bus_response_error && first_error_cycle)
+            fail($sformatf("bus: ERROR first cycle then OKAY at %h", address));
+        end
+      end
+      bus_request = 1'b0;
+    end
+  end
 
   task automatic reg_write(input logic [11:0] address, input logic [31:0] data);
     logic [31:0] unused;
@@ -889,25 +1051,50 @@ module tsu_tile_tb;
   // Host match
   // ==========================================================================
 
+  // Searches go through one server process as well.
+  bit match_request = 1'b0;
+  int match_request_port;
+  logic [27:0] match_request_key;
+  bit match_response_found;
+  logic [127:0] match_response_record;
+
   task automatic match(input int port, input logic [15:0] sequence_id, input logic [3:0] message_type,
                        input logic [7:0] domain, output bit found, output logic [127:0] record);
-    logic [31:0] status;
-    int polls = 0;
-    reg_write(port_register(port, P_MATCH), {4'd0, domain, message_type, sequence_id});
-    do begin
-      reg_read(port_register(port, P_MATCH_STATUS), status);
-      if (++polls > 400) begin
-        fail($sformatf("port %0d: match search never done", port));
-        found = 1'b0;
-        return;
-      end
-    end while (status[0] || !status[1]);
-    found = status[2];
-    record = '0;
-    if (found)
-      for (int w = 0; w < 4; w++)
-        reg_read(port_register(port, P_MATCH_RECORD + 12'(4 * w)), record[32 * w +: 32]);
+    wait (!match_request);
+    match_request_port = port;
+    match_request_key = {domain, message_type, sequence_id};
+    match_request = 1'b1;
+    wait (!match_request);
+    found = match_response_found;
+    record = match_response_record;
   endtask
+
+  initial begin
+    forever begin
+      logic [31:0] status;
+      int polls;
+      int port;
+      wait (match_request);
+      port = match_request_port;
+      polls = 0;
+      match_response_found = 1'b0;
+      match_response_record = '0;
+      reg_write(port_register(port, P_MATCH), {4'd0, match_request_key});
+      do begin
+        reg_read(port_register(port, P_MATCH_STATUS), status);
+        polls++;
+      end while ((status[0] || !status[1]) && polls <= 400);
+      if (polls > 400)
+        fail($sformatf("port %0d: match search never done", port));
+      else begin
+        match_response_found = status[2];
+        if (status[2])
+          for (int w = 0; w < 4; w++)
+            reg_read(port_register(port, P_MATCH_RECORD + 12'(4 * w)), match_response_record[32 * w +: 32]);
+      end
+      match_request = 1'b0;
+    end
+  end
 
   // tx frame serial for a key, newest first
   function automatic int find_tx_frame(input int port, input logic [15:0] sequence_id,
@@ -921,23 +1108,55 @@ module tsu_tile_tb;
   endfunction
 
   // Matches one presented tx frame and checks the record it returns.
+  bit check_request = 1'b0;
+  int check_request_port;
+  int check_request_serial;
+  bit check_request_must;
+  bit check_response_found;
+  logic [127:0] check_response_record;
+
   task automatic match_frame(input int port, input int serial, input bit must_find, output bit found,
                              output logic [127:0] record);
-    logic [127:0] info = frame_info[4 + port][serial % MAX_FRAMES];
-    string what = $sformatf("tx port %0d frame %0d seq %h", port, serial, info[31:16]);
-    match(port, info[31:16], info[7:4], info[15:8], found, record);
-    if (must_find && !found)
-      fail($sformatf("%s: no record found", what));
-    if (!found)
-      return;
-    if (!fields_match(info, record))
-      fail($sformatf("%s: record fields %h, expected %h", what, record[31:0], info[31:0]));
-    if (record[1:0] != 2'b11)
-      fail($sformatf("%s: record flags %b", what, record[3:0]));
-    check_flags(4 + port, record, what);
-    check_timestamp(4 + port, serial % MAX_FRAMES, record, what);
-    frame_received[4 + port][serial % MAX_FRAMES] = 1'b1;
+    wait (!check_request);
+    check_request_port = port;
+    check_request_serial = serial;
+    check_request_must = must_find;
+    check_request = 1'b1;
+    wait (!check_request);
+    found = check_response_found;
+    record = check_response_record;
   endtask
+
+  initial begin
+    forever begin
+      int port;
+      int serial;
+      logic [127:0] info;
+      logic [127:0] record;
+      bit found;
+      string what;
+      wait (check_request);
+      port = check_request_port;
+      serial = check_request_serial;
+      info = frame_info[4 + port][serial % MAX_FRAMES];
+      what = $sformatf("tx port %0d frame %0d seq %h", port, serial, info[31:16]);
+      match(port, info[31:16], info[7:4], info[15:8], found, record);
+      if (check_request_must && !found)
+        fail($sformatf("%s: no record found", what));
+      if (found) begin
+        if (!fields_match(info, record))
+          fail($sformatf("%s: record fields %h, expected %h", what, record[31:0], info[31:0]));
+        if (record[1:0] != 2'b11)
+          fail($sformatf("%s: record flags %b", what, record[3:0]));
+        check_flags(4 + port, record, what);
+        check_timestamp(4 + port, serial % MAX_FRAMES, record, what);
+        frame_received[4 + port][serial % MAX_FRAMES] = 1'b1;
+      end
+      check_response_found = found;
+      check_response_record = record;
+      check_request = 1'b0;
+    end
+  end
 
   task automatic match_key_absent(input int port, input logic [15:0] sequence_id,
                                   input logic [3:0] message_type, input logic [7:0] domain, input string why);
@@ -1005,34 +1224,1143 @@ module tsu_tile_tb;
   endtask
 
   // ==========================================================================
-  // Runs
+  // Background actions
   // ==========================================================================
 
-  `include "tsu_tile_tb_runs.svh"
+  // Actions that run beside a run's own steps. They live in a process of
+  // their own because Verilator, when it splits a long run into several C++
+  // functions, loses the join state of a fork inside it.
+  localparam int ACT_NONE = 0;
+  localparam int ACT_DELAYED_FRAME = 1;
+  localparam int ACT_CORE_RESET = 2;
+  localparam int ACT_WEST_HOLD = 3;
+  localparam int ACT_READY_ROUNDS = 4;
+
+  int background_action = ACT_NONE;
+  int background_delay;
+  int background_frame;
+  logic [95:0] background_value;
+
+  task automatic start_background(input int action);
+    wait (background_action == ACT_NONE);
+    background_action = action;
+  endtask
+
+  task automatic wait_background();
+    wait (background_action == ACT_NONE);
+  endtask
+
+  initial begin
+    forever begin
+      wait (background_action != ACT_NONE);
+      case (background_action)
+        ACT_DELAYED_FRAME: begin
+          repeat (background_delay) @(posedge tx_clk);
+          play_frame(5, S_SINGLE, background_frame);
+        end
+        ACT_CORE_RESET: begin
+          repeat (background_delay) @(posedge hclk);
+          core_reset_pulse();
+        end
+        ACT_WEST_HOLD: begin
+          @(negedge core_clk);
+          tod_load_value <= background_value;
+          tod_load_strobe <= 1'b1;
+          repeat (background_delay) @(negedge core_clk);
+          tod_load_strobe <= 1'b0;
+        end
+        ACT_READY_ROUNDS: begin
+          for (int round = 0; round < background_delay; round++) begin
+            @(negedge core_clk);
+            rx_tag_ready[0] <= 1'b0;
+            #(20 + 7 * round);
+            @(negedge core_clk);
+            rx_tag_ready[0] <= 1'b1;
+            #30;
+          end
+          wait_lanes();
+          drain(100);
+        end
+        default: ;
+      endcase
+      background_action = ACT_NONE;
+    end
+  end
+
+  // ==========================================================================
+  // Common steps of the runs
+  // ==========================================================================
+
+  // Port time accuracy bound of the specification, for the programmed
+  // interval, bound and shift and the bench's clock rates.
+  task automatic set_tolerance(input int interval_cycles);
+    real master_rate = real'(TOD_PERIOD_BENCH) / 16777216.0 / 0.941;
+    real worst = 0.0;
+    real interval_ns;
+    real drift;
+    real fraction = 1.0 / 4.0;
+    real bound_ns = 4.0;
+    for (int l = 0; l < LANES; l++) begin
+      real rate = real'(PORT_PERIOD) / 65536.0 / (real'(lane_period_fs(l)) * 1.0e-6);
+      real delta = rate > master_rate ? rate - master_rate : master_rate - rate;
+      if (delta > worst)
+        worst = delta;
+    end
+    if (interval_cycles == 0)
+      interval_ns = 20000.0;
+    else
+      interval_ns = real'(interval_cycles < 32 ? 32 : interval_cycles) * 0.941;
+    drift = worst * interval_ns;
+    tolerance_ns = 1.28 + (drift / fraction < drift + (1.0 - fraction) * bound_ns
+                           ? drift / fraction : drift + (1.0 - fraction) * bound_ns) + 0.005;
+    note($sformatf("port time tolerance %0.3f ns (frequency error %0.2f ppm, interval %0.1f ns)",
+                   tolerance_ns, worst * 1.0e6, interval_ns));
+  endtask
+
+  task automatic count_events(input int port, output int events);
+    events = 0;
+    for (int serial = 0; serial < lane_frames[4 + port]; serial++)
+      if (frame_info[4 + port][serial % MAX_FRAMES][74])
+        events++;
+  endtask
+
+  function automatic int nth_event(input int port, input int n);
+    int seen = 0;
+    for (int serial = 0; serial < lane_frames[4 + port]; serial++)
+      if (frame_info[4 + port][serial % MAX_FRAMES][74]) begin
+        if (seen == n)
+          return serial;
+        seen++;
+      end
+    return -1;
+  endfunction
+
+  task automatic check_tags_all();
+    for (int p = 0; p < 4; p++)
+      check_all_tagged(p);
+  endtask
+
+  task automatic match_check(input int port, input int serial, input bit must_find);
+    bit found;
+    logic [127:0] record;
+    match_frame(port, serial, must_find, found, record);
+  endtask
+
+  // ==========================================================================
+  // Run: sustained workload
+  // ==========================================================================
+
+  task automatic run_workload();
+    int presented = 0;
+    int taken = 0;
+    int events_total = 0;
+    int stored_total = 0;
+    logic [31:0] value;
+    configure(24'd0, 4'hF, 4'hF);
+    set_lane_modes(1, 1);
+    for (int p = 0; p < 4; p++) begin
+      play_rotated(p, S_WORKLOAD_RX, 67 * p);
+      play_rotated(4 + p, S_WORKLOAD_TX, 50 * p);
+    end
+    wait_lanes();
+    drain(100);
+    check_tags_all();
+    for (int p = 0; p < 4; p++) begin
+      presented += lane_frames[p];
+      taken += tags_taken[p];
+    end
+
+    // records written, read back as the FIFO count
+    for (int p = 0; p < 4; p++) begin
+      int events;
+      count_events(p, events);
+      reg_read(port_register(p, P_TXFIFO_COUNT), value);
+      if (int'(value[8:0]) != events)
+        fail($sformatf("port %0d: %0d records stored of %0d event frames", p, value[8:0], events));
+      events_total += events;
+      stored_total += int'(value[8:0]);
+      reg_expect(port_register(p, P_TXFIFO_LOST), 32'd0, 32'hFFFF_FFFF);
+      reg_expect(port_register(p, P_LOST_FLAGS), 32'd0, 32'hFFFF_FFFF);
+    end
+
+    // record contents
+    for (int p = 0; p < 4; p++)
+      for (int i = 0; i < 5; i++) begin
+        int events;
+        int picks [5];
+        int serial;
+        count_events(p, events);
+        picks = '{0, 1, events / 2, events - 2, events - 1};
+        serial = nth_event(p, picks[i]);
+        if (serial >= 0)
+          match_check(p, serial, 1'b1);
+      end
+
+    $display("FIGURE tag_rate_pct %0.2f", 100.0 * real'(taken) / real'(presented));
+    $display("FIGURE record_rate_pct %0.2f", 100.0 * real'(stored_total) / real'(events_total));
+    $display("FIGURE tag_latency_ns %0.3f", latency_worst_ns);
+    note($sformatf("%0d frames presented, %0d tags, %0d event frames, %0d records",
+                   presented, taken, events_total, stored_total));
+  endtask
+
+  // ==========================================================================
+  // Run: deepest header stacks
+  // ==========================================================================
+
+  task automatic run_deep_stacks();
+    configure(24'd0, 4'hF, 4'hF);
+    set_lane_modes(1, 1);
+    for (int p = 0; p < 4; p++) begin
+      play(p, S_DEEP, 0, 2 * stream_lines[S_DEEP]);
+      play(4 + p, S_DEEP, 0, stream_lines[S_DEEP]);
+    end
+    wait_lanes();
+    drain(100);
+    check_tags_all();
+    for (int p = 0; p < 4; p++) begin
+      int events;
+      count_events(p, events);
+      reg_expect(port_register(p, P_TXFIFO_COUNT), 32'(events), 32'h1FF);
+    end
+    for (int serial = 0; serial < lane_frames[5]; serial++)
+      if (frame_info[5][serial][74])
+        match_check(1, serial, 1'b1);
+    note($sformatf("worst tag latency %0.3f ns", latency_worst_ns));
+  endtask
+
+  // ==========================================================================
+  // Run: one record on an idle port, a match on a silent port
+  // ==========================================================================
+
+  task automatic run_gate_idle();
+    logic [31:0] value;
+    configure(24'd0, 4'hF, 4'hF);
+    set_lane_modes(2, 1);
+    set_tolerance(0);
+    drain(200);
+
+    play_frame(6, S_SINGLE, 7);
+    wait_lanes();
+    drain(300);
+    reg_expect(port_register(2, P_TXFIFO_COUNT), 32'd1, 32'h1FF);
+    drain(300);
+    match_check(2, lane_frames[6] - 1, 1'b1);
+    match_key_absent(2, 16'hA5A5, 4'd2, 8'h80, "already taken");
+
+    match_key_absent(3, 16'h1234, 4'd0, 8'd0, "port without traffic");
+    reg_expect(port_register(3, P_MATCH_STATUS), 32'h2, 32'h7);
+
+    play_frame(1, S_SINGLE, 7);
+    wait_lanes();
+    drain(60);
+    check_all_tagged(1);
+
+    // a record and its match right after it, with every gate closed before
+    drain(300);
+    play_frame(7, S_SINGLE, 9);
+    wait_lanes();
+    drain(40);
+    match_check(3, lane_frames[7] - 1, 1'b1);
+    reg_expect(port_register(0, P_TXFIFO_COUNT), 32'd0, 32'h1FF);
+  endtask
+
+  // ==========================================================================
+  // Run: host match
+  // ==========================================================================
+
+  localparam int RACE_ROUNDS = 20;
+
+  task automatic run_match();
+    logic [31:0] value;
+    logic [31:0] count_before;
+    logic [31:0] unused;
+    logic [127:0] record;
+    bit found;
+    bit error;
+    int new_serial [RACE_ROUNDS];
+    int rounds_found = 0;
+    configure(24'd0, 4'h0, 4'hF);
+    set_lane_modes(1, 1);
+
+    // two domains with equal sequenceIds
+    play_frame(4, S_SINGLE, 0);
+    wait_lanes();
+    play_frame(4, S_SINGLE, 1);
+    wait_lanes();
+    drain(60);
+    match_check(0, lane_frames[4] - 1, 1'b1);
+    match_check(0, lane_frames[4] - 2, 1'b1);
+    match_key_absent(0, 16'h1234, 4'd0, 8'd0, "taken");
+    match_key_absent(0, 16'h1234, 4'd0, 8'd1, "taken");
+
+    // Pdelay_Resp waiting while a Sync is queried
+    play_frame(4, S_SINGLE, 2);
+    wait_lanes();
+    play_frame(4, S_SINGLE, 3);
+    wait_lanes();
+    drain(60);
+    match_check(0, lane_frames[4] - 1, 1'b1);
+    match_check(0, lane_frames[4] - 2, 1'b1);
+
+    // query before the record arrives, then again after
+    match_key_absent(0, 16'h0777, 4'd1, 8'd9, "not yet transmitted");
+    play_frame(4, S_SINGLE, 4);
+    wait_lanes();
+    drain(60);
+    match_check(0, lane_frames[4] - 1, 1'b1);
+
+    // a general message and a non-PTP frame store nothing
+    reg_read(port_register(0, P_TXFIFO_COUNT), count_before);
+    play_frame(4, S_SINGLE, 5);
+    wait_lanes();
+    play_frame(4, S_SINGLE, 6);
+    wait_lanes();
+    drain(60);
+    reg_read(port_register(0, P_TXFIFO_COUNT), value);
+    if (value[8:0] > count_before[8:0])
+      fail($sformatf("port 0: count rose from %0d to %0d without event frames", count_before[8:0], value[8:0]));
+    match_key_absent(0, 16'h0888, 4'd8, 8'd0, "general message");
+
+    // full FIFO: the 16 oldest of 272 records are replaced
+    play(5, S_FILL, 0, stream_lines[S_FILL]);
+    wait_lanes();
+    drain(100);
+    reg_expect(port_register(1, P_TXFIFO_COUNT), 32'd256, 32'h1FF);
+    reg_expect(port_register(1, P_TXFIFO_LOST), 32'd16, 32'hFFFF_FFFF);
+    reg_expect(port_register(1, P_TXFIFO_LOST), 32'd0, 32'hFFFF_FFFF);
+    match_key_absent(1, 16'h6000, 4'd0, 8'd0, "replaced in a full FIFO");
+    match_key_absent(1, 16'h600F, 4'd3, 8'd0, "replaced in a full FIFO");
+    match_check(1, 16, 1'b1);
+    match_check(1, 271, 1'b1);
+
+    // MATCH written while a search runs
+    reg_write(port_register(1, P_MATCH), {4'd0, 8'd0, 4'd0, 16'h6000});
+    bus(1'b1, port_register(1, P_MATCH), {4'd0, 8'd0, 4'd0, 16'h60C8}, 3'd2, 2'b10, unused, error);
+    if (!error)
+      fail("port 1: MATCH written during a search was not refused");
+    do
+      reg_read(port_register(1, P_MATCH_STATUS), value);
+    while (value[0] || !value[1]);
+    if (value[2])
+      fail("port 1: the refused MATCH changed the search outcome");
+    match_check(1, 200, 1'b1);
+
+    // a new record against a search that matches the head, from a full FIFO
+    play_frame(5, S_SINGLE, 60);
+    wait_lanes();
+    drain(60);
+    reg_expect(port_register(1, P_TXFIFO_COUNT), 32'd256, 32'h1FF);
+    for (int round = 0; round < RACE_ROUNDS; round++) begin
+      int head = 17 + round;
+      logic [127:0] info = frame_info[5][head];
+      int offset;
+      // frame start swept from 30 ns before the match to 18 ns after it
+      offset = 2 * round - 24;
+      background_delay = offset > 0 ? offset : 0;
+      background_frame = 8 + round;
+      start_background(ACT_DELAYED_FRAME);
+      if (offset < 0)
+        repeat (-offset) @(posedge tx_clk);
+      match(1, info[31:16], info[7:4], info[15:8], found, record);
+      wait_background();
+      wait_lanes();
+      drain(60);
+      new_serial[round] = lane_frames[5] - 1;
+      reg_read(port_register(1, P_TXFIFO_LOST), value);
+      if (found) begin
+        rounds_found++;
+        if (!fields_match(info, record) || record[1:0] != 2'b11)
+          fail($sformatf("race %0d: found record %h, expected fields %h", round, record[31:0], info[31:0]));
+        check_timestamp(5, head, record, $sformatf("race %0d old record", round));
+        if (value[15:0] != 16'd0)
+          fail($sformatf("race %0d: old record returned and also counted lost", round));
+      end else if (value[15:0] != 16'd1)
+        fail($sformatf("race %0d: old record neither returned nor counted lost (%0d)", round, value[15:0]));
+    end
+    note($sformatf("head matched in %0d of %0d rounds, replaced in the others", rounds_found, RACE_ROUNDS));
+    for (int round = 0; round < RACE_ROUNDS; round++)
+      match_check(1, new_serial[round], 1'b1);
+
+    // ageing by ticks
+    reg_write(A_AGE_TICK, 32'd400);
+    drain(900);
+    reg_expect(port_register(1, P_TXFIFO_COUNT), 32'd0, 32'h1FF);
+    reg_expect(port_register(1, P_TXFIFO_LOST), 32'd0, 32'hFFFF);
+    play_frame(7, S_SINGLE, 40);
+    wait_lanes();
+    drain(30);
+    match_check(3, lane_frames[7] - 1, 1'b1);
+    play_frame(7, S_SINGLE, 41);
+    wait_lanes();
+    drain(900);
+    begin
+      logic [127:0] info = frame_info[7][(lane_frames[7] - 1) % MAX_FRAMES];
+      match_key_absent(3, info[31:16], info[7:4], info[15:8], "older than two ticks");
+    end
+    reg_expect(port_register(3, P_TXFIFO_COUNT), 32'd0, 32'h1FF);
+    reg_write(A_AGE_TICK, 32'd0);
+  endtask
+
+  // ==========================================================================
+  // Run: header window cuts, runts and alignment markers
+  // ==========================================================================
+
+  task automatic run_window_cut();
+    int records = 0;
+    configure(24'd0, 4'hF, 4'hF);
+    set_lane_modes(1, 1);
+    for (int p = 0; p < 4; p++) begin
+      play(p, S_WINDOW, 0, stream_lines[S_WINDOW]);
+      play(4 + p, S_WINDOW, 0, stream_lines[S_WINDOW]);
+      repeat (5) @(posedge core_clk);
+    end
+    wait_lanes();
+    drain(100);
+    check_tags_all();
+    for (int serial = 0; serial < lane_frames[4]; serial++)
+      records += int'(frame_info[4][serial][74]);
+    for (int p = 0; p < 4; p++)
+      reg_expect(port_register(p, P_TXFIFO_COUNT), 32'(records), 32'h1FF);
+    for (int serial = 0; serial < lane_frames[4]; serial++)
+      if (frame_info[4][serial][74])
+        match_check(0, serial, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Run: burst of minimum-size event frames
+  // ==========================================================================
+
+  localparam int BURST_ABSORBED = 45;
+
+  task automatic run_burst();
+    logic [31:0] stored;
+    logic [31:0] flags;
+    logic [127:0] record;
+    bit found;
+    bit pending_loss = 1'b0;
+    int missing = 0;
+    int first_missing = -1;
+    int lost_records = 0;
+    configure(24'd0, 4'h0, 4'b0100);
+    set_lane_modes(1, 1);
+    lane_lost_mode[6] = 1;
+    play(6, S_BURST, 0, stream_lines[S_BURST]);
+    wait_lanes();
+    drain(200);
+    reg_read(port_register(2, P_TXFIFO_COUNT), stored);
+    reg_read(port_register(2, P_LOST_FLAGS), flags);
+    reg_expect(port_register(2, P_TXFIFO_LOST), 32'd0, 32'hFFFF);
+    note($sformatf("burst of %0d frames: %0d records stored", lane_frames[6], stored[8:0]));
+    if (int'(stored[8:0]) >= lane_frames[6])
+      fail("burst longer than the path absorbs lost nothing");
+
+    for (int serial = 0; serial < lane_frames[6]; serial++) begin
+      logic [127:0] info = frame_info[6][serial];
+      logic [31:0] status;
+      int polls = 0;
+      reg_write(port_register(2, P_MATCH), {4'd0, info[15:8], info[7:4], info[31:16]});
+      do begin
+        reg_read(port_register(2, P_MATCH_STATUS), status);
+        polls++;
+      end while ((status[0] || !status[1]) && polls < 400);
+      if (!status[2]) begin
+        missing++;
+        pending_loss = 1'b1;
+        if (first_missing < 0)
+          first_missing = serial;
+        continue;
+      end
+      reg_read(port_register(2, P_MATCH_RECORD), record[31:0]);
+      if (!fields_match(info, record))
+        fail($sformatf("burst frame %0d: record %h, expected %h", serial, record[31:0], info[31:0]));
+      if (record[3] != pending_loss)
+        fail($sformatf("burst frame %0d: lost %b after %s", serial, record[3],
+                       pending_loss ? "a dropped record" : "no drop"));
+      lost_records += int'(record[3]);
+      pending_loss = 1'b0;
+      if (serial % 16 == 0 || record[3]) begin
+        for (int w = 1; w < 4; w++)
+          reg_read(port_register(2, P_MATCH_RECORD + 12'(4 * w)), record[32 * w +: 32]);
+        check_timestamp(6, serial, record, $sformatf("burst frame %0d", serial));
+      end
+    end
+    note($sformatf("first record lost at frame %0d, %0d lost", first_missing, missing));
+    if (first_missing >= 0 && first_missing < BURST_ABSORBED)
+      fail($sformatf("record of burst frame %0d lost, within the absorbed burst of %0d", first_missing, BURST_ABSORBED));
+    if (missing != lane_frames[6] - int'(stored[8:0]))
+      fail($sformatf("%0d records missing, count says %0d", missing, lane_frames[6] - int'(stored[8:0])));
+    if (int'(flags[31:16]) != lost_records)
+      fail($sformatf("LOST_FLAGS counts %0d tx records with lost, %0d found", flags[31:16], lost_records));
+  endtask
+
+  // ==========================================================================
+  // Run: port time accuracy
+  // ==========================================================================
+
+  task automatic run_tod_accuracy();
+    logic [127:0] target;
+    rx_period_fs[0] = 1280128;
+    rx_period_fs[1] = 1279872;
+    rx_period_fs[2] = 1280128;
+    rx_period_fs[3] = 1279872;
+    tx_period_fs = 1280128;
+    configure(24'd96, 4'hF, 4'hF);
+    set_lane_modes(2, 1);
+    set_tolerance(96);
+    for (int p = 0; p < 4; p++)
+      play_rotated(p, S_WORKLOAD_RX, 67 * p);
+    play_frames(4, S_FILL, 0, 120);
+    play_frames(5, S_FILL, 130, 120);
+
+    // small master step, corrected by the step reload
+    #700;
+    west_step(longint'(3 * 65536));
+    wait_lanes();
+    drain(100);
+    check_tags_all();
+    for (int n = 0; n < 120; n += 9) begin
+      match_check(0, n, 1'b1);
+      match_check(1, n, 1'b1);
+    end
+    note($sformatf("port time error %0.3f to %0.3f ns over %0d stamps", absolute_best_ns, absolute_worst_ns, absolute_count));
+
+    // a forward master step does not age a fresh record
+    reg_write(A_AGE_TICK, 32'd400);
+    drain(900);
+    play_frame(6, S_SINGLE, 20);
+    wait_lanes();
+    drain(30);
+    west_step(longint'(10) * 1000000000 * 65536);
+    drain(60);
+    match_check(2, lane_frames[6] - 1, 1'b1);
+    reg_write(A_AGE_TICK, 32'd0);
+  endtask
+
+  // ==========================================================================
+  // Run: receive resets
+  // ==========================================================================
+
+  task automatic reset_rx_port(input int port, input bit stop_clock);
+    if (stop_clock) begin
+      @(negedge rx_clk[port]);
+      rx_run[port] = 1'b0;
+      #2;
+    end
+    drop_pending(port);
+    lane_drop_mode[port] = 1'b1;
+    rx_rst_n[port] = 1'b0;
+    repeat (4) @(posedge core_clk);
+    tag_idle_required[port] = 1'b1;
+    #30;
+    tag_idle_required[port] = 1'b0;
+    rx_rst_n[port] = 1'b1;
+    lane_tsv_mode[port] = 2;
+    lane_tsv_seen_high[port] = 1'b0;
+    lane_lost_mode[port] = 0;
+    if (stop_clock) begin
+      #10;
+      rx_run[port] = 1'b1;
+    end
+    repeat (8) @(posedge rx_clk[port]);
+    lane_drop_mode[port] = 1'b0;
+  endtask
+
+  task automatic run_reset_rx();
+    configure(24'd200, 4'hF, 4'h0);
+    set_lane_modes(2, 1);
+    set_tolerance(200);
+    for (int p = 0; p < 3; p++)
+      play_frames(p, S_FILL, 40 * p, 110);
+    play_frames(3, S_FILL, 120, 40);
+    #150;
+    reset_rx_port(1, 1'b0);
+    #40;
+    reset_rx_port(2, 1'b1);
+
+    // a frame in the first cycle after the release gives no result
+    wait (!command_busy[3]);
+    drain(40);
+    drop_pending(3);
+    lane_drop_mode[3] = 1'b1;
+    rx_rst_n[3] = 1'b0;
+    #20;
+    @(posedge rx_clk[3]);
+    #0.05;
+    rx_rst_n[3] = 1'b1;
+    lane_tsv_mode[3] = 2;
+    lane_tsv_seen_high[3] = 1'b0;
+    lane_forbid_mode[3] = 1'b1;
+    play_frame(3, S_SINGLE, 10);
+    @(posedge rx_clk[3]);
+    lane_forbid_mode[3] = 1'b0;
+    wait (!command_busy[3]);
+    repeat (8) @(posedge rx_clk[3]);
+    lane_drop_mode[3] = 1'b0;
+    play_frame(3, S_SINGLE, 11);
+    wait (!command_busy[3]);
+    play_frames(3, S_FILL, 200, 40);
+
+    // port 2 again after a whole reload interval, so that its first valid reload is seen
+    wait (!command_busy[2]);
+    #250;
+    play_frames(2, S_FILL, 300, 40);
+
+    wait_lanes();
+    drain(400);
+    check_tags_all();
+    for (int p = 1; p < 4; p++)
+      if (!lane_tsv_seen_high[p])
+        fail($sformatf("rx port %0d: ts_valid never returned after its reset", p));
+  endtask
+
+  // ==========================================================================
+  // Run: transmit reset
+  // ==========================================================================
+
+  task automatic run_reset_tx();
+    int reset_serial [4];
+    int resume_serial [4];
+    logic [31:0] count_before;
+    logic [31:0] value;
+    configure(24'd200, 4'hF, 4'hF);
+    set_lane_modes(2, 1);
+    set_tolerance(200);
+    for (int p = 0; p < 4; p++) begin
+      play_frames(p, S_FILL, 40 * p, 110);
+      play_frames(4 + p, S_FILL, 10 * p, 160);
+    end
+    #200;
+
+    @(negedge tx_clk);
+    for (int p = 0; p < 4; p++) begin
+      drop_pending(4 + p);
+      lane_drop_mode[4 + p] = 1'b1;
+      reset_serial[p] = lane_frames[4 + p];
+    end
+    tx_rst_n = 1'b0;
+    repeat (8) @(posedge core_clk);
+    reg_read(port_register(0, P_TXFIFO_COUNT), count_before);
+    #40;
+    reg_read(port_register(0, P_TXFIFO_COUNT), value);
+    if (value != count_before)
+      fail($sformatf("port 0: records stored during the tx reset (%0d then %0d)", count_before, value));
+    @(negedge tx_clk);
+    tx_rst_n = 1'b1;
+    repeat (8) @(posedge tx_clk);
+    for (int p = 0; p < 4; p++) begin
+      lane_drop_mode[4 + p] = 1'b0;
+      resume_serial[p] = lane_frames[4 + p];
+    end
+    wait_lanes();
+    drain(200);
+    check_tags_all();
+
+    for (int p = 0; p < 4; p++) begin
+      lane_tsv_mode[4 + p] = 1;
+      for (int serial = reset_serial[p] - 6; serial < reset_serial[p]; serial++)
+        match_check(p, serial, !frame_droppable[4 + p][serial]);
+      lane_tsv_mode[4 + p] = 2;
+      lane_tsv_seen_high[4 + p] = 1'b0;
+      for (int serial = resume_serial[p]; serial < lane_frames[4 + p]; serial += (serial < resume_serial[p] + 6 ? 1 : 17))
+        match_check(p, serial, 1'b1);
+      if (!lane_tsv_seen_high[4 + p])
+        fail($sformatf("tx port %0d: ts_valid never returned after the reset", p));
+    end
+
+    // a frame in the first cycle after the release gives no record
+    drain(40);
+    tx_rst_n = 1'b0;
+    #20;
+    @(posedge tx_clk);
+    #0.05;
+    tx_rst_n = 1'b1;
+    play_frame(4, S_SINGLE, 12);
+    wait (!command_busy[4]);
+    repeat (8) @(posedge tx_clk);
+    play_frame(4, S_SINGLE, 13);
+    wait (!command_busy[4]);
+    drain(60);
+    match_key_absent(0, 16'h7004, 4'd0, 8'h40, "frame in the first cycle after the tx reset");
+    lane_tsv_mode[4] = 2;
+    lane_tsv_seen_high[4] = 1'b0;
+    match_check(0, lane_frames[4] - 1, 1'b1);
+  endtask
+
+  // ==========================================================================
+  // Run: core reset
+  // ==========================================================================
+
+  task automatic core_reset_pulse();
+    @(negedge core_clk);
+    for (int l = 0; l < LANES; l++) begin
+      drop_pending(l);
+      lane_drop_mode[l] = 1'b1;
+    end
+    core_rst_n = 1'b0;
+    forget_master();
+    repeat (4) @(posedge core_clk);
+    for (int p = 0; p < 4; p++)
+      tag_idle_required[p] = 1'b1;
+  endtask
+
+  // bus access in the first hclk cycle after the release, then normal ones
+  task automatic core_release_and_access();
+    logic [31:0] value;
+    bit error;
+    @(negedge hclk);
+    core_rst_n = 1'b1;
+    bus_at_negedge(1'b0, A_ID, 32'd0, 3'd2, 2'b10, value, error);
+    if (!error && value != 32'h5453_5501)
+      fail($sformatf("first read after the core reset returned %h", value));
+    reg_expect(A_ID, 32'h5453_5501, 32'hFFFF_FFFF);
+    reg_expect(A_TOD_STATUS, 32'd0, 32'h3);
+    reg_expect(A_RELOAD_INTERVAL, 32'h0000_0400, 32'hFFFF_FFFF);
+    for (int p = 0; p < 4; p++) begin
+      reg_expect(port_register(p, P_RX_CFG), 32'd0, 32'hFFFF_FFFF);
+      reg_expect(port_register(p, P_TXFIFO_COUNT), 32'd0, 32'hFFFF_FFFF);
+    end
+  endtask
+
+  // enables the directions again with fresh traffic, then loads the master
+  task automatic core_restart(input bit load_master, input int first_frame);
+    reg_write(A_TOD_PERIOD, TOD_PERIOD_BENCH);
+    reg_write(A_RELOAD_INTERVAL, 32'd200);
+    for (int l = 0; l < LANES; l++) begin
+      lane_tsv_mode[l] = 0;
+      lane_lost_mode[l] = 2;
+      lane_reference_valid[l] = 1'b0;
+    end
+    for (int p = 0; p < 4; p++)
+      program_port(p, 1'b1, 1'b1);
+    for (int p = 0; p < 4; p++)
+      tag_idle_required[p] = 1'b0;
+    repeat (8) @(posedge tx_clk);
+    for (int p = 0; p < 4; p++)
+      repeat (8) @(posedge rx_clk[p]);
+    // frames presented while disabled give no result
+    for (int l = 0; l < LANES; l++) begin
+      lane_drop_mode[l] = 1'b0;
+      lane_checked[l] = lane_frames[l];
+    end
+    for (int p = 0; p < 4; p++) begin
+      play_frames(p, S_DEEP, first_frame + 6 * p, 24);
+      play_frames(4 + p, S_SINGLE, 14 + 4 * p, 4);
+    end
+    drain(90);
+    if (load_master) begin
+      for (int l = 0; l < LANES; l++) begin
+        lane_tsv_mode[l] = 2;
+        lane_tsv_seen_high[l] = 1'b0;
+      end
+      west_load({48'h0000_0002_0000, 32'd500_000_000, 16'h0});
+    end
+    wait_lanes();
+    drain(200);
+  endtask
+
+  task automatic run_reset_core();
+    logic [31:0] value;
+    bit error;
+    configure(24'd200, 4'hF, 4'hF);
+    set_lane_modes(2, 1);
+    set_tolerance(200);
+    bus_strict = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      play_rotated(p, S_FILL, 40 * p);
+      play_frames(4 + p, S_FILL, 10 * p, 200);
+    end
+    #150;
+
+    // an access in flight as the reset asserts
+    background_delay = 2;
+    start_background(ACT_CORE_RESET);
+    bus(1'b0, A_ID, 32'd0, 3'd2, 2'b10, value, error);
+    if (!error && value != 32'h5453_5501)
+      fail($sformatf("read in flight at the core reset returned %h", value));
+    wait_background();
+    reg_error(1'b0, A_ID, 3'd2);
+    reg_error(1'b1, A_TOD_SET_NS, 3'd2);
+    #20;
+    core_release_and_access();
+    wait_lanes();
+    core_restart(1'b1, 0);
+    check_tags_all();
+    for (int p = 0; p < 4; p++) begin
+      if (!lane_tsv_seen_high[p])
+        fail($sformatf("rx port %0d: ts_valid never returned after the core reset", p));
+      match_check(p, lane_frames[4 + p] - 1, 1'b1);
+    end
+
+    // a second reset between two periodic reloads, master loaded later
+    drain(100);
+    core_reset_pulse();
+    #30;
+    core_release_and_access();
+    core_restart(1'b0, 24);
+    for (int p = 0; p < 4; p++)
+      match_check(p, lane_frames[4 + p] - 1, 1'b1);
+    for (int l = 0; l < LANES; l++) begin
+      lane_tsv_mode[l] = 2;
+      lane_tsv_seen_high[l] = 1'b0;
+    end
+    west_load({48'h0000_0003_0000, 32'd0, 16'h0});
+    drain(100);
+    for (int p = 0; p < 4; p++) begin
+      play_frames(p, S_FILL, 200 + 10 * p, 40);
+      play_frames(4 + p, S_SINGLE, 30 + 4 * p, 4);
+    end
+    wait_lanes();
+    drain(200);
+    check_tags_all();
+    for (int p = 0; p < 4; p++) begin
+      if (!lane_tsv_seen_high[p])
+        fail($sformatf("rx port %0d: ts_valid never returned after the second core reset", p));
+      match_check(p, lane_frames[4 + p] - 1, 1'b1);
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: bus reset
+  // ==========================================================================
+
+  // Starts a transfer, asserts hresetn in its data phase, checks the idle
+  // outputs, and presents the next transfer in the first cycle after release.
+  task automatic bus_reset_in_flight(input bit write, input logic [11:0] address, input logic [11:0] next_address,
+                                     input bit next_write, input logic [31:0] next_data, output logic [31:0] rdata,
+                                     output bit error);
+    @(negedge hclk);
+    ahb_hsel <= 1'b1;
+    ahb_haddr <= address;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= write;
+    ahb_hsize <= 3'd2;
+    @(negedge hclk);
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= 32'h0000_BEEF;
+    @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (5) begin
+      @(negedge hclk);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== 32'd0)
+        fail($sformatf("bus outputs not idle during bus reset: ready %b resp %b data %h",
+                       ahb_hreadyout, ahb_hresp, ahb_hrdata));
+    end
+    hresetn = 1'b1;
+    bus_at_negedge(next_write, next_address, next_data, 3'd2, 2'b10, rdata, error);
+  endtask
+
+  task automatic run_reset_bus();
+    logic [31:0] value;
+    bit error;
+    configure(24'd200, 4'hF, 4'h0);
+    set_lane_modes(2, 1);
+    set_tolerance(200);
+    for (int p = 0; p < 4; p++)
+      play_frames(p, S_WORKLOAD_RX, 67 * p, 130);
+    reg_write(A_TOD_SET_SEC_LO, 32'h1234_5678);
+    reg_write(A_TOD_SET_NS, 32'h0ABC_DEF0);
+    reg_write(A_TOD_SET_FRAC, 32'h0000_0000);
+
+    // read in flight, then a read of another register in the first cycle
+    bus_reset_in_flight(1'b0, A_TOD_SET_SEC_LO, A_TOD_SET_NS, 1'b0, 32'd0, value, error);
+    if (error || value != 32'h0ABC_DEF0)
+      fail($sformatf("first read after the bus reset: %h, error %b", value, error));
+    reg_expect(A_TOD_SET_SEC_LO, 32'h1234_5678, 32'hFFFF_FFFF);
+
+    // write in flight, then a write in the first cycle
+    bus_reset_in_flight(1'b1, A_TOD_SET_FRAC, A_TOD_SET_SEC_HI, 1'b1, 32'h0000_0042, value, error);
+    if (error)
+      fail("first write after the bus reset got ERROR");
+    reg_expect(A_TOD_SET_SEC_HI, 32'h0000_0042, 32'hFFFF_FFFF);
+    reg_read(A_TOD_SET_FRAC, value);
+    if (value != 32'h0 && value != 32'h0000_BEEF)
+      fail($sformatf("write cut by the bus reset left %h", value));
+
+    // bus reset while idle, then the ID in the first cycle
+    @(negedge hclk);
+    hresetn = 1'b0;
+    #20;
+    @(negedge hclk);
+    hresetn = 1'b1;
+    bus_at_negedge(1'b0, A_ID, 32'd0, 3'd2, 2'b10, value, error);
+    if (error || value != 32'h5453_5501)
+      fail($sformatf("ID read in the first cycle after the bus reset: %h, error %b", value, error));
+    reg_expect(A_RELOAD_INTERVAL, 32'd200, 32'hFFFF_FFFF);
+    wait_lanes();
+    drain(200);
+    check_tags_all();
+  endtask
+
+  // ==========================================================================
+  // Run: registers
+  // ==========================================================================
+
+  typedef struct {
+    logic [11:0] address;
+    int access;
+    logic [31:0] reset_value;
+    logic [31:0] mask;
+  } register_t;
+
+  localparam int RW = 0;
+  localparam int RO = 1;
+  localparam int WO = 2;
+  localparam int RC = 3;
+
+  register_t registers [$];
+
+  task automatic add_register(input logic [11:0] address, input int access, input logic [31:0] reset_value,
+                              input logic [31:0] mask);
+    register_t entry;
+    entry.address = address;
+    entry.access = access;
+    entry.reset_value = reset_value;
+    entry.mask = mask;
+    registers.push_back(entry);
+  endtask
+
+  task automatic build_register_list();
+    add_register(A_ID, RO, 32'h5453_5501, 32'hFFFF_FFFF);
+    add_register(A_TOD_PERIOD, RW, 32'h00F0_F0F1, 32'hFFFF_FFFF);
+    add_register(A_TOD_RATE_ADJ, RW, 32'h0, 32'hFFFF_FFFF);
+    add_register(A_TOD_SET_SEC_HI, RW, 32'h0, 32'h0000_FFFF);
+    add_register(A_TOD_SET_SEC_LO, RW, 32'h0, 32'hFFFF_FFFF);
+    add_register(A_TOD_SET_NS, RW, 32'h0, 32'hFFFF_FFFF);
+    add_register(A_TOD_SET_FRAC, RW, 32'h0, 32'h0000_FFFF);
+    add_register(A_TOD_CMD, WO, 32'h0, 32'h0);
+    add_register(A_TOD_SNAP_SEC_HI, RO, 32'h0, 32'h0000_FFFF);
+    add_register(A_TOD_SNAP_SEC_LO, RO, 32'h0, 32'hFFFF_FFFF);
+    add_register(A_TOD_SNAP_NS, RO, 32'h0, 32'hFFFF_FFFF);
+    add_register(A_TOD_SNAP_FRAC, RO, 32'h0, 32'h0000_FFFF);
+    add_register(A_TOD_STATUS, RO, 32'h0, 32'h0000_0003);
+    add_register(A_RELOAD_INTERVAL, RW, 32'h0000_0400, 32'h00FF_FFFF);
+    add_register(A_RELOAD_CTRL, RW, 32'h0002_0400, 32'h000F_FFFF);
+    add_register(A_AGE_TICK, RW, 32'h0, 32'hFFFF_FFFF);
+    for (int p = 0; p < 4; p++) begin
+      add_register(port_register(p, P_RX_PERIOD), RW, 32'h0001_47AE, 32'h00FF_FFFF);
+      add_register(port_register(p, P_TX_PERIOD), RW, 32'h0001_47AE, 32'h00FF_FFFF);
+      add_register(port_register(p, P_RX_COLUMN_STEP), RW, 32'h0000_51EC, 32'h000F_FFFF);
+      add_register(port_register(p, P_TX_COLUMN_STEP), RW, 32'h0000_51EC, 32'h000F_FFFF);
+      add_register(port_register(p, P_RX_AM_CORRECTION), RW, 32'h0, 32'hFFFF_FFFF);
+      add_register(port_register(p, P_TX_AM_CORRECTION), RW, 32'h0, 32'hFFFF_FFFF);
+      for (int s = 0; s < 4; s++) begin
+        add_register(port_register(p, P_RX_LATENCY + 12'(4 * s)), RW, 32'h0, 32'hFFFF_FFFF);
+        add_register(port_register(p, P_TX_LATENCY + 12'(4 * s)), RW, 32'h0, 32'hFFFF_FFFF);
+      end
+      add_register(port_register(p, P_RX_CFG), RW, 32'h0, 32'h0000_0007);
+      add_register(port_register(p, P_TX_CFG), RW, 32'h0, 32'h0000_0007);
+      add_register(port_register(p, P_MATCH), WO, 32'h0, 32'h0);
+      add_register(port_register(p, P_MATCH_STATUS), RO, 32'h0, 32'h0000_0007);
+      for (int w = 0; w < 4; w++)
+        add_register(port_register(p, P_MATCH_RECORD + 12'(4 * w)), RO, 32'h0, 32'hFFFF_FFFF);
+      add_register(port_register(p, P_TXFIFO_COUNT), RO, 32'h0, 32'h0000_01FF);
+      add_register(port_register(p, P_TXFIFO_LOST), RC, 32'h0, 32'h0000_FFFF);
+      add_register(port_register(p, P_LOST_FLAGS), RC, 32'h0, 32'hFFFF_FFFF);
+    end
+  endtask
+
+  task automatic check_snapshot(input logic [127:0] low, input logic [127:0] high, input string what);
+    logic [95:0] snap;
+    logic [31:0] value;
+    reg_write(A_TOD_CMD, 32'h2);
+    reg_read(A_TOD_SNAP_SEC_HI, value);
+    snap[95:80] = value[15:0];
+    if (value[31:16] != 0)
+      fail("TOD_SNAP_SEC_HI: unused bits set");
+    reg_read(A_TOD_SNAP_SEC_LO, value);
+    snap[79:48] = value;
+    reg_read(A_TOD_SNAP_NS, value);
+    snap[47:16] = value;
+    reg_read(A_TOD_SNAP_FRAC, value);
+    snap[15:0] = value[15:0];
+    if (tod_units(snap) < low || tod_units(snap) > high)
+      fail($sformatf("%s: snapshot %h outside its window", what, snap));
+  endtask
+
+  task automatic set_registers(input logic [95:0] value);
+    reg_write(A_TOD_SET_SEC_HI, {16'd0, value[95:80]});
+    reg_write(A_TOD_SET_SEC_LO, value[79:48]);
+    reg_write(A_TOD_SET_NS, value[47:16]);
+    reg_write(A_TOD_SET_FRAC, {16'd0, value[15:0]});
+  endtask
+
+  task automatic run_registers();
+    logic [31:0] value;
+    logic [31:0] unused;
+    bit error;
+    int lost_read = 0;
+    logic [95:0] set_value = {48'h0000_0000_0100, 32'd100, 16'h0};
+    logic [95:0] west_value = {48'h0000_0000_0055, 32'd999_999_000, 16'h0};
+    build_register_list();
+
+    // first access after the bus reset
+    @(negedge hclk);
+    hresetn = 1'b0;
+    #20;
+    @(negedge hclk);
+    hresetn = 1'b1;
+    bus_at_negedge(1'b0, A_ID, 32'd0, 3'd2, 2'b10, value, error);
+    if (error || value != 32'h5453_5501)
+      fail($sformatf("ID read in the first cycle after the bus reset: %h, error %b", value, error));
+
+    // reset values
+    foreach (registers[i])
+      if (registers[i].access != WO)
+        reg_expect(registers[i].address, registers[i].reset_value, 32'hFFFF_FFFF);
+
+    // access types
+    foreach (registers[i]) begin
+      register_t entry = registers[i];
+      case (entry.access)
+        RW: begin
+          reg_write(entry.address, 32'hFFFF_FFFF);
+          reg_expect(entry.address, entry.mask, 32'hFFFF_FFFF);
+          reg_write(entry.address, 32'h5A5A_A5A5);
+          reg_expect(entry.address, 32'h5A5A_A5A5 & entry.mask, 32'hFFFF_FFFF);
+          reg_write(entry.address, entry.reset_value);
+          reg_expect(entry.address, entry.reset_value, 32'hFFFF_FFFF);
+        end
+        RO, RC: begin
+          reg_error(1'b1, entry.address, 3'd2);
+          reg_expect(entry.address, entry.reset_value, 32'hFFFF_FFFF);
+        end
+        default: reg_error(1'b0, entry.address, 3'd2);
+      endcase
+    end
+
+    // sizes, unmapped and unaligned addresses
+    reg_write(A_TOD_SET_NS, 32'h0000_1111);
+    for (int i = 0; i < 4; i++) begin
+      logic [2:0] sizes [4] = '{3'd0, 3'd1, 3'd3, 3'd4};
+      reg_error(1'b0, A_ID, sizes[i]);
+      reg_error(1'b1, A_TOD_SET_NS, sizes[i]);
+    end
+    reg_expect(A_TOD_SET_NS, 32'h0000_1111, 32'hFFFF_FFFF);
+    for (int i = 0; i < 17; i++) begin
+      logic [11:0] holes [17] = '{12'h004, 12'h008, 12'h00C, 12'h018, 12'h01C, 12'h048, 12'h04C, 12'h05C,
+                                  12'h060, 12'h0FC, 12'h164, 12'h1FC, 12'h264, 12'h3A0, 12'h464, 12'h500, 12'hFFC};
+      reg_error(1'b0, holes[i], 3'd2);
+      reg_error(1'b1, holes[i], 3'd2);
+    end
+    reg_error(1'b0, 12'h001, 3'd2);
+    reg_error(1'b1, 12'h02A, 3'd2);
+    reg_error(1'b0, 12'h15B, 3'd2);
+
+    // IDLE and BUSY do nothing, SEQ is a transfer
+    bus(1'b1, A_TOD_SET_NS, 32'h0000_2222, 3'd2, 2'b00, unused, error);
+    if (error) fail("IDLE transfer got ERROR");
+    bus(1'b1, A_TOD_SET_NS, 32'h0000_3333, 3'd2, 2'b01, unused, error);
+    if (error) fail("BUSY transfer got ERROR");
+    reg_expect(A_TOD_SET_NS, 32'h0000_1111, 32'hFFFF_FFFF);
+    bus(1'b1, A_TOD_SET_NS, 32'h0000_4444, 3'd2, 2'b11, unused, error);
+    if (error) fail("SEQ transfer got ERROR");
+    reg_expect(A_TOD_SET_NS, 32'h0000_4444, 32'hFFFF_FFFF);
+
+    // a search of an empty FIFO, done stays set
+    reg_write(port_register(2, P_MATCH), 32'h0123_4567);
+    drain(40);
+    reg_expect(port_register(2, P_MATCH_STATUS), 32'h2, 32'hFFFF_FFFF);
+    reg_expect(port_register(2, P_MATCH_STATUS), 32'h2, 32'hFFFF_FFFF);
+
+    // bus set, snapshot, and both in one write
+    reg_write(A_TOD_PERIOD, TOD_PERIOD_BENCH);
+    set_registers(set_value);
+    reg_write(A_TOD_CMD, 32'h1);
+    reg_expect(A_TOD_STATUS, 32'h1, 32'hFFFF_FFFF);
+    check_snapshot(tod_units(set_value), tod_units(set_value) + 128'(longint'(2000) * 65536), "after set");
+    set_registers({48'h0000_0000_0200, 32'd0, 16'h0});
+    reg_write(A_TOD_CMD, 32'h3);
+    begin
+      logic [95:0] snap;
+      reg_read(A_TOD_SNAP_SEC_LO, value);
+      if (value != 32'h100)
+        fail($sformatf("set and snapshot in one write: snapshot seconds %h, expected the value count_before the set", value));
+    end
+    check_snapshot(tod_units({48'h200, 32'd0, 16'h0}), tod_units({48'h200, 32'd0, 16'h0}) + 128'(longint'(2000) * 65536),
+                   "after the second set");
+
+    // west load against a bus set in the same cycle: the west load wins
+    set_registers({48'h0000_0000_0300, 32'd0, 16'h0});
+    background_delay = 150;
+    background_value = west_value;
+    start_background(ACT_WEST_HOLD);
+    repeat (4) @(posedge hclk);
+    reg_write(A_TOD_CMD, 32'h1);
+    wait_background();
+    reg_expect(A_TOD_STATUS, 32'h3, 32'hFFFF_FFFF);
+    reg_expect(A_TOD_STATUS, 32'h1, 32'hFFFF_FFFF);
+    check_snapshot(tod_units(west_value), tod_units(west_value) + 128'(longint'(2000) * 65536), "after west load");
+
+    // clear-on-read keeps every event: tags with lost set while LOST_FLAGS is read
+    configure(24'd0, 4'b0001, 4'b0000);
+    set_lane_modes(0, 1);
+    lane_lost_mode[0] = 1;
+    latency_check[0] = 1'b0;
+    lane_drop_mode[0] = 1'b1;
+    play_frames(0, S_FILL, 0, 200);
+    background_delay = 12;
+    start_background(ACT_READY_ROUNDS);
+    while (background_action != ACT_NONE) begin
+      reg_read(port_register(0, P_LOST_FLAGS), value);
+      lost_read += int'(value[15:0]);
+    end
+    reg_read(port_register(0, P_LOST_FLAGS), value);
+    lost_read += int'(value[15:0]);
+    note($sformatf("%0d tags with lost taken, %0d counted by reads", tags_lost_flag[0], lost_read));
+    if (tags_lost_flag[0] == 0)
+      fail("no tag with lost set: the FIFO never overflowed");
+    if (lost_read != tags_lost_flag[0])
+      fail($sformatf("LOST_FLAGS reads sum to %0d, %0d tags with lost taken", lost_read, tags_lost_flag[0]));
+  endtask
+
+  // Each run is its own process, which keeps every generated coroutine small.
+  int run_index = -1;
+  bit run_finished = 1'b0;
+
+  initial begin wait (run_index == 0);  run_workload();     run_finished = 1'b1; end
+  initial begin wait (run_index == 1);  run_deep_stacks();  run_finished = 1'b1; end
+  initial begin wait (run_index == 2);  run_gate_idle();    run_finished = 1'b1; end
+  initial begin wait (run_index == 3);  run_reset_rx();     run_finished = 1'b1; end
+  initial begin wait (run_index == 4);  run_reset_tx();     run_finished = 1'b1; end
+  initial begin wait (run_index == 5);  run_reset_core();   run_finished = 1'b1; end
+  initial begin wait (run_index == 6);  run_reset_bus();    run_finished = 1'b1; end
+  initial begin wait (run_index == 7);  run_match();        run_finished = 1'b1; end
+  initial begin wait (run_index == 8);  run_tod_accuracy(); run_finished = 1'b1; end
+  initial begin wait (run_index == 9);  run_window_cut();   run_finished = 1'b1; end
+  initial begin wait (run_index == 10); run_burst();        run_finished = 1'b1; end
+  initial begin wait (run_index == 11); run_registers();    run_finished = 1'b1; end
 
   initial begin
     real period_ns;
+    int index;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if ($value$plusargs("period_ns=%f", period_ns))
       note($sformatf("period_ns %0.3f given, core clock runs at %0.3f ns", period_ns, real'(CORE_PERIOD_FS) / 1.0e6));
+    case (test_name)
+      "workload":     index = 0;
+      "deep_stacks":  index = 1;
+      "gate_idle":    index = 2;
+      "reset_rx":     index = 3;
+      "reset_tx":     index = 4;
+      "reset_core":   index = 5;
+      "reset_bus":    index = 6;
+      "match":        index = 7;
+      "tod_accuracy": index = 8;
+      "window_cut":   index = 9;
+      "burst":        index = 10;
+      "registers":    index = 11;
+      default:        index = -1;
+    endcase
     load_vectors();
     reset_all();
-    case (test_name)
-      "workload":     run_workload();
-      "deep_stacks":  run_deep_stacks();
-      "gate_idle":    run_gate_idle();
-      "reset_rx":     run_reset_rx();
-      "reset_tx":     run_reset_tx();
-      "reset_core":   run_reset_core();
-      "reset_bus":    run_reset_bus();
-      "match":        run_match();
-      "tod_accuracy": run_tod_accuracy();
-      "window_cut":   run_window_cut();
-      "burst":        run_burst();
-      "registers":    run_registers();
-      default:        fail({"unknown test ", test_name});
-    endcase
+    if (index < 0)
+      fail({"unknown test ", test_name});
+    else begin
+      run_index = index;
+      wait (run_finished);
+    end
     finish_bench();
   end
 
