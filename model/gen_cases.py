@@ -308,6 +308,45 @@ def window_cut(header_bytes):
     marker_case("am_late", 3, am_word=2)
     encoder.align(0)
     encoder.frame(ptp(length=96, vlans=(0x8100,)), name="after_markers")
+    encoder.idle(2)
+
+    # Every terminate type in every column, with the PTP header ending at
+    # byte 48 or 52: parsed exactly when the frame reaches the header end.
+    exact = []
+    for column in range(4):
+        for length in range(48, 56):
+            exact.append((column, (0x8100,) if column & 1 else (0x88A8,), length))
+        for length in range(48, 52):
+            exact.append((column, (), length))
+    for index, (column, vlans, length) in enumerate(exact):
+        encoder.frame(ptp(length=64, vlans=vlans)[:length], column=column, name="t_exact%d" % index)
+        encoder.idle(1)
+
+    # Windows ending in their own start word. The data blocks after each /T/
+    # would complete a PTP header if the window ran on.
+    for column in (0, 1, 2):
+        data = ptp(length=72)
+        taken = 8 * (2 - column) + 7
+        data[taken] = 0
+        encoder.align(column)
+        encoder.frame(data[:taken], name="own_word%d" % column)
+        encoder.stray_data(data[taken + 1:57], terminate=True)
+        encoder.idle(1)
+        encoder.frame(ptp(length=64), name="after_own_word%d" % column)
+        encoder.idle(1)
+    encoder.align(1)
+    other()
+    encoder.frame([], end="none", name="start_idle")
+    encoder.align(0)
+    encoder.frame(ptp(length=64, vlans=(0x8100,)), name="after_start_idle")
+    encoder.idle(2)
+
+    # a second start in the word of a window that ended in its own start word
+    encoder.align(1)
+    other()
+    encoder.frame([], end="none", name="start_idle_start")
+    encoder.idle(1)
+    encoder.frame(ptp(length=64), name="second_start")
     encoder.idle(4)
     expect = encoder.finish()
     check(expect, stacks, encoder)
@@ -321,6 +360,13 @@ def window_cut(header_bytes):
     assert by_name["no_t_long"]["fields"] is not None
     assert by_name["runt_parsed"]["fields"] is not None
     assert by_name["error_after_window"]["fields"] is not None
+    for index, (column, vlans, length) in enumerate(exact):
+        fits = length >= 14 + 4 * len(vlans) + 34
+        assert (by_name["t_exact%d" % index]["fields"] is not None) == fits, index
+    for position, entry in enumerate(expect):
+        if entry["optional"]:
+            assert expect[position + 1]["fields"] is not None, entry["name"]
+    assert sum(entry["optional"] for entry in expect) == 5
     assert [by_name[name]["am_hit"] for name in
             ("am_hit", "am_gap_hit", "am_on_gap", "am_column2", "am_same_word", "am_late")] == [1, 1, 0, 0, 0, 0]
     return encoder, expect
@@ -426,7 +472,8 @@ def write_stream(directory, name, encoder, expect, header_bytes):
 
     lines = header(name, "expect", header_bytes)
     lines.append("// fields: [127:104] start line, [103:80] window end line, [79:76] column,")
-    lines.append("// [75] am hit, [74] tx record, [73] window cut, [71:48] last line, [47:32] length,")
+    lines.append("// [75] am hit, [74] tx record, [73] window cut, [72] window ends in its start word,")
+    lines.append("// [71:48] last line, [47:32] length,")
     lines.append("// [31:0] result")
     lines.append("%032x" % len(expect))
     lines += [model.expect_line(entry) for entry in expect]

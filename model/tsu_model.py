@@ -313,6 +313,13 @@ class Encoder:
         if am:
             self.gap_am.add(word)
 
+    def stray_data(self, data, terminate=False):
+        """Data blocks outside every frame, which no frame may take, and an optional empty /T/."""
+        for index in range(0, len(data), 8):
+            self.blocks.append(Block(SYNC_DATA, data[index:index + 8], "stray"))
+        if terminate:
+            self.blocks.append(Block(SYNC_CONTROL, control(TERMINATE_TYPES[0]), "stray"))
+
     def mark_am(self, word=None):
         """Sets am on a valid word, by default the one holding the next block."""
         if word is None:
@@ -384,10 +391,8 @@ class Encoder:
         if position >= len(self.blocks):
             raise ValueError("frame %s runs off the stream" % record["name"])
         kind = self.blocks[position].kind
-        if kind == "data":
+        if kind in ("data", "stray"):
             raise ValueError("frame %s: data block after the end" % record["name"])
-        if position // 4 == start // 4:
-            raise ValueError("frame %s: window ends in its own start word" % record["name"])
         return position, True
 
     def expect(self, record):
@@ -410,6 +415,7 @@ class Encoder:
             "am_hit": 1 if am_hit else 0,
             "record": 1 if fields is not None and fields["event"] else 0,
             "cut": 1 if cut else 0,
+            "optional": 1 if end_block // 4 == start // 4 else 0,
             "length": len(record["data"]),
             "fields": fields,
             "result": result_word(fields),
@@ -433,6 +439,7 @@ def expect_line(entry):
     value |= entry["am_hit"] << 75
     value |= entry["record"] << 74
     value |= entry["cut"] << 73
+    value |= entry["optional"] << 72
     value |= entry["last_line"] << 48
     value |= (entry["length"] & 0xFFFF) << 32
     value |= entry["result"]

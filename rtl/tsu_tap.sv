@@ -76,18 +76,19 @@ module tsu_tap (
     assign frame_data[64*c +: 64] = col_term[c] ? {8'h00, data_q[64*c+8 +: 56]} : data_q[64*c +: 64];
   end
 
-  // First /S/ of the word
+  // Last /S/ of the word. An earlier /S/ in the same word starts a frame of
+  // under three blocks, which the interface lets go without a result.
   assign start = word_valid && (col_start != 4'b0000);
 
   always_comb begin
-    if (col_start[0]) begin
-      start_col = 2'd0;
-    end else if (col_start[1]) begin
-      start_col = 2'd1;
+    if (col_start[3]) begin
+      start_col = 2'd3;
     end else if (col_start[2]) begin
       start_col = 2'd2;
+    end else if (col_start[1]) begin
+      start_col = 2'd1;
     end else begin
-      start_col = 2'd3;
+      start_col = 2'd0;
     end
   end
 

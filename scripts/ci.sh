@@ -6,61 +6,56 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 out=build/ci
+rm -rf "$out"
 mkdir -p "$out"
-passed=0
-failed=0
-failures=()
 
-# Step runner
+# One step: a command, its log and its status file
 step() {
     local name=$1
     shift
     local start=$SECONDS
-    echo "ci: step $name: $*"
-    if "$@" >"$out/$name.log" 2>&1; then
+    "$@" >"$out/$name.log" 2>&1
+    echo $? >"$out/$name.rc"
+    echo "ci: step $name exited $(cat "$out/$name.rc") after $((SECONDS - start)) s"
+    [ "$(cat "$out/$name.rc")" = 0 ]
+}
+
+# Three lanes side by side, each a sequence
+function_lane() {
+    step tile_function signoff run signoff/tsu_tile.toml --only lock,design,bench,coverage,mutants -j 5 --out "$out/tile_function"
+    step port_function signoff run signoff/tsu_port.toml --only lock,design,bench -j 5 --out "$out/port_function"
+    step reset_xcheck scripts/reset_xcheck.sh
+}
+
+port_lane() {
+    step port_place make tsu_port-ci-place NUM_CORES=6 &&
+    step port_early signoff run signoff/tsu_port.toml --early build/tsu_port/results/3_3_place_gp.odb -j 4 --out "$out/port_early" &&
+    step port_floorplan make check-floorplan-port
+}
+
+tile_lane() {
+    step tile_synth make tsu_tile-synth NUM_CORES=4 &&
+    step tile_early signoff run signoff/tsu_tile.toml --early build/tsu_tile/synth.v -j 4 --out "$out/tile_early"
+}
+
+function_lane &
+port_lane &
+tile_lane &
+wait
+
+# Verdicts
+names=(tile_function port_function reset_xcheck port_place port_early port_floorplan tile_synth tile_early)
+passed=0
+failed=0
+for name in "${names[@]}"; do
+    if [ -f "$out/$name.rc" ] && [ "$(cat "$out/$name.rc")" = 0 ]; then
         passed=$((passed + 1))
-        echo "ci: step $name passed in $((SECONDS - start)) s"
+        grep -E "^SIGNOFF|passed, [0-9]+ failed" "$out/$name.log" | tail -n 1 | sed "s/^/ci: $name: /"
     else
         failed=$((failed + 1))
-        failures+=("$name")
-        echo "ci: step $name FAILED in $((SECONDS - start)) s; last lines of $out/$name.log:"
-        tail -n 30 "$out/$name.log"
+        echo "ci: step $name FAILED or did not run; last lines of its log:"
+        tail -n 40 "$out/$name.log" 2>/dev/null || echo "ci: no log for $name"
     fi
-}
-
-# Verdict lines of a signoff run
-signoff_step() {
-    local name=$1
-    shift
-    step "$name" bash -c 'signoff "$@"; status=$?; exit $status' _ "$@"
-    grep -E "^SIGNOFF" "$out/$name.log" | tail -n 1
-}
-
-# Function checks of both levels, beside the partition flow
-signoff_step lock lock
-( signoff run signoff/tsu_tile.toml --only lock,design,bench${CI_FUNCTION_EXTRA:-} -j 4 --out "$out/tile_function" >"$out/tile_function.log" 2>&1; echo $? >"$out/tile_function.rc" ) &
-function_job=$!
-
-step port_place make tsu_port-ci-place NUM_CORES=8
-step port_early signoff run signoff/tsu_port.toml --early "$(make -s tsu_port-placed-odb)" -j 4 --out "$out/port_early"
-step tile_synth make tsu_tile-synth NUM_CORES=4
-step tile_early signoff run signoff/tsu_tile.toml --early "$(make -s tsu_tile-synth-netlist)" -j 4 --out "$out/tile_early"
-step port_floorplan_check make check-floorplan-port
-
-wait "$function_job"
-if [ "$(cat "$out/tile_function.rc")" = 0 ]; then
-    passed=$((passed + 1))
-    echo "ci: step tile_function passed"
-else
-    failed=$((failed + 1))
-    failures+=(tile_function)
-    echo "ci: step tile_function FAILED; last lines:"
-    tail -n 40 "$out/tile_function.log"
-fi
-step port_function signoff run signoff/tsu_port.toml --only lock,design,bench -j 8 --out "$out/port_function"
-
-if ((failed)); then
-    echo "ci: failed steps: ${failures[*]}"
-fi
+done
 echo "ci: $passed passed, $failed failed"
 ((failed == 0))

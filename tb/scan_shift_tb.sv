@@ -120,16 +120,21 @@ module scan_shift_tb;
     for (int chain = 0; chain < CHAINS; chain++) begin
       // The marker enters at edge length and its first bit reaches scan_out
       // after edge 2 * length - 1.
-      int   marker_expected;
-      logic good;
+      int    marker_expected;
+      logic  good;
+      string marker_text;
+      string error_text;
       marker_expected = 2 * CHAIN_LENGTH[chain] - 1;
+      marker_text = "never";
+      if (marker_seen[chain] >= 0) marker_text = $sformatf("%0d", marker_seen[chain]);
+      error_text = "";
+      if (first_error[chain] >= 0) error_text = $sformatf(" (first after edge %0d)", first_error[chain]);
       good = (stream_errors[chain] == 0) && (flop_errors[chain] == 0)
              && (marker_seen[chain] == marker_expected);
-      $display("%s  chain %2d %-5s scan_in[%0d] to scan_out[%0d]  %4d flops  %-8s  marker after edge %0d (expected %0d)  %0d stream errors (first after edge %0d)  %0d flops wrong",
+      $display("%s  chain %2d %-5s scan_in[%0d] to scan_out[%0d]  %4d flops  %-8s  marker after edge %0s (expected %0d)  %0d stream errors%0s  %0d flops wrong",
                good ? "PASS" : "FAIL", CHAIN_PORT[chain], CHAIN_DOMAIN[chain], CHAIN_PORT[chain],
                CHAIN_PORT[chain], CHAIN_LENGTH[chain], CHAIN_INVERTED[chain] ? "inverted" : "true",
-               marker_seen[chain], marker_expected, stream_errors[chain], first_error[chain],
-               flop_errors[chain]);
+               marker_text, marker_expected, stream_errors[chain], error_text, flop_errors[chain]);
       if (good) passed++;
       else failed++;
     end

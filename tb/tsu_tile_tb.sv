@@ -70,8 +70,7 @@ module tsu_tile_tb;
   localparam logic [11:0] P_TXFIFO_LOST = 12'h5C;
   localparam logic [11:0] P_LOST_FLAGS = 12'h60;
 
-  // capture constants programmed by every run
-  localparam int SPEED = 2;
+  // reset values of the capture settings
   localparam logic [19:0] COLUMN_STEP = 20'h051EC;
   localparam logic [23:0] PORT_PERIOD = 24'h0147AE;
 
@@ -423,6 +422,8 @@ module tsu_tile_tb;
   bit frame_droppable [LANES][MAX_FRAMES];
   bit frame_received [LANES][MAX_FRAMES];
   bit frame_forbidden [LANES][MAX_FRAMES];
+  // a window ending in its own start word gives one result or none
+  bit frame_optional [LANES][MAX_FRAMES];
   bit lane_drop_mode [LANES];
   bit lane_forbid_mode [LANES];
 
@@ -509,6 +510,7 @@ module tsu_tile_tb;
           frame_info[lane][serial] = stream_expect(stream, next_frame);
           frame_droppable[lane][serial] = lane_drop_mode[lane] || lane_forbid_mode[lane];
           frame_forbidden[lane][serial] = lane_forbid_mode[lane];
+          frame_optional[lane][serial] = frame_info[lane][serial][72];
           frame_received[lane][serial] = 1'b0;
           frame_end_known[lane][serial] = 1'b0;
           frame_edge[lane][serial] = 0;
@@ -703,6 +705,14 @@ module tsu_tile_tb;
   bit lane_tsv_seen_high [LANES];
   // lost: 0 expect low, 1 either, 2 either on the next result only
   int lane_lost_mode [LANES];
+  // per-lane settings programmed by program_port
+  logic [23:0] lane_period [LANES];
+  logic [19:0] lane_column_step [LANES];
+  int lane_speed [LANES];
+  bit lane_period_written [LANES];
+  logic [31:0] master_period = TOD_PERIOD_BENCH;
+  // timestamp steps that were not exact in pairwise checking
+  int lane_breaks [LANES];
 
   int tags_taken [4];
   int tags_lost_flag [4];
@@ -722,6 +732,11 @@ module tsu_tile_tb;
       lane_tsv_seen_high[l] = 1'b0;
       lane_lost_mode[l] = 0;
       lane_latency[l] = 32'h0001_2000 + 32'(l) * 32'h100;
+      lane_period[l] = PORT_PERIOD;
+      lane_column_step[l] = COLUMN_STEP;
+      lane_speed[l] = (l + 2) % 4;
+      lane_breaks[l] = 0;
+      lane_period_written[l] = 1'b0;
       lane_am_correction[l] = l[0] ? 32'hFFFB_2000 : 32'h0004_E000;
     end
     for (int p = 0; p < 4; p++) begin
@@ -733,7 +748,7 @@ module tsu_tile_tb;
   end
 
   function automatic longint capture_offset(input int lane, input int column, input bit am_hit);
-    longint offset = longint'(column + 1) * longint'(COLUMN_STEP);
+    longint offset = longint'(column + 1) * longint'(lane_column_step[lane]);
     offset += longint'($signed(lane_latency[lane]));
     if (am_hit)
       offset += longint'($signed(lane_am_correction[lane]));
@@ -758,13 +773,27 @@ module tsu_tile_tb;
         lane_reference_column[lane] = column;
         lane_reference_am[lane] = am_hit;
       end else begin
-        longint expected = (frame_edge[lane][serial] - lane_reference_edge[lane]) * longint'(PORT_PERIOD)
+        longint expected = (frame_edge[lane][serial] - lane_reference_edge[lane]) * longint'(lane_period[lane])
             + capture_offset(lane, column, am_hit)
             - capture_offset(lane, lane_reference_column[lane], lane_reference_am[lane]);
         longint seen = units_difference(stamp, lane_reference_ts[lane]);
         if (seen != expected)
           fail($sformatf("%s: timestamp difference %0d, expected %0d (2^-16 ns)", what, seen, expected));
       end
+    end else if (lane_ts_mode[lane] == 3) begin
+      // pairwise: every step between two stamps without a reload is exact
+      if (lane_reference_valid[lane]) begin
+        longint expected = (frame_edge[lane][serial] - lane_reference_edge[lane]) * longint'(lane_period[lane])
+            + capture_offset(lane, column, am_hit)
+            - capture_offset(lane, lane_reference_column[lane], lane_reference_am[lane]);
+        if (units_difference(stamp, lane_reference_ts[lane]) != expected)
+          lane_breaks[lane]++;
+      end
+      lane_reference_valid[lane] = 1'b1;
+      lane_reference_ts[lane] = stamp;
+      lane_reference_edge[lane] = frame_edge[lane][serial];
+      lane_reference_column[lane] = column;
+      lane_reference_am[lane] = am_hit;
     end else if (lane_ts_mode[lane] == 2 && master_known
                  && !near_step(frame_time[lane][serial])) begin
       realtime sample = frame_time[lane][serial] + real'(lane_period_fs(lane)) * 1.0e-6;
@@ -805,8 +834,10 @@ module tsu_tile_tb;
   task automatic check_tag(input int port, input logic [127:0] tag, input realtime taken);
     int serial = lane_checked[port];
     string what;
-    while (serial < lane_frames[port] && frame_droppable[port][serial % MAX_FRAMES]
-           && !(fields_match(frame_info[port][serial % MAX_FRAMES], tag) && tag[0]))
+    while (serial < lane_frames[port]
+           && (frame_droppable[port][serial % MAX_FRAMES] || frame_optional[port][serial % MAX_FRAMES])
+           && !(fields_match(frame_info[port][serial % MAX_FRAMES], tag)
+                && (tag[0] || frame_optional[port][serial % MAX_FRAMES])))
       serial++;
     if (serial < lane_frames[port] && frame_forbidden[port][serial % MAX_FRAMES])
       fail($sformatf("rx port %0d frame %0d: result for a frame that must give none", port, serial));
@@ -874,7 +905,8 @@ module tsu_tile_tb;
   // frames that must have given a tag by now
   task automatic check_all_tagged(input int port);
     for (int serial = 0; serial < lane_frames[port]; serial++)
-      if (!frame_received[port][serial % MAX_FRAMES] && !frame_droppable[port][serial % MAX_FRAMES])
+      if (!frame_received[port][serial % MAX_FRAMES] && !frame_droppable[port][serial % MAX_FRAMES]
+          && !frame_optional[port][serial % MAX_FRAMES])
         fail($sformatf("rx port %0d frame %0d (line %0d): no tag", port, serial,
                        expect_start(frame_info[port][serial % MAX_FRAMES])));
   endtask
@@ -1188,25 +1220,57 @@ module tsu_tile_tb;
   endtask
 
   task automatic program_port(input int port, input bit rx_enable, input bit tx_enable);
-    reg_write(port_register(port, P_RX_CFG), {29'd0, 2'(SPEED), 1'b0});
-    reg_write(port_register(port, P_TX_CFG), {29'd0, 2'(SPEED), 1'b0});
-    reg_write(port_register(port, P_RX_LATENCY + 12'(4 * SPEED)), lane_latency[port]);
-    reg_write(port_register(port, P_TX_LATENCY + 12'(4 * SPEED)), lane_latency[4 + port]);
-    reg_write(port_register(port, P_RX_LATENCY), 32'h0BAD_0000);
-    reg_write(port_register(port, P_TX_LATENCY + 12'h4), 32'h0BAD_0000);
+    int rx_speed = lane_speed[port];
+    int tx_speed = lane_speed[4 + port];
+    reg_write(port_register(port, P_RX_CFG), {29'd0, 2'(rx_speed), 1'b0});
+    reg_write(port_register(port, P_TX_CFG), {29'd0, 2'(tx_speed), 1'b0});
+    reg_write(port_register(port, P_RX_LATENCY + 12'(4 * rx_speed)), lane_latency[port]);
+    reg_write(port_register(port, P_TX_LATENCY + 12'(4 * tx_speed)), lane_latency[4 + port]);
+    reg_write(port_register(port, P_RX_LATENCY + 12'(4 * ((rx_speed + 3) % 4))), 32'h0BAD_0000);
+    reg_write(port_register(port, P_TX_LATENCY + 12'(4 * ((tx_speed + 1) % 4))), 32'h0BAD_0000);
     reg_write(port_register(port, P_RX_AM_CORRECTION), lane_am_correction[port]);
     reg_write(port_register(port, P_TX_AM_CORRECTION), lane_am_correction[4 + port]);
-    reg_write(port_register(port, P_RX_CFG), {29'd0, 2'(SPEED), rx_enable});
-    reg_write(port_register(port, P_TX_CFG), {29'd0, 2'(SPEED), tx_enable});
+
+    // periods and column steps only where they differ from the reset values
+    if (lane_period[port] != PORT_PERIOD || lane_period_written[port])
+      reg_write(port_register(port, P_RX_PERIOD), {8'd0, lane_period[port]});
+    if (lane_period[4 + port] != PORT_PERIOD || lane_period_written[4 + port])
+      reg_write(port_register(port, P_TX_PERIOD), {8'd0, lane_period[4 + port]});
+    if (lane_column_step[port] != COLUMN_STEP || lane_period_written[port])
+      reg_write(port_register(port, P_RX_COLUMN_STEP), {12'd0, lane_column_step[port]});
+    if (lane_column_step[4 + port] != COLUMN_STEP || lane_period_written[4 + port])
+      reg_write(port_register(port, P_TX_COLUMN_STEP), {12'd0, lane_column_step[4 + port]});
+    lane_period_written[port] = lane_period[port] != PORT_PERIOD || lane_column_step[port] != COLUMN_STEP;
+    lane_period_written[4 + port] = lane_period[4 + port] != PORT_PERIOD || lane_column_step[4 + port] != COLUMN_STEP;
+
+    reg_write(port_register(port, P_RX_CFG), {29'd0, 2'(rx_speed), rx_enable});
+    reg_write(port_register(port, P_TX_CFG), {29'd0, 2'(tx_speed), tx_enable});
+  endtask
+
+  // Periods and column steps that differ in many bits from lane to lane,
+  // for the runs that check exact timestamp differences. The master steps
+  // by exactly 1 ns, so every reload carries the loaded fraction (0xC000),
+  // and the periods with fraction 0xFFFF keep the top fraction bit of their
+  // counters set for thousands of cycles, through the second boundary.
+  task automatic vary_lanes();
+    logic [23:0] periods [LANES] = '{24'h014FAE, 24'h00A3D7, 24'h028F5C, 24'h0147AF,
+                                     24'h01FFFF, 24'h03FFFF, 24'h010001, 24'h05A5A5};
+    logic [19:0] steps [LANES] = '{20'h051EC, 20'hFFFFF, 20'h0A5A5, 20'h00001,
+                                   20'h5A5A5, 20'h051ED, 20'h0FFFF, 20'h3C3C3};
+    master_period = 32'h0100_0000;
+    for (int l = 0; l < LANES; l++) begin
+      lane_period[l] = periods[l];
+      lane_column_step[l] = steps[l];
+    end
   endtask
 
   // Programs every port and loads the master, then waits for the reload.
   task automatic configure(input logic [23:0] reload_interval, input bit [3:0] rx_enable, input bit [3:0] tx_enable);
-    reg_write(A_TOD_PERIOD, TOD_PERIOD_BENCH);
+    reg_write(A_TOD_PERIOD, master_period);
     reg_write(A_RELOAD_INTERVAL, {8'd0, reload_interval});
     for (int p = 0; p < 4; p++)
       program_port(p, rx_enable[p], tx_enable[p]);
-    west_load({48'h0000_0001_2345, 32'd999_990_000, 16'h8000});
+    west_load({48'h7FFF_FFFF_FFFE, 32'd999_999_000, 16'hC000});
     repeat (120) @(posedge core_clk);
   endtask
 
@@ -1239,6 +1303,7 @@ module tsu_tile_tb;
   int background_action = ACT_NONE;
   int background_delay;
   int background_frame;
+  int background_lane = 5;
   logic [95:0] background_value;
 
   task automatic start_background(input int action);
@@ -1256,7 +1321,7 @@ module tsu_tile_tb;
       case (background_action)
         ACT_DELAYED_FRAME: begin
           repeat (background_delay) @(posedge tx_clk);
-          play_frame(5, S_SINGLE, background_frame);
+          play_frame(background_lane, S_SINGLE, background_frame);
         end
         ACT_CORE_RESET: begin
           repeat (background_delay) @(posedge hclk);
@@ -1293,25 +1358,27 @@ module tsu_tile_tb;
 
   // Port time accuracy bound of the specification, for the programmed
   // interval, bound and shift and the bench's clock rates.
-  task automatic set_tolerance(input int interval_cycles);
+  task automatic set_tolerance(input int interval_cycles, input real fraction = 0.25, input real bound_ns = 4.0);
     real master_rate = real'(TOD_PERIOD_BENCH) / 16777216.0 / 0.941;
     real worst = 0.0;
     real interval_ns;
     real drift;
-    real fraction = 1.0 / 4.0;
-    real bound_ns = 4.0;
+    real step_ns = 0.0;
     for (int l = 0; l < LANES; l++) begin
-      real rate = real'(PORT_PERIOD) / 65536.0 / (real'(lane_period_fs(l)) * 1.0e-6);
+      real rate = real'(lane_period[l]) / 65536.0 / (real'(lane_period_fs(l)) * 1.0e-6);
       real delta = rate > master_rate ? rate - master_rate : master_rate - rate;
       if (delta > worst)
         worst = delta;
+      // one port cycle of sampling error, as counted by the port counter
+      if (real'(lane_period[l]) / 65536.0 > step_ns)
+        step_ns = real'(lane_period[l]) / 65536.0;
     end
     if (interval_cycles == 0)
       interval_ns = 20000.0;
     else
       interval_ns = real'(interval_cycles < 32 ? 32 : interval_cycles) * 0.941;
     drift = worst * interval_ns;
-    tolerance_ns = 1.28 + (drift / fraction < drift + (1.0 - fraction) * bound_ns
+    tolerance_ns = step_ns + (drift / fraction < drift + (1.0 - fraction) * bound_ns
                            ? drift / fraction : drift + (1.0 - fraction) * bound_ns) + 0.005;
     note($sformatf("port time tolerance %0.3f ns (frequency error %0.2f ppm, interval %0.1f ns)",
                    tolerance_ns, worst * 1.0e6, interval_ns));
@@ -1356,6 +1423,7 @@ module tsu_tile_tb;
     int events_total = 0;
     int stored_total = 0;
     logic [31:0] value;
+    vary_lanes();
     configure(24'd0, 4'hF, 4'hF);
     set_lane_modes(1, 1);
     for (int p = 0; p < 4; p++) begin
@@ -1396,6 +1464,12 @@ module tsu_tile_tb;
           match_check(p, serial, 1'b1);
       end
 
+    // searches that pass records without a match count nothing as lost
+    for (int p = 0; p < 4; p++) begin
+      match_key_absent(p, 16'hFFFF, 4'd3, 8'hFF, "key never sent");
+      reg_expect(port_register(p, P_TXFIFO_LOST), 32'd0, 32'hFFFF_FFFF);
+    end
+
     $display("FIGURE tag_rate_pct %0.2f", 100.0 * real'(taken) / real'(presented));
     $display("FIGURE record_rate_pct %0.2f", 100.0 * real'(stored_total) / real'(events_total));
     $display("FIGURE tag_latency_ns %0.3f", latency_worst_ns);
@@ -1408,6 +1482,7 @@ module tsu_tile_tb;
   // ==========================================================================
 
   task automatic run_deep_stacks();
+    vary_lanes();
     configure(24'd0, 4'hF, 4'hF);
     set_lane_modes(1, 1);
     for (int p = 0; p < 4; p++) begin
@@ -1469,6 +1544,9 @@ module tsu_tile_tb;
   // ==========================================================================
 
   localparam int RACE_ROUNDS = 20;
+  localparam int RACE_ROUNDS_2 = 14;
+  localparam int MISS_ROUNDS = 10;
+  localparam int AGE_PERIOD = 800;
 
   task automatic run_match();
     logic [31:0] value;
@@ -1521,13 +1599,17 @@ module tsu_tile_tb;
       fail($sformatf("port 0: count rose from %0d to %0d without event frames", count_before[8:0], value[8:0]));
     match_key_absent(0, 16'h0888, 4'd8, 8'd0, "general message");
 
-    // full FIFO: the 16 oldest of 272 records are replaced
-    play(5, S_FILL, 0, stream_lines[S_FILL]);
+    // full FIFO: the 16 oldest of 272 records are replaced, on every port
+    reg_expect(port_register(0, P_TXFIFO_COUNT), 32'd0, 32'h1FF);
+    for (int p = 0; p < 4; p++)
+      play(4 + p, S_FILL, 0, stream_lines[S_FILL]);
     wait_lanes();
     drain(100);
-    reg_expect(port_register(1, P_TXFIFO_COUNT), 32'd256, 32'h1FF);
-    reg_expect(port_register(1, P_TXFIFO_LOST), 32'd16, 32'hFFFF_FFFF);
-    reg_expect(port_register(1, P_TXFIFO_LOST), 32'd0, 32'hFFFF_FFFF);
+    for (int p = 0; p < 4; p++) begin
+      reg_expect(port_register(p, P_TXFIFO_COUNT), 32'd256, 32'h1FF);
+      reg_expect(port_register(p, P_TXFIFO_LOST), 32'd16, 32'hFFFF_FFFF);
+      reg_expect(port_register(p, P_TXFIFO_LOST), 32'd0, 32'hFFFF_FFFF);
+    end
     match_key_absent(1, 16'h6000, 4'd0, 8'd0, "replaced in a full FIFO");
     match_key_absent(1, 16'h600F, 4'd3, 8'd0, "replaced in a full FIFO");
     match_check(1, 16, 1'b1);
@@ -1581,6 +1663,63 @@ module tsu_tile_tb;
     for (int round = 0; round < RACE_ROUNDS; round++)
       match_check(1, new_serial[round], 1'b1);
 
+    // The same race on port 2, whose head is fill frame 16, with frame starts
+    // around the point where the search reads the head as it is replaced
+    rounds_found = 0;
+    background_lane = 6;
+    for (int round = 0; round < RACE_ROUNDS_2; round++) begin
+      int head = 16 + round;
+      logic [127:0] info = frame_info[6][head];
+      background_delay = 2 + round * 2 / 3;
+      background_frame = 8 + round;
+      start_background(ACT_DELAYED_FRAME);
+      match(2, info[31:16], info[7:4], info[15:8], found, record);
+      wait_background();
+      wait_lanes();
+      drain(60);
+      reg_read(port_register(2, P_TXFIFO_LOST), value);
+      if (found) begin
+        rounds_found++;
+        if (!fields_match(info, record) || record[1:0] != 2'b11)
+          fail($sformatf("port 2 race %0d: found record %h, expected fields %h", round, record[31:0], info[31:0]));
+        if (value[15:0] != 16'd0)
+          fail($sformatf("port 2 race %0d: old record returned and also counted lost", round));
+      end else if (value[15:0] != 16'd1)
+        fail($sformatf("port 2 race %0d: old record neither returned nor counted lost (%0d)", round, value[15:0]));
+    end
+    background_lane = 5;
+    note($sformatf("port 2: head matched in %0d of %0d rounds", rounds_found, RACE_ROUNDS_2));
+
+    // Searches that find nothing while records replace the head of a full
+    // FIFO: every replaced record is counted lost, also one whose slot the
+    // search was reading.
+    for (int round = 0; round < MISS_ROUNDS; round++) begin
+      int first [2];
+      logic [31:0] status;
+      int polls;
+      first[0] = lane_frames[4];
+      first[1] = lane_frames[6];
+      play_frames(4, S_FILL, 20 * round, 8);
+      play_frames(6, S_FILL, 20 * round + 100, 8);
+      #(4.0 * round + 12.0);
+      reg_write(port_register(0, P_MATCH), {4'd0, 8'h5A, 4'd7, 16'hBEEF});
+      reg_write(port_register(2, P_MATCH), {4'd0, 8'h5A, 4'd7, 16'hBEEF});
+      wait_lanes();
+      drain(60);
+      for (int i = 0; i < 2; i++) begin
+        int p = 2 * i;
+        polls = 0;
+        do begin
+          reg_read(port_register(p, P_MATCH_STATUS), status);
+          polls++;
+        end while ((status[0] || !status[1]) && polls < 400);
+        if (status[2:0] != 3'b010)
+          fail($sformatf("port %0d miss round %0d: status %b", p, round, status[2:0]));
+        reg_expect(port_register(p, P_TXFIFO_LOST), 32'(lane_frames[4 + p] - first[i]), 32'hFFFF_FFFF);
+        reg_expect(port_register(p, P_TXFIFO_COUNT), 32'd256, 32'h1FF);
+      end
+    end
+
     // ageing by ticks
     reg_write(A_AGE_TICK, 32'd400);
     drain(900);
@@ -1598,6 +1737,38 @@ module tsu_tile_tb;
       match_key_absent(3, info[31:16], info[7:4], info[15:8], "older than two ticks");
     end
     reg_expect(port_register(3, P_TXFIFO_COUNT), 32'd0, 32'h1FF);
+
+    // A record taken at the head between two ticks leaves the records that
+    // came after the first tick in place at the second.
+    reg_write(A_AGE_TICK, 32'(AGE_PERIOD));
+    drain(2 * AGE_PERIOD + 20);
+    begin
+      realtime tick_time;
+      realtime period_ns = AGE_PERIOD * 0.941;
+      int polls = 0;
+      int taken_serial;
+      play_frame(6, S_SINGLE, 42);
+      wait_lanes();
+      drain(40);
+      reg_expect(port_register(2, P_TXFIFO_COUNT), 32'd1, 32'h1FF);
+      do begin
+        reg_read(port_register(2, P_TXFIFO_COUNT), value);
+        polls++;
+      end while (value[8:0] != 9'd0 && polls < 200);
+      if (polls >= 200)
+        fail("port 2: record not discarded within two tick periods");
+      tick_time = $realtime;
+      taken_serial = lane_frames[6];
+      play_frames(6, S_SINGLE, 43, 2);
+      wait_lanes();
+      #(tick_time + period_ns + 60.0 - $realtime);
+      match_check(2, taken_serial, 1'b1);
+      play_frames(6, S_SINGLE, 45, 10);
+      wait_lanes();
+      #(tick_time + 2.0 * period_ns + 60.0 - $realtime);
+      reg_expect(port_register(2, P_TXFIFO_COUNT), 32'(lane_frames[6] - taken_serial - 2), 32'h1FF);
+      match_check(2, lane_frames[6] - 1, 1'b1);
+    end
     reg_write(A_AGE_TICK, 32'd0);
   endtask
 
@@ -1607,6 +1778,7 @@ module tsu_tile_tb;
 
   task automatic run_window_cut();
     int records = 0;
+    vary_lanes();
     configure(24'd0, 4'hF, 4'hF);
     set_lane_modes(1, 1);
     for (int p = 0; p < 4; p++) begin
@@ -1621,9 +1793,15 @@ module tsu_tile_tb;
       records += int'(frame_info[4][serial][74]);
     for (int p = 0; p < 4; p++)
       reg_expect(port_register(p, P_TXFIFO_COUNT), 32'(records), 32'h1FF);
-    for (int serial = 0; serial < lane_frames[4]; serial++)
-      if (frame_info[4][serial][74])
-        match_check(0, serial, 1'b1);
+    // Records are matched on port 0, and on the other ports every start in
+    // column 3. The terminate cases (48 to 55 bytes) are judged by the
+    // record count alone.
+    for (int p = 0; p < 4; p++)
+      for (int serial = 0; serial < lane_frames[4 + p]; serial++)
+        if (frame_info[4 + p][serial][74]
+            && !(frame_info[4 + p][serial][47:32] >= 48 && frame_info[4 + p][serial][47:32] < 56)
+            && (p == 0 || expect_column(frame_info[4 + p][serial]) == 3))
+          match_check(p, serial, 1'b1);
   endtask
 
   // ==========================================================================
@@ -1641,12 +1819,29 @@ module tsu_tile_tb;
     int missing = 0;
     int first_missing = -1;
     int lost_records = 0;
-    configure(24'd0, 4'h0, 4'b0100);
+    configure(24'd0, 4'h0, 4'hF);
     set_lane_modes(1, 1);
-    lane_lost_mode[6] = 1;
-    play(6, S_BURST, 0, stream_lines[S_BURST]);
+    for (int p = 0; p < 4; p++) begin
+      lane_lost_mode[4 + p] = 1;
+      play(4 + p, S_BURST, 0, stream_lines[S_BURST]);
+    end
     wait_lanes();
     drain(200);
+
+    // every port loses records late in the burst and flags the next one
+    for (int p = 0; p < 4; p++) begin
+      if (p == 2)
+        continue;
+      reg_read(port_register(p, P_TXFIFO_COUNT), stored);
+      reg_read(port_register(p, P_LOST_FLAGS), flags);
+      reg_expect(port_register(p, P_TXFIFO_LOST), 32'd0, 32'hFFFF);
+      if (int'(stored[8:0]) >= lane_frames[4 + p] || int'(stored[8:0]) < BURST_ABSORBED)
+        fail($sformatf("port %0d: %0d records stored of a burst of %0d", p, stored[8:0], lane_frames[4 + p]));
+      if (flags[31:16] == 16'd0 || int'(flags[31:16]) > lane_frames[4 + p] - int'(stored[8:0]))
+        fail($sformatf("port %0d: %0d records stored with lost, %0d dropped", p, flags[31:16],
+                       lane_frames[4 + p] - int'(stored[8:0])));
+    end
+
     reg_read(port_register(2, P_TXFIFO_COUNT), stored);
     reg_read(port_register(2, P_LOST_FLAGS), flags);
     reg_expect(port_register(2, P_TXFIFO_LOST), 32'd0, 32'hFFFF);
@@ -1734,6 +1929,65 @@ module tsu_tile_tb;
     drain(60);
     match_check(2, lane_frames[6] - 1, 1'b1);
     reg_write(A_AGE_TICK, 32'd0);
+    tod_fast_counters();
+  endtask
+
+  // Counters three times faster than the master, corrected in full every
+  // 32 core cycles: each correction steps a counter back by about 60 ns,
+  // so one of them lands just after a second boundary and takes the
+  // counter back across it.
+  task automatic tod_fast_counters();
+    realtime boundary;
+    int first [LANES];
+    wait_lanes();
+    drain(40);
+    for (int l = 0; l < LANES; l++)
+      lane_period[l] = 24'h03D70A;
+    reg_write(A_RELOAD_CTRL, 32'h0000_FFFF);
+    reg_write(A_RELOAD_INTERVAL, 32'd32);
+    for (int p = 0; p < 4; p++)
+      program_port(p, 1'b1, 1'b1);
+    set_lane_modes(2, 1);
+    set_tolerance(32, 1.0, 255.996);
+    // The bound leaves out the drift over the reload latency of eight port
+    // cycles, which only matters at a frequency error this large.
+    tolerance_ns += 2.0 * 8 * 1.28;
+    absolute_count = 0;
+    west_load({48'h0000_5555_5555, 32'd999_999_700, 16'h0});
+    boundary = origin_time[origin_time.size() - 1] + 300.0;
+    #(boundary - 140.0 - $realtime);
+    for (int l = 0; l < LANES; l++)
+      first[l] = lane_frames[l];
+    for (int p = 0; p < 4; p++)
+      play_frames(p, S_SINGLE, 8 + 2 * p, 40);
+    play_frames(7, S_SINGLE, 8, 40);
+    wait_lanes();
+    drain(100);
+    check_tags_all();
+    for (int serial = first[7]; serial < lane_frames[7]; serial += 2)
+      if (frame_time[7][serial] > boundary - 80.0 && frame_time[7][serial] < boundary + 40.0)
+        match_check(3, serial, 1'b1);
+    note($sformatf("fast counters: error %0.3f to %0.3f ns over %0d stamps", absolute_best_ns, absolute_worst_ns,
+                   absolute_count));
+
+    // At most one reload, and so one inexact step, in a window shorter than
+    // RELOAD_INTERVAL
+    reg_write(A_RELOAD_INTERVAL, 32'd3000);
+    drain(100);
+    for (int p = 0; p < 4; p++) begin
+      first[p] = lane_frames[p];
+      lane_ts_mode[p] = 3;
+      lane_reference_valid[p] = 1'b0;
+      lane_breaks[p] = 0;
+      play_frames(p, S_WORKLOAD_RX, 67 * p, 180);
+    end
+    wait_lanes();
+    drain(100);
+    check_tags_all();
+    for (int p = 0; p < 4; p++)
+      if (lane_breaks[p] > 1)
+        fail($sformatf("rx port %0d: %0d corrected steps in %0d tags, within one reload interval", p,
+                       lane_breaks[p], lane_frames[p] - first[p]));
   endtask
 
   // ==========================================================================
@@ -2262,6 +2516,10 @@ module tsu_tile_tb;
     drain(40);
     reg_expect(port_register(2, P_MATCH_STATUS), 32'h2, 32'hFFFF_FFFF);
     reg_expect(port_register(2, P_MATCH_STATUS), 32'h2, 32'hFFFF_FFFF);
+
+    // the master counts from zero after the core reset and is not valid
+    check_snapshot(128'd0, tod_units({48'd0, 32'd1_000_000, 16'd0}), "before any load or set");
+    reg_expect(A_TOD_STATUS, 32'h0, 32'hFFFF_FFFF);
 
     // bus set, snapshot, and both in one write
     reg_write(A_TOD_PERIOD, TOD_PERIOD_BENCH);
