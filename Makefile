@@ -10,8 +10,9 @@ NUM_CORES ?= 4
 
 include flow/tsu_port/flow.mk
 include flow/tsu_tile/flow.mk
+-include scripts/checks.mk
 
-.PHONY: all ci bench check-floorplan-port check-floorplan-tile \
+.PHONY: all ci bench signoff stamps check-floorplan-port check-floorplan-tile \
         tsu_port-placed-odb tsu_tile-synth-netlist
 
 all: tsu_port-place tsu_tile-place
@@ -45,3 +46,33 @@ check-floorplan-port:
 check-floorplan-tile:
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py \
 	  --level tsu_tile --odb build/tsu_tile/placed.odb
+
+# ------------------------------------------------------------------------------
+# Stage stamps
+# ------------------------------------------------------------------------------
+# A stage reruns when the content of its inputs changes, not their dates:
+# outputs of unchanged stages are made newer than a fresh checkout.
+stamps:
+	python3 scripts/stage_stamp.py tsu_port
+	python3 scripts/stage_stamp.py tsu_tile
+
+tsu_port-synth tsu_port-floorplan tsu_port-place tsu_port-ci-place tsu_port-cts \
+tsu_port-grt tsu_port-route tsu_port-finish: | tsu_port-stamp
+tsu_tile-synth tsu_tile-floorplan tsu_tile-place: | tsu_tile-stamp
+
+.PHONY: tsu_port-stamp tsu_tile-stamp
+tsu_port-stamp:
+	python3 scripts/stage_stamp.py tsu_port
+tsu_tile-stamp:
+	python3 scripts/stage_stamp.py tsu_tile
+
+# ------------------------------------------------------------------------------
+# Sign-off of both levels
+# ------------------------------------------------------------------------------
+signoff:
+	$(MAKE) tsu_port-finish tsu_port-eco tsu_port-views NUM_CORES=8
+	$(MAKE) tsu_tile-views tsu_tile-place NUM_CORES=8
+	signoff run signoff/tsu_port.toml -j 8 --out build/signoff/tsu_port
+	signoff run signoff/tsu_tile.toml -j 8 --out build/signoff/tsu_tile
+	scripts/reset_xcheck.sh
+	$(MAKE) check-floorplan-port check-floorplan-tile check-slvt check-scan-shift check-trunk check-flat-timing

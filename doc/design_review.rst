@@ -196,3 +196,21 @@ the test or run that covers it.
      - Ageing uses a free-running tick and a saved tail pointer, so a record
        lives one to two tick periods (interface specification, section 7).
      - ``+test=match``
+   * - S6
+     - medium
+     - The core domain is reset while a port clock is stopped. The port side
+       never sees the core reset, so its write pointer keeps its value, and
+       the entries written before the reset are read out as complete but
+       stale tags once the core reset ends.
+     - Open. The core side would have to take the synchronized write pointer
+       as its read pointer while its reset ends, instead of clearing it.
+     - Not covered by a bench run; listed as open.
+   * - S7
+     - medium
+     - Two /S/ blocks in one word (a start, an idle block, a start in column
+       3) lost the second frame, because the tap reported only the first
+       start of a word.
+     - The tap reports the last /S/ of a word. The earlier frame is shorter
+       than three blocks and may give no result (interface specification,
+       section 3.2).
+     - ``+test=window_cut``

@@ -41,6 +41,7 @@ def stage_of(path):
 
 def main():
     level = sys.argv[1]
+    adopt = "--adopt" in sys.argv[2:]
     build = PROJECT / "build" / level
     results = build / "results"
     stamps = build / "stamps"
@@ -53,7 +54,8 @@ def main():
     for name, patterns, first_stage in GROUPS[level]:
         previous = digest(patterns, previous)
         stamp = stamps / f"{name}.sha256"
-        if stale_from is None and (not stamp.is_file() or stamp.read_text().strip() != previous):
+        changed = not stamp.is_file() or stamp.read_text().strip() != previous
+        if stale_from is None and changed and not adopt:
             stale_from = first_stage
         stamp.write_text(previous + "\n")
 
