@@ -99,3 +99,8 @@ reason = "held for 16 core cycles around each toggle and taken on the edge of th
 scheme = "qualified"
 from   = ["u_rx_fifo.storage", "u_tx_fifo.storage"]
 reason = "FIFO words, read only under the synchronized write pointer"
+
+# The tile's SRAM, for the tile bench that tests the partition where it stands
+
+[[macro]]
+name = "fakeram_256x128"
