@@ -8,11 +8,13 @@ Runs
 
 The following table lists every flow run that decided something. Timing is
 at the slow corner with 5% OCV; WNS and TNS are setup, hold is the worst hold
-slack. A dash means the stage did not produce the figure.
+slack. Timing up to global route uses estimated parasitics. A dash means the
+stage did not produce the figure.
 
-==========================  ========  =============  ========  ========  ========  ========  =====  ==========  ===============================
-Run                         Level     Stage reached  WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um2)  Record
-==========================  ========  =============  ========  ========  ========  ========  =====  ==========  ===============================
-trial synthesis             tsu_port  synthesis      --        --        --        --        --     5,295       port_trial_synthesis.rst
-place, 128 bytes            tsu_port  placement      +50.0     0         --        --        --     6,193       port_place_128.rst
-==========================  ========  =============  ========  ========  ========  ========  =====  ==========  ===============================
+==================  ==========  ================  ==========  ==========  ===========  ==========  =====  ============  ==========================
+Run                 Level       Stage reached     WNS (ps)    TNS (ps)    Hold (ps)    Overflow    DRC    Area (um2)    Record
+==================  ==========  ================  ==========  ==========  ===========  ==========  =====  ============  ==========================
+trial synthesis     tsu_port    synthesis         --          --          --           --          --     5,295         port_trial_synthesis.rst
+place, 128 bytes    tsu_port    placement         +50.0       0           --           --          --     6,193         port_place_128.rst
+route, 96 bytes     tsu_port    detailed route    +8.1        0           +36.7        0           0      6,399         port_route_96.rst
+==================  ==========  ================  ==========  ==========  ===========  ==========  =====  ============  ==========================
