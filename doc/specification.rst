@@ -289,17 +289,21 @@ spacing. The trunk has one tap under each partition and one at the east end
 for ``tsu_regs``. Each of the five regional gates (``tsu_clock_gate``, test
 enable on ``scan_en``) sits at its tap. Port gate N drives partition N's
 ``core_gclk``, SRAM N and the gated logic of ``tsu_txfifo`` N. The
-configuration gate drives the configuration registers. Only the master time
-of day, the bridge's core side, the status counters, the age tick counter,
-the wake-up synchronizers and the gate enable flops stay on the free clock.
-At least 85% of core clock flops must sit behind a gate, and the share is
-measured on the netlist by the project's own scripts.
+configuration gate drives the configuration registers and the registers of
+the master time of day that change only on an event (the load pipeline after
+the west input register, the snapshot and the held reload value). Only the
+master's accumulator, its west input register and reload control, the
+bridge's core side, the status counters, the age tick counter, the wake-up
+synchronizers and the gate enable flops stay on the free clock. At least 85%
+of core clock flops must sit behind a gate, and the share is measured on the
+netlist by the project's own scripts.
 
 Gate N opens when ``core_gate_en`` of partition N or the busy flop of
 ``tsu_txfifo`` N is high. The busy flop sits beside the gate and is high from
 a match request, an accepted record or a pending age tick until the search,
 every staged SRAM write and the age step are done. The configuration gate
-opens for a pending bus access. Every gate is open during core reset. Because
+opens for a pending bus access and while the master has a load, a snapshot
+or a reload in flight. Every gate is open during core reset. Because
 each gate sits at its tap, an enable path loses only the regional tree below
 the tap, about 150 ps (estimate), instead of the whole trunk latency.
 

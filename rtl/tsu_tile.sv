@@ -104,6 +104,8 @@ module tsu_tile (
   logic [3:0]          port_gate_open;
   logic [3:0]          core_gclk;
   logic                cfg_gate_en;
+  logic                tod_busy;
+  logic                cfg_gate_open;
   logic                core_cfg_gclk;
 
   // Transmit records
@@ -204,9 +206,11 @@ module tsu_tile (
     .gclk        (core_gclk[3])
   );
 
+  assign cfg_gate_open = cfg_gate_en | tod_busy;
+
   tsu_clock_gate u_gate_cfg (
     .clk         (core_clk),
-    .enable      (cfg_gate_en),
+    .enable      (cfg_gate_open),
     .test_enable (scan_en),
     .gclk        (core_cfg_gclk)
   );
@@ -553,6 +557,7 @@ module tsu_tile (
 
   tsu_tod_master u_tod_master (
     .core_clk            (core_clk),
+    .core_cfg_gclk       (core_cfg_gclk),
     .core_rst_n          (core_rst_n_sync),
     .tod_load_value      (tod_load_value),
     .tod_load_strobe     (tod_load_strobe),
@@ -568,7 +573,8 @@ module tsu_tile (
     .tod_value           (tod_value),
     .tod_valid           (tod_valid),
     .tod_step            (tod_step),
-    .tod_toggle          (tod_toggle)
+    .tod_toggle          (tod_toggle),
+    .busy                (tod_busy)
   );
 
   // ==========================================================================

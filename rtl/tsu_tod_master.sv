@@ -5,6 +5,7 @@
 
 module tsu_tod_master (
   input  logic        core_clk,
+  input  logic        core_cfg_gclk,
   input  logic        core_rst_n,
   input  logic [95:0] tod_load_value,
   input  logic        tod_load_strobe,
@@ -20,7 +21,8 @@ module tsu_tod_master (
   output logic [95:0] tod_value,
   output logic        tod_valid,
   output logic        tod_step,
-  output logic        tod_toggle
+  output logic        tod_toggle,
+  output logic        busy
 );
 
   // Adding 2^30 - 10^9 carries out of 30 bits exactly when a sum reaches 10^9.
@@ -117,7 +119,9 @@ module tsu_tod_master (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // Load data on the gated clock, which busy opens at the edge that samples a
+  // load request and at the edge after it
+  always_ff @(posedge core_cfg_gclk) begin
     source_sec_q  <= load_source[95:48];
     source_ns_q   <= load_source_ns;
     source_frac_q <= load_source[15:0];
@@ -136,7 +140,7 @@ module tsu_tod_master (
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_cfg_gclk) begin
     load_sec_q       <= source_sec_q;
     load_sec_carry_q <= load_ns_wrapped[30];
     load_ns_q        <= load_ns_wrapped[30] ? load_ns_wrapped[29:0] : load_ns_plain;
@@ -217,7 +221,7 @@ module tsu_tod_master (
   end
 
   // Snapshot of the master time in the strobe cycle
-  always_ff @(posedge core_clk) begin
+  always_ff @(posedge core_cfg_gclk) begin
     if (!core_rst_n) begin
       snapshot_value <= '0;
     end else if (snapshot_strobe) begin
@@ -282,18 +286,37 @@ module tsu_tod_master (
   // Reload outputs
   // ==========================================================================
 
+  always_ff @(posedge core_cfg_gclk) begin
+    if (!core_rst_n) begin
+      tod_value <= '0;
+    end else if (reload_issue) begin
+      tod_value <= master_next;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      tod_value  <= '0;
       tod_valid  <= 1'b0;
       tod_step   <= 1'b0;
       tod_toggle <= 1'b0;
     end else if (reload_issue) begin
-      tod_value  <= master_next;
       tod_valid  <= master_valid;
       tod_step   <= step_pending_q;
       tod_toggle <= !tod_toggle;
     end
   end
+
+  // ==========================================================================
+  // Configuration gate request
+  // ==========================================================================
+
+  // The load data, snapshot and reload value registers run on the gated clock.
+  // Each term is high before an edge they need. The register side holds the
+  // gate open through core reset.
+  assign busy = west_strobe_q
+              | set_strobe
+              | source_q
+              | snapshot_strobe
+              | reload_issue;
 
 endmodule

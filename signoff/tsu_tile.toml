@@ -20,3 +20,8 @@ sdc  = ["constraints/tsu_tile.shift.sdc"]
 
 [[macro]]
 name = "fakeram_256x128"
+
+# The hardened port partition, placed four times
+
+[[macro]]
+name = "tsu_port"
