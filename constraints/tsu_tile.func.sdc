@@ -54,7 +54,18 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # ============================================================================
 
 # Functional mode: scan shift is off, and every clock gate follows its enable.
-set_case_analysis 0 [get_ports scan_en]
+# The flow leaves scan_en free (TSU_SCAN_EN_FREE), so that shift paths get
+# hold repair as well.
+if {![info exists ::env(TSU_SCAN_EN_FREE)]} {
+  set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Free in the flow, scan enable is a static test input: bounded by the
+  # shortest period, without hold checks. The zero input delay only starts
+  # its paths.
+  set_input_delay 0 -clock core_clk [get_ports scan_en]
+  set_max_delay 941 -ignore_clock_latency -from [get_ports scan_en]
+  set_false_path -hold -from [get_ports scan_en]
+}
 
 # ============================================================================
 # Drivers and loads
@@ -116,10 +127,18 @@ set_output_delay {*}$bus_clock -min 0 $bus_outputs
 # Scan ports
 # ============================================================================
 
-# Scan ports carry data only in shift mode, where the shift constraints time
-# them at 2.0 ns. With scan_en at 0 nothing they carry is used.
-set_false_path -from [get_ports {scan_in[*]}]
-set_false_path -to [get_ports {scan_out[*]}]
+# The chains shift only in shift mode, which times these ports at 2.0 ns.
+# Here scan_in still reaches each chain's first scan input and the last flop
+# still drives scan_out, so both are bounded by the shortest period, without
+# hold checks. The zero port delays only start and end their paths.
+set scan_inputs [get_ports {scan_in[*]}]
+set scan_outputs [get_ports {scan_out[*]}]
+set_input_delay 0 -clock core_clk $scan_inputs
+set_output_delay 0 -clock core_clk $scan_outputs
+set_max_delay 941 -from $scan_inputs
+set_max_delay 941 -to $scan_outputs
+set_false_path -hold -from $scan_inputs
+set_false_path -hold -to $scan_outputs
 
 # ============================================================================
 # Asynchronous inputs and crossings
@@ -136,15 +155,16 @@ proc partition_pins {partitions names} {
   return $pins
 }
 
-# Core and bus resets are asserted asynchronously and released through a
+# Raw resets are asserted asynchronously and released through a reset
 # synchronizer in each domain, so they are bounded by the shortest period and
-# have no hold check.
-set top_resets [get_ports {core_rst_n hresetn}]
-set_max_delay 941 -ignore_clock_latency -from $top_resets
-set_false_path -hold -from $top_resets
+# have no hold check. The zero input delay only starts their paths.
+set raw_resets [get_ports {core_rst_n hresetn rx_rst_n_* tx_rst_n}]
+set_input_delay 0 -clock core_clk $raw_resets
+set_max_delay 941 -ignore_clock_latency -from $raw_resets
+set_false_path -hold -from $raw_resets
 
-# Raw resets reach the partitions' own reset and peer synchronizers, so they
-# are bounded like the top resets and have no hold check.
+# Inside the partitions the raw resets reach their own reset and peer
+# synchronizers, bounded and without hold check as above.
 set partition_resets [partition_pins $partitions {rx_rst_n tx_rst_n core_rst_n}]
 set_max_delay 941 -ignore_clock_latency -to $partition_resets
 set_false_path -hold -to $partition_resets

@@ -17,6 +17,17 @@ set clock_ports {core_clk rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 tx_clk hclk}
 foreach clock_port $clock_ports {
   create_clock -name $clock_port -period 5000 [get_ports $clock_port]
 }
+
+# OpenSTA passes no clock edge through an ICG cell whose test enable is held
+# at 1, which would leave every register behind the five regional gates
+# untimed in this mode. Each gate output gets a generated clock of core_clk,
+# which the open gate passes unchanged.
+foreach gate_output [get_pins -of_objects [get_cells * -filter "ref_name =~ ICG*"] -filter "direction == output"] {
+  set gate_name [get_name [get_cells -of_objects $gate_output]]
+  create_generated_clock -name [string map {. _ u_gate_ gclk_} [file rootname $gate_name]] \
+    -source [get_ports core_clk] -combinational $gate_output
+}
+
 set_clock_uncertainty -setup 150 [all_clocks]
 
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -53,66 +64,40 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 # ============================================================================
-# Port budgets
+# Scan ports
 # ============================================================================
 
 source /opt/signoff/sdc.tcl
 
-# north: receive taps
-foreach port_index {0 1 2 3} {
-  set rx_taps [get_ports [list rx_tap_data_${port_index}[*] rx_tap_sync_${port_index}[*] \
-                            rx_tap_valid_$port_index rx_tap_am_$port_index]]
-  set rx_clock [at_mean_arrival rx_clk_$port_index]
-  set_input_delay {*}$rx_clock -max 510 $rx_taps
-  set_input_delay {*}$rx_clock -min 0 $rx_taps
-}
-
-# north: transmit taps
-set tx_taps {}
-foreach port_index {0 1 2 3} {
-  lappend tx_taps {*}[get_ports [list tx_tap_data_${port_index}[*] tx_tap_sync_${port_index}[*] \
-                                   tx_tap_valid_$port_index tx_tap_am_$port_index]]
-}
-set tx_clock [at_mean_arrival tx_clk]
-set_input_delay {*}$tx_clock -max 510 $tx_taps
-set_input_delay {*}$tx_clock -min 0 $tx_taps
-
-# south: rx tag streams
-set core_clock [at_mean_arrival core_clk]
-set tag_outputs [get_ports {rx_tag_data_*[*] rx_tag_valid_*}]
-set_output_delay {*}$core_clock -max 380 $tag_outputs
-set_output_delay {*}$core_clock -min 0 $tag_outputs
-set tag_ready [get_ports rx_tag_ready_*]
-set_input_delay {*}$core_clock -max 380 $tag_ready
-set_input_delay {*}$core_clock -min 0 $tag_ready
-
-# west: time-of-day load
-set tod_load [get_ports {tod_load_value[*] tod_load_strobe}]
-set_input_delay {*}$core_clock -max 520 $tod_load
-set_input_delay {*}$core_clock -min 0 $tod_load
-
-# east: AHB-Lite
-set bus_clock [at_mean_arrival hclk]
-set bus_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hburst[*]
-                           ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
-set bus_outputs [get_ports {ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
-set_input_delay {*}$bus_clock -max 2000 $bus_inputs
-set_input_delay {*}$bus_clock -min 0 $bus_inputs
-set_output_delay {*}$bus_clock -max 2000 $bus_outputs
-set_output_delay {*}$bus_clock -min 0 $bus_outputs
-
-# ============================================================================
-# Scan ports
-# ============================================================================
-
 # Each chain holds one clock domain, and every clock has the same waveform in
 # this mode, so all scan ports are timed against the core clock.
+set core_clock [at_mean_arrival core_clk]
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay {*}$core_clock -max 2000 $scan_inputs
 set_input_delay {*}$core_clock -min 0 $scan_inputs
 set_output_delay {*}$core_clock -max 2000 $scan_outputs
 set_output_delay {*}$core_clock -min 0 $scan_outputs
+
+# ============================================================================
+# Functional ports
+# ============================================================================
+
+# The functional ports carry no data while the chains shift, so they have no
+# budget in this mode. They are bounded by the shortest functional period and
+# have no hold check. The zero port delays only start and end their paths.
+set functional_inputs [get_ports {rx_tap_data_*[*] rx_tap_sync_*[*] rx_tap_valid_* rx_tap_am_*
+                                  tx_tap_data_*[*] tx_tap_sync_*[*] tx_tap_valid_* tx_tap_am_*
+                                  rx_tag_ready_* tod_load_value[*] tod_load_strobe
+                                  ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*]
+                                  ahb_hburst[*] ahb_hprot[*] ahb_hwdata[*] ahb_hready}]
+set functional_outputs [get_ports {rx_tag_data_*[*] rx_tag_valid_* ahb_hrdata[*] ahb_hreadyout ahb_hresp}]
+set_input_delay 0 -clock core_clk $functional_inputs
+set_output_delay 0 -clock core_clk $functional_outputs
+set_max_delay 941 -ignore_clock_latency -from $functional_inputs
+set_false_path -hold -from $functional_inputs
+set_max_delay 941 -ignore_clock_latency -to $functional_outputs
+set_false_path -hold -to $functional_outputs
 
 # ============================================================================
 # Asynchronous inputs and crossings
@@ -129,15 +114,16 @@ proc partition_pins {partitions names} {
   return $pins
 }
 
-# Core and bus resets are asserted asynchronously and released through a
+# Raw resets are asserted asynchronously and released through a reset
 # synchronizer in each domain, so they are bounded by the shortest period and
-# have no hold check.
-set top_resets [get_ports {core_rst_n hresetn}]
-set_max_delay 941 -ignore_clock_latency -from $top_resets
-set_false_path -hold -from $top_resets
+# have no hold check. The zero input delay only starts their paths.
+set raw_resets [get_ports {core_rst_n hresetn rx_rst_n_* tx_rst_n}]
+set_input_delay 0 -clock core_clk $raw_resets
+set_max_delay 941 -ignore_clock_latency -from $raw_resets
+set_false_path -hold -from $raw_resets
 
-# Raw resets reach the partitions' own reset and peer synchronizers, so they
-# are bounded like the top resets and have no hold check.
+# Inside the partitions the raw resets reach their own reset and peer
+# synchronizers, bounded and without hold check as above.
 set partition_resets [partition_pins $partitions {rx_rst_n tx_rst_n core_rst_n}]
 set_max_delay 941 -ignore_clock_latency -to $partition_resets
 set_false_path -hold -to $partition_resets
@@ -159,8 +145,10 @@ set_false_path -hold -to $partition_tod
 # The bus bridge carries each access across a four-phase level handshake whose
 # request and acknowledge are synchronized on the far side, and the data it
 # holds is stable until the handshake completes. Every path between the two
-# clocks is bounded by the shortest period and has no hold check.
-set_max_delay 941 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks core_clk]
-set_max_delay 941 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks core_clk] -to [get_clocks hclk]
+# clocks, the gate outputs' clocks included, is bounded by the shortest
+# functional period and has no hold check.
+set core_clocks [get_clocks {core_clk gclk_*}]
+set_max_delay 941 -ignore_clock_latency -from [get_clocks hclk] -to $core_clocks
+set_max_delay 941 -ignore_clock_latency -from $core_clocks -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks hclk] -to $core_clocks
+set_false_path -hold -from $core_clocks -to [get_clocks hclk]

@@ -17,6 +17,17 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Orientation of the row at a point, so that the cell's rails match the row's
+proc row_orient {x y} {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] == $y && [$box xMin] <= $x && $x < [$box xMax]} {
+      return [$row getOrient]
+    }
+  }
+  error "no row at [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]"
+}
+
 # Step east by sites until the cell overlaps no placed instance
 proc clear_site {inst} {
   set block [ord::get_db_block]
@@ -56,11 +67,13 @@ foreach inst [$block getInsts] {
   } else {
     set x $plan(gate_x,config)
   }
-  place_inst -name [$inst getName] -location [list [plan_snap_near $x $plan(site_width)] $plan(gate_y)] \
-    -status FIRM
+  set x [plan_snap_near $x $plan(site_width)]
+  set orient [row_orient [ord::microns_to_dbu $x] [ord::microns_to_dbu $plan(gate_y)]]
+  place_inst -name [$inst getName] -location [list $x $plan(gate_y)] -orientation $orient -status FIRM
   clear_site $inst
   lassign [$inst getLocation] x y
-  puts [format "%-32s at %9.3f %9.3f" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  puts [format "%-32s at %9.3f %9.3f %s" [$inst getName] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] \
+          [$inst getOrient]]
   incr placed_gates
 }
 if {$placed_gates != 5} {
@@ -71,8 +84,45 @@ if {$placed_gates != 5} {
 # Trunk keep-out
 # ============================================================================
 
-# Soft blockages keep logic off the trunk's path, north from the clock pin
-# along the west end and east along the band over the SRAMs, and leave it to
-# the trunk and repair buffers.
-create_blockage -soft -region [list $plan(trunk_x0) $plan(core_y0) $plan(trunk_x1) $plan(trunk_y1)]
-create_blockage -soft -region [list $plan(trunk_x0) $plan(trunk_y0) $plan(core_x1) $plan(trunk_y1)]
+# Placement blockages keep every cell off the trunk's path, north from the
+# clock pin along the west end and east along the band over the SRAMs. The
+# clock tree step removes them when it places the trunk buffers. Each row gets
+# its own blockages between its well taps, since a blockage over a tap fails
+# the placement check.
+proc block_between_taps {taps_by_row x0 y0 x1 y1} {
+  set block [ord::get_db_block]
+  set lower [ord::microns_to_dbu $x0]
+  set upper [ord::microns_to_dbu $x1]
+  foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] < [ord::microns_to_dbu $y0] || [$row_box yMax] > [ord::microns_to_dbu $y1]} continue
+    if {[$row_box xMax] <= $lower || [$row_box xMin] >= $upper} continue
+    set taps {}
+    if {[dict exists $taps_by_row [$row_box yMin]]} {
+      set taps [dict get $taps_by_row [$row_box yMin]]
+    }
+    set start [expr {max($lower, [$row_box xMin])}]
+    set end [expr {min($upper, [$row_box xMax])}]
+    foreach tap [lsort -integer -index 0 $taps] {
+      lassign $tap tap_start tap_end
+      if {$tap_start > $start && $start < $end} {
+        odb::dbBlockage_create $block $start [$row_box yMin] [expr {min($tap_start, $end)}] [$row_box yMax]
+      }
+      set start [expr {max($start, $tap_end)}]
+    }
+    if {$end > $start} {
+      odb::dbBlockage_create $block $start [$row_box yMin] $end [$row_box yMax]
+    }
+  }
+}
+
+set taps_by_row {}
+foreach inst [$block getInsts] {
+  if {[string match TAPCELL* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    dict lappend taps_by_row [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+}
+block_between_taps $taps_by_row $plan(trunk_x0) $plan(core_y0) $plan(trunk_x1) $plan(trunk_y1)
+block_between_taps $taps_by_row $plan(trunk_x1) $plan(trunk_y0) $plan(core_x1) $plan(trunk_y1)
+puts "trunk keep-out: [llength [$block getBlockages]] blockages"

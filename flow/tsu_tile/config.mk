@@ -5,6 +5,7 @@
 
 export TILE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT   := $(abspath $(TILE_FLOW)/../..)
+export COMMON_FLOW := $(PROJECT)/flow/common
 
 export DESIGN_NAME = tsu_tile
 export PLATFORM    = asap7
@@ -12,8 +13,9 @@ export PLATFORM    = asap7
 # ------------------------------------------------------------------------------
 # Partition and SRAM views
 # ------------------------------------------------------------------------------
-# The partition's abstract and timing views, one Liberty file per corner.
-PORT_VIEWS    ?= $(PROJECT)/build/tsu_port/views
+# The partition's abstract and timing views, one Liberty file per corner,
+# written by flow.mk from the partition's database (tsu_tile-views).
+PORT_VIEWS    ?= $(PROJECT)/build/tsu_tile/views
 export PORT_LEF ?= $(PORT_VIEWS)/tsu_port.lef
 PORT_LIB_SLOW ?= $(PORT_VIEWS)/tsu_port_slow.lib
 PORT_LIB_FAST ?= $(PORT_VIEWS)/tsu_port_fast.lib
@@ -27,11 +29,19 @@ export ADDITIONAL_LIBS = $(SRAM_LIB) $(PORT_LIB_SLOW)
 # ------------------------------------------------------------------------------
 # Sources and constraints
 # ------------------------------------------------------------------------------
-export VERILOG_FILES = $(sort $(wildcard $(PROJECT)/rtl/*.sv))
+# The partitions are hardened apart: synthesis takes tsu_port from its
+# Liberty view as a black box, so its RTL is left out here.
+export VERILOG_FILES = $(filter-out %/tsu_port.sv,$(sort $(wildcard $(PROJECT)/rtl/*.sv)))
 export SDC_FILE      = $(PROJECT)/constraints/tsu_tile.func.sdc
 
-# The flow reads the committed SDC again after the clock tree.
-export TILE_SDC = $(SDC_FILE)
+# The flow reads the committed SDC again after the clock tree, and the
+# placement gate reads each mode's SDC afresh.
+export TILE_SDC       = $(SDC_FILE)
+export GATE_SDC_FILES = $(SDC_FILE) $(PROJECT)/constraints/tsu_tile.shift.sdc
+
+# The flow times scan_en free, so that shift paths get hold repair; sign-off
+# holds it per mode.
+export TSU_SCAN_EN_FREE = 1
 
 # ------------------------------------------------------------------------------
 # Libraries and corners
@@ -47,9 +57,7 @@ export DFF_LIB_FILE   = $(firstword $(WC_NLDM_DFF_LIB_FILE))
 # ------------------------------------------------------------------------------
 # Synthesis
 # ------------------------------------------------------------------------------
-# The partitions are hardened apart: synthesis sees only their ports.
 export SYNTH_HDL_FRONTEND     = slang
-export SYNTH_BLACKBOXES       = tsu_port
 export SYNTH_HIERARCHICAL     = 0
 export SYNTH_ARGS             = -noabc
 export ADDER_MAP_FILE         =
@@ -66,6 +74,7 @@ export CORE_AREA := $(shell $(call TILE_PLAN,core_area))
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+export POST_FLOORPLAN_TCL   = $(TILE_FLOW)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL  = $(TILE_FLOW)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(TILE_FLOW)/pins.tcl
 export TAPCELL_TCL          = $(TILE_FLOW)/tapcell.tcl
@@ -79,14 +88,37 @@ export MACRO_ROWS_HALO_Y = 2
 export TILE_ROW_MIN      = 14
 
 # ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+# The tile's own chains are scan_in[79:64] and scan_out[79:64]; the partitions
+# stitch theirs.
+SCAN_INDICES = 64 65 66 67 68 69 70 71 72 73 74 75 76 77 78 79
+export SCAN_DOMAINS     = core:core_clk bus:hclk
+export SCAN_ASYNC_PORTS = core_rst_n hresetn scan_en
+export SCAN_EXCLUDE     =
+export SCAN_IN_PORTS    = $(foreach index,$(SCAN_INDICES),scan_in[$(index)])
+export SCAN_OUT_PORTS   = $(foreach index,$(SCAN_INDICES),scan_out[$(index)])
+export SCAN_CHAIN_LIMIT = 600
+export SCAN_CHAIN_FILE  = $(WORK_HOME)/scan_chains.txt
+export SCAN_BUFFER_CELL = BUFx2_ASAP7_75t_L
+
+# ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
 export GPL_TIMING_DRIVEN      = 1
-export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
 export PLACE_DENSITY          = 0.60
+export POST_GLOBAL_PLACE_TCL  = $(TILE_FLOW)/post_global_place.tcl
 
 # ------------------------------------------------------------------------------
-# Timing repair
+# Clock tree and timing repair
 # ------------------------------------------------------------------------------
-export HOLD_SLACK_MARGIN  = 15
-export SETUP_SLACK_MARGIN = 0
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TILE_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 15
+export SETUP_SLACK_MARGIN     = 0
+
+# ------------------------------------------------------------------------------
+# Final report
+# ------------------------------------------------------------------------------
+export PRE_FINAL_REPORT_TCL = $(TILE_FLOW)/final_report.tcl

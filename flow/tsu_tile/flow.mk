@@ -9,10 +9,10 @@ FLOW_HOME ?= /opt/orfs/flow
 TILE_BUILD ?= $(PROJECT)/build/tsu_tile
 NUM_CORES ?= 4
 
-# Partition database that the views are written from, and where they go
-PORT_DATABASE ?= $(PROJECT)/build/tsu_port/results/3_place.odb
-PORT_SDC      ?= $(basename $(PORT_DATABASE)).sdc
-PORT_VIEWS    ?= $(TILE_BUILD)/views
+# Partition stage that the views are written from, and where they go
+PORT_BUILD ?= $(PROJECT)/build/tsu_port
+PORT_STAGE ?= 3_place
+PORT_VIEWS ?= $(TILE_BUILD)/views
 
 # The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no scan twin.
 TILE_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -28,37 +28,50 @@ TILE_ORFS = $(MAKE) --no-print-directory -C $(PROJECT) -f $(FLOW_HOME)/Makefile 
             PORT_VIEWS=$(PORT_VIEWS) \
             DONT_USE_CELLS='$(TILE_DONT_USE)'
 
-TILE_OPENROAD = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
-
 .PHONY: tsu_tile-views tsu_tile-synth tsu_tile-floorplan tsu_tile-place \
         tsu_tile-timing tsu_tile-bumps tsu_tile-picture tsu_tile-clean
 
 # ------------------------------------------------------------------------------
 # Partition views
 # ------------------------------------------------------------------------------
-# One session a corner, so that each view has its own corner's delays.
+# Written with the partition's own flow settings, one session a corner, so
+# that each view holds its own corner's delays. Sign-off takes the typical
+# view too.
 tsu_tile-views:
 	mkdir -p $(PORT_VIEWS)
-	cd $(PROJECT) && for corner in slow fast; do \
-	  PORT_DATABASE=$(PORT_DATABASE) PORT_SDC=$(PORT_SDC) PORT_VIEWS=$(PORT_VIEWS) \
-	  VIEW_CORNER=$$corner PLATFORM_DIR=$(FLOW_HOME)/platforms/asap7 \
-	  $(TILE_OPENROAD) $(TILE_FLOW)/port_views.tcl \
-	    > $(PORT_VIEWS)/port_views_$$corner.log 2>&1 || exit 1; \
+	for corner in slow fast typical; do \
+	  $(MAKE) --no-print-directory -C $(PROJECT) -f $(FLOW_HOME)/Makefile \
+	    DESIGN_CONFIG=$(PROJECT)/flow/tsu_port/config.mk \
+	    WORK_HOME=$(PORT_BUILD) RESULTS_DIR=$(PORT_BUILD)/results \
+	    LOG_DIR=$(PORT_VIEWS) REPORTS_DIR=$(PORT_VIEWS) OBJECTS_DIR=$(PORT_VIEWS)/objects \
+	    CORNERS=$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' \
+	    PORT_STAGE=$(PORT_STAGE) PORT_VIEWS=$(PORT_VIEWS) \
+	    PORT_SDC=$(PROJECT)/constraints/tsu_port.func.sdc \
+	    RUN_LOG_NAME_STEM=port_views_$$corner \
+	    run RUN_SCRIPT=$(TILE_FLOW)/port_views.tcl || exit 1; \
 	done
+
+$(PORT_VIEWS)/tsu_port.lef:
+	$(MAKE) --no-print-directory -f $(TILE_FLOW)/flow.mk tsu_tile-views
 
 # ------------------------------------------------------------------------------
 # Stages
 # ------------------------------------------------------------------------------
-tsu_tile-synth:
+# Each stage runs the earlier ones first where they are out of date, and keeps
+# its own database. The views are written first when they are missing.
+tsu_tile-synth: $(PORT_VIEWS)/tsu_port.lef
 	$(TILE_ORFS) synth
 	cp $(TILE_BUILD)/results/1_2_yosys.v $(TILE_BUILD)/synth.v
 
-tsu_tile-floorplan: tsu_tile-synth
+tsu_tile-floorplan: $(PORT_VIEWS)/tsu_port.lef
 	$(TILE_ORFS) floorplan
+	cp $(TILE_BUILD)/results/1_2_yosys.v $(TILE_BUILD)/synth.v
 	cp $(TILE_BUILD)/results/2_floorplan.odb $(TILE_BUILD)/floorplan.odb
 
-tsu_tile-place: tsu_tile-floorplan
+tsu_tile-place: $(PORT_VIEWS)/tsu_port.lef
 	$(TILE_ORFS) place
+	cp $(TILE_BUILD)/results/1_2_yosys.v $(TILE_BUILD)/synth.v
+	cp $(TILE_BUILD)/results/2_floorplan.odb $(TILE_BUILD)/floorplan.odb
 	cp $(TILE_BUILD)/results/3_place.odb $(TILE_BUILD)/placed.odb
 	cp $(TILE_BUILD)/results/3_place.sdc $(TILE_BUILD)/placed.sdc
 
@@ -73,7 +86,7 @@ tsu_tile-bumps:
 	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/bumps.tcl
 
 tsu_tile-picture:
-	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/picture.tcl
+	xvfb-run -a $(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/picture.tcl OPENROAD_CMD='openroad -gui -no_init'
 
 tsu_tile-clean:
 	rm -rf $(TILE_BUILD)/results $(TILE_BUILD)/logs $(TILE_BUILD)/reports $(TILE_BUILD)/objects

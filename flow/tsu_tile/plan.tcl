@@ -3,8 +3,8 @@
 # Tile outline, placement grid and bump plan
 # ============================================================================
 
-# Sourced by tclsh from config.mk and by every floorplan and grid hook. All
-# sizes are in um and are derived from the partition outline in its LEF.
+# Sourced by tclsh from config.mk, by the floorplan hooks and by the bump
+# list. All sizes are in um and follow from the partition outline in its LEF.
 
 # ============================================================================
 # Grids
