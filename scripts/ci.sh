@@ -33,7 +33,14 @@ port_lane() {
     step port_floorplan make check-floorplan-port
 }
 
+# The tile is synthesized against partition views written from the
+# partition's globally placed database.
 tile_lane() {
+    while [ ! -f "$out/port_place.rc" ]; do
+        sleep 10
+    done
+    [ "$(cat "$out/port_place.rc")" = 0 ] &&
+    step tile_views make tsu_tile-views PORT_STAGE=3_3_place_gp NUM_CORES=4 &&
     step tile_synth make tsu_tile-synth NUM_CORES=4 &&
     step tile_early signoff run signoff/tsu_tile.toml --early build/tsu_tile/synth.v -j 4 --out "$out/tile_early"
 }
@@ -44,7 +51,7 @@ tile_lane &
 wait
 
 # Verdicts
-names=(tile_function port_function reset_xcheck port_place port_early port_floorplan tile_synth tile_early)
+names=(tile_function port_function reset_xcheck port_place port_early port_floorplan tile_views tile_synth tile_early)
 passed=0
 failed=0
 for name in "${names[@]}"; do
