@@ -117,8 +117,8 @@ def flop_clock(inst):
     return None
 
 
-def next_stage(net):
-    """The scan flop whose SI this net drives, through buffers and inverters."""
+def reach(net, found):
+    """The first thing that found() returns for a net reached through buffers and inverters."""
     seen = set()
     waiting = [net]
     while waiting:
@@ -126,38 +126,28 @@ def next_stage(net):
         if net is None or net.getName() in seen:
             continue
         seen.add(net.getName())
-        for iterm in net.getITerms():
-            if not iterm.isInputSignal():
-                continue
-            inst = iterm.getInst()
-            if SCAN_FLOP.match(inst.getMaster().getName()) and iterm.getMTerm().getName() == "SI":
-                return inst
-            if re.match(r"^(BUF|INV|HB)", inst.getMaster().getName()):
-                for out in inst.getITerms():
-                    if out.isOutputSignal():
-                        waiting.append(out.getNet())
-    return None
-
-
-def output_port(net, ports):
-    """The scan output port that this net reaches, through buffers and inverters."""
-    seen = set()
-    waiting = [net]
-    while waiting:
-        net = waiting.pop()
-        if net is None or net.getName() in seen:
-            continue
-        seen.add(net.getName())
-        for bterm in net.getBTerms():
-            if bterm.getName() in ports:
-                return bterm.getName()
+        hit = found(net)
+        if hit is not None:
+            return hit
         for iterm in net.getITerms():
             inst = iterm.getInst()
             if iterm.isInputSignal() and re.match(r"^(BUF|INV|HB)", inst.getMaster().getName()):
-                for out in inst.getITerms():
-                    if out.isOutputSignal():
-                        waiting.append(out.getNet())
+                waiting += [out.getNet() for out in inst.getITerms() if out.isOutputSignal()]
     return None
+
+
+def next_stage(net):
+    """The scan flop whose SI this net drives."""
+    def scan_input(net):
+        return next((iterm.getInst() for iterm in net.getITerms()
+                     if iterm.isInputSignal() and iterm.getMTerm().getName() == "SI"
+                     and SCAN_FLOP.match(iterm.getInst().getMaster().getName())), None)
+    return reach(net, scan_input)
+
+
+def output_port(net, ports):
+    """The scan output port that this net reaches."""
+    return reach(net, lambda net: next((bterm.getName() for bterm in net.getBTerms() if bterm.getName() in ports), None))
 
 
 def check_chains(check, block, domains, chains_expected):
