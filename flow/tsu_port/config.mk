@@ -17,7 +17,7 @@ PORT_MODULES ?= tsu_port tsu_tap tsu_tod_counter tsu_capture tsu_parser tsu_resu
                 tsu_cdc_fifo tsu_sync tsu_reset_sync
 HEADER_BYTES ?= 96
 
-PORT_FUNC_SDC ?= $(PROJECT)/constraints/tsu_port.func.sdc
+export PORT_FUNC_SDC ?= $(PROJECT)/constraints/tsu_port.func.sdc
 
 export VERILOG_FILES      = $(wildcard $(foreach module,$(PORT_MODULES),$(PORT_RTL_DIR)/$(module).sv))
 export VERILOG_TOP_PARAMS = HEADER_BYTES $(HEADER_BYTES)
@@ -32,12 +32,14 @@ export TSU_SCAN_EN_FREE = 1
 # Libraries and corners
 # ------------------------------------------------------------------------------
 # LVT first: flops and clock buffers come from the first Vt.
-export ASAP7_USE_VT   = LVT RVT SLVT
-export CORNER         = WC
-export CORNERS        = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
-export DFF_LIB_FILE   = $(firstword $(WC_NLDM_DFF_LIB_FILE))
+export ASAP7_USE_VT      = LVT RVT SLVT
+export CORNER            = WC
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES)
+# Read only by the views of the typical corner
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)
+export DFF_LIB_FILE      = $(firstword $(WC_NLDM_DFF_LIB_FILE))
 
 # ------------------------------------------------------------------------------
 # Synthesis
@@ -52,8 +54,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 # Floorplan
 # ------------------------------------------------------------------------------
 # Outline from flow/tsu_port/outline.tcl on the synthesized netlist (58% on the scan netlist, 1.2:1).
-PORT_DIE_AREA  ?= 0 0 114.912 96.120
-PORT_CORE_AREA ?= 1.296 1.080 113.616 95.040
+PORT_DIE_AREA  ?= 0 0 112.752 93.960
+PORT_CORE_AREA ?= 1.296 1.080 111.456 92.880
 export DIE_AREA  = $(PORT_DIE_AREA)
 export CORE_AREA = $(PORT_CORE_AREA)
 
@@ -92,7 +94,29 @@ export POST_GLOBAL_PLACE_TCL  = $(PORT_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(PORT_FLOW)/post_detail_place.tcl
 
 # ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# Repair waits for POST_CTS_TCL, which reads the SDC again on the built tree.
+export PRE_CTS_TCL            = $(PORT_FLOW)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PORT_FLOW)/post_cts.tcl
+
+# ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
+# The hold margin covers routing against the placement estimate and the few
+# picoseconds that flat timing at the tile loses against the partition alone.
 export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 0
+
+# Slew is repaired against estimates, and extraction reads long fanout nets
+# slower, so repair_design leaves a margin below the Liberty limit of 320 ps.
+export SLEW_MARGIN        = 10
+export CAP_MARGIN         = 10
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+# The project's own reports (flow.mk) time each mode and corner, so the stock
+# per-stage metrics are left out.
+export SKIP_REPORT_METRICS = 1

@@ -25,7 +25,9 @@ OPENROAD   = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
 PYTHON_EXE ?= /opt/eda/bin/python
 
 .PHONY: tsu_port-synth tsu_port-outline tsu_port-floorplan tsu_port-place \
-        tsu_port-ci-place tsu_port-early tsu_port-timing tsu_port-picture tsu_port-clean
+        tsu_port-cts tsu_port-grt tsu_port-route tsu_port-finish tsu_port-eco \
+        tsu_port-views tsu_port-ci-place tsu_port-early tsu_port-timing \
+        tsu_port-report tsu_port-picture tsu_port-clean
 
 # ------------------------------------------------------------------------------
 # Stages
@@ -41,6 +43,42 @@ tsu_port-floorplan:
 
 tsu_port-place:
 	$(ORFS) place
+
+tsu_port-cts:
+	$(ORFS) cts
+
+tsu_port-grt:
+	$(ORFS) grt
+
+# Detailed route and filler cells
+tsu_port-route:
+	$(ORFS) route
+
+# Final database, extraction, DEF, netlist and GDS
+tsu_port-finish:
+	$(ORFS) finish
+
+# Setup and hold left after routing, repaired on the routed database. The
+# result replaces 5_route.odb, so tsu_port-finish then rebuilds the GDS.
+tsu_port-eco:
+	$(ORFS) run RUN_SCRIPT=$(PORT_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(BUILD)/results/5_route.odb $(BUILD)/results/5_route_before_eco.odb
+	cp $(BUILD)/results/5_4_eco.odb $(BUILD)/results/5_route.odb
+	$(ORFS) do-finish do-gds
+
+# ------------------------------------------------------------------------------
+# Views for the tile
+# ------------------------------------------------------------------------------
+# One openroad session a corner: with several corners loaded, every view gets
+# the slow corner's clock-to-output.
+VIEWS ?= $(BUILD)/views
+
+tsu_port-views:
+	mkdir -p $(VIEWS)
+	for corner in slow typical fast; do \
+	  $(ORFS) run RUN_SCRIPT=$(PORT_FLOW)/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner PORT_VIEWS=$(VIEWS) || exit 1; \
+	done
 
 # CI: the flow through global placement, which stops on an unconstrained
 # endpoint, an unmatched constraint, an illegal macro or an open supply.
@@ -62,6 +100,20 @@ tsu_port-timing:
 	  TIMING_DB=$(TIMING_DB) TIMING_SDC=$(PROJECT)/constraints/tsu_port.func.sdc
 	$(ORFS) run RUN_SCRIPT=$(PORT_FLOW)/report_timing.tcl RUN_LOG_NAME_STEM=timing_shift \
 	  TIMING_DB=$(TIMING_DB) TIMING_SDC=$(PROJECT)/constraints/tsu_port.shift.sdc
+
+# Both modes at both corners; from 6_final.odb on the extracted SPEF.
+REPORT_DB ?= 6_final.odb
+REPORT_SPEF = $(if $(filter 6_final.odb,$(REPORT_DB)),$(BUILD)/results/6_final.spef,)
+
+tsu_port-report:
+	for mode in func shift; do \
+	  for corner in slow fast; do \
+	    $(ORFS) run RUN_SCRIPT=$(PORT_FLOW)/report_timing.tcl \
+	      RUN_LOG_NAME_STEM=timing_$(basename $(REPORT_DB))_$${mode}_$${corner} \
+	      TIMING_DB=$(REPORT_DB) TIMING_CORNER=$$corner TIMING_SPEF=$(REPORT_SPEF) \
+	      TIMING_SDC=$(PROJECT)/constraints/tsu_port.$$mode.sdc || exit 1; \
+	  done; \
+	done
 
 PICTURE_DB ?= 3_place.odb
 
