@@ -18,4 +18,5 @@ trial synthesis     tsu_port    synthesis         --          --          --    
 place, 128 bytes    tsu_port    placement         +50.0       0           --           --          --     6,193         port_place_128.rst
 route, 96 bytes     tsu_port    detailed route    +8.1        0           +36.7        0           0      6,399         port_route_96.rst
 place               tsu_tile    placement         -123.1      -3,652.9    +0.9         --          --     --            tile_place.rst
+final and sign-off  tsu_port    GDS               +28.2       0           +8.7         0           0      6,359         port_final_96.rst
 ==================  ==========  ================  ==========  ==========  ===========  ==========  =====  ============  ==========================

@@ -14,10 +14,11 @@ of day, the register block and the core clock trunk.
 ## Status
 
 The design is **not signed off**. Both levels are built at full size through
-placement; the partition has also been routed once (0 router violations,
-timing met at global route), from RTL that has since changed, and is being
-rebuilt. The tile has no clock trunk, routing or GDS yet, and `signoff run`
-has not been run whole at either level.
+placement. The partition has been taken once to GDS and through most of
+`signoff run` (`runs/port_final_96.rst`): slack, LVS, equivalence, crossings,
+routing and power pass, slew misses by 7 ps on one net, its static drop is
+1.71% against 0.5%, and the layout predates the last RTL change, so it must
+be rebuilt. The tile has no clock trunk, routing or GDS yet.
 
 Closed:
 - specification, interface specification, design review table and
@@ -37,6 +38,8 @@ Closed:
 Open:
 - the tile's core_clk trunk, clock trees, routing, GDS and views, and a whole
   `signoff run` at both levels (every later item waits on these);
+- the partition's rebuild from the current RTL, its slew margin and its power
+  grid at the core edges (`signoff/pending`);
 - the crossings into the partitions miss their 941 ps bound by up to 123 ps
   at tile placement, because the bound is not yet shared between the levels
   (`runs/tile_place.rst`);
@@ -60,15 +63,15 @@ are estimates.
 | rx tag latency | at most 13.665 ns | 10.765 ns | bench `+test=workload`, commit 86006ba |
 | Gated share of core_clk flops | at least 85% | 85.6% (count) | placed tile less moved registers, commit 86006ba |
 | core_clk insertion, skew | 595 ps, 100 ps | not measured | no tile clock tree yet |
-| rx_clk, tx_clk insertion, skew | 350 ps, 80 ps | 159 to 207 ps, about 10 ps (estimate) | tree builder at CTS, `runs/port_route_96.rst` |
+| rx_clk, tx_clk insertion, skew | 350 ps, 80 ps | 163 to 207 ps, spread 43 ps with OCV (estimate) | global-route estimate, `runs/port_final_96.rst` |
 | Gate enable setup | met | not measured | no tile clock tree yet |
 | Partition outline | about 1.2:1, 58% | 112.752 x 93.960 um, 1.20:1, 57.8% | `runs/port_route_96.rst` |
 | Partition layers | M1 to M6 | M1 to M6 | floorplan check, CI |
 | Top layers, channels | M1 to M7, at most 12 um | M1 to M7, 11.664 um | `runs/tile_place.rst` |
 | SLVT share | at most 32% | 6.8% partition, 4.7% tile | `scripts/slvt_share.py` on placed databases, commit 84cf8a6 |
-| Static IR drop | 0.5% partition, 2.5% top | not run | |
-| Setup and hold, every mode and corner | 0 | partition met at global route (worst +8.1 ps setup, +36.7 ps hold); tile -123 ps at placement | `runs/port_route_96.rst`, `runs/tile_place.rst` |
-| DRC and LVS | clean | partition 0 router violations; no GDS yet | `runs/port_route_96.rst` |
+| Static IR drop | 0.5% partition, 2.5% top | partition 1.71% VDD, 1.29% VSS; top not run | `signoff run`, `runs/port_final_96.rst` |
+| Setup and hold, every mode and corner | 0 | partition met at sign-off (+28.2 ps setup, +8.7 ps hold); tile -123 ps at placement | `runs/port_final_96.rst`, `runs/tile_place.rst` |
+| DRC and LVS | clean | partition LVS pass, 0 router violations, DRC deck not run; tile no GDS | `runs/port_final_96.rst` |
 
 The README's figures come from commit 86006ba and the runs named.
 
