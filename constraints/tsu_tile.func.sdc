@@ -80,24 +80,27 @@ set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
 
+# The tap input registers sit inside the partitions, which the tile reads by
+# their timing views, so the tap budgets count from the clock at each
+# partition's clock pin, the latest point of the tree that the tile sees.
+
 # north: receive taps
 foreach port_index {0 1 2 3} {
   set rx_taps [get_ports [list rx_tap_data_${port_index}[*] rx_tap_sync_${port_index}[*] \
                             rx_tap_valid_$port_index rx_tap_am_$port_index]]
-  set rx_clock [at_mean_arrival rx_clk_$port_index]
+  set rx_clock [list -clock rx_clk_$port_index -reference_pin [get_pins u_port$port_index/rx_clk]]
   set_input_delay {*}$rx_clock -max 510 $rx_taps
   set_input_delay {*}$rx_clock -min 0 $rx_taps
 }
 
 # north: transmit taps
-set tx_taps {}
 foreach port_index {0 1 2 3} {
-  lappend tx_taps {*}[get_ports [list tx_tap_data_${port_index}[*] tx_tap_sync_${port_index}[*] \
-                                   tx_tap_valid_$port_index tx_tap_am_$port_index]]
+  set tx_taps [get_ports [list tx_tap_data_${port_index}[*] tx_tap_sync_${port_index}[*] \
+                            tx_tap_valid_$port_index tx_tap_am_$port_index]]
+  set tx_clock [list -clock tx_clk -reference_pin [get_pins u_port$port_index/tx_clk]]
+  set_input_delay {*}$tx_clock -max 510 $tx_taps
+  set_input_delay {*}$tx_clock -min 0 $tx_taps
 }
-set tx_clock [at_mean_arrival tx_clk]
-set_input_delay {*}$tx_clock -max 510 $tx_taps
-set_input_delay {*}$tx_clock -min 0 $tx_taps
 
 # south: rx tag streams
 set core_clock [at_mean_arrival core_clk]
@@ -129,14 +132,15 @@ set_output_delay {*}$bus_clock -min 0 $bus_outputs
 
 # The chains shift only in shift mode, which times these ports at 2.0 ns.
 # Here scan_in still reaches each chain's first scan input and the last flop
-# still drives scan_out, so both are bounded by the shortest period, without
-# hold checks. The zero port delays only start and end their paths.
+# still drives scan_out, so both are bounded by the shortest period from the
+# flop's clock pin, without hold checks. The zero port delays only start and
+# end their paths.
 set scan_inputs [get_ports {scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 set_input_delay 0 -clock core_clk $scan_inputs
 set_output_delay 0 -clock core_clk $scan_outputs
-set_max_delay 941 -from $scan_inputs
-set_max_delay 941 -to $scan_outputs
+set_max_delay 941 -ignore_clock_latency -from $scan_inputs
+set_max_delay 941 -ignore_clock_latency -to $scan_outputs
 set_false_path -hold -from $scan_inputs
 set_false_path -hold -to $scan_outputs
 

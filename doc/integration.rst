@@ -88,6 +88,10 @@ on the other domains is given in the interface specification.
 
 The port budgets below are the chip's side of each interface. They count
 from the mean arrival of the clock at the tile's registers on that interface.
+The tap input registers sit inside the partitions, so the tap budgets count
+from the clock at each partition's ``rx_clk`` or ``tx_clk`` pin instead. The
+tile meets hold there with a minimum input delay of 0 by two or three HB4
+delay cells in front of every tap pin of a partition, in the band above it.
 Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs load 10 fF.
 
 ==============================  ========  =============  ==============

@@ -284,9 +284,11 @@ Port                            Dir  Width  Clock           Notes
 =================
 
 The core clock enters at the southwest corner and runs east along the top's
-strip as a placed trunk of large buffers on M4 to M7, with double spacing.
-Double width is not a legal M6 or M7 width in the technology LEF. The trunk
-has one tap under each partition and one at the west end. Each port gate
+strip as a placed trunk of large buffers on M6 and M7, with double spacing.
+Double width is not a legal M6 or M7 width in the technology LEF. The clock
+trees below the taps route on M2 to M7 like signals, because held to M6 and
+M7 their short nets detour. The trunk has one tap under each partition and
+one at the west end. Each port gate
 (``tsu_clock_gate``, test enable on ``scan_en``) sits at its tap. The
 configuration registers are spread over the whole strip beside the
 partitions they configure, so the configuration gate sits at the west tap

@@ -98,10 +98,13 @@ proc flat_read {} {
     rename $command flat_original_$command
     interp alias {} $command {} flat_exception $command
   }
+  rename set_input_delay flat_original_set_input_delay
+  interp alias {} set_input_delay {} flat_input_delay
   set ::clock_tree_built 1
   set ::flat_through_pins 0
+  set ::flat_reference_pins 0
   read_sdc $sdc
-  foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path} {
+  foreach command {set_max_delay set_min_delay set_false_path set_multicycle_path set_input_delay} {
     interp alias {} $command {}
     rename flat_original_$command $command
   }
@@ -153,7 +156,35 @@ proc flat_read {} {
     puts "flat: parasitics $spef ($note)"
   }
   puts "flat: $::flat_through_pins exception pins at partition boundaries taken as -through"
+  puts "flat: $::flat_reference_pins input delays referred to the first clock pin inside a partition"
   return [list $corner $mode]
+}
+
+# A reference pin on a partition's clock pin is a module pin here, which has
+# no arrival of its own. The first clock pin inside the partition on that net
+# stands in for it.
+proc flat_input_delay {args} {
+  set arguments $args
+  set index [lsearch -exact $arguments -reference_pin]
+  if {$index >= 0} {
+    set pin [get_pins [lindex $arguments [expr {$index + 1}]]]
+    if {[get_property $pin is_hierarchical]} {
+      set prefix "[get_full_name [get_cells -of_objects $pin]]/"
+      set inside {}
+      set nets [concat [get_nets -quiet -of_objects $pin] [get_nets -quiet [get_full_name $pin]]]
+      foreach load [get_pins -quiet -of_objects $nets -filter "direction == input"] {
+        set name [get_full_name $load]
+        if {![get_property $load is_hierarchical] && [string first $prefix $name] == 0} { lappend inside $name }
+      }
+      set inside [lsort -unique $inside]
+      if {![llength $inside]} {
+        error "[get_full_name $pin] leads to no pin inside its partition"
+      }
+      lset arguments [expr {$index + 1}] [get_pins [lindex $inside 0]]
+      incr ::flat_reference_pins
+    }
+  }
+  uplevel 1 [linsert $arguments 0 flat_original_set_input_delay]
 }
 
 # An exception whose -to list holds module pins is applied with -through.

@@ -3,8 +3,11 @@
 # Tap balancing, constraints on the built tree, then timing repair
 # ============================================================================
 
+# The trunk routes on M6 and M7 (pre_global_route.tcl), so the balancing
+# estimates clock nets there. Estimated on M5, the trunk came out slower than
+# routed, and the near taps got too much delay.
 set_propagated_clock [all_clocks]
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 estimate_parasitics -placement
 
 source $::env(TILE_FLOW)/balance.tcl
@@ -29,14 +32,8 @@ report_clock_skew
 # Setup and hold repair at both corners
 # ============================================================================
 
-# The tap inputs miss hold by about 60 ps against the partition views, whose
-# hold arcs carry the partition's own clock tree while the port budget counts
-# from the tile pin. Hold buffers on 2,128 inputs would fill the band above the
-# partitions, so their hold is left to the constraints and not repaired here.
-set tap_inputs [get_ports {rx_tap_* tx_tap_*}]
-set_false_path -hold -from $tap_inputs
+source $::env(TILE_FLOW)/tap_delay.tcl
 repair_timing_helper
-unset_path_exceptions -hold -from $tap_inputs
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
