@@ -59,7 +59,7 @@ stamps:
 tsu_port-synth tsu_port-floorplan tsu_port-place tsu_port-ci-place tsu_port-cts \
 tsu_port-grt tsu_port-route tsu_port-finish: | tsu_port-stamp
 tsu_tile-synth tsu_tile-floorplan tsu_tile-place tsu_tile-cts tsu_tile-grt tsu_tile-route \
-tsu_tile-finish: | tsu_tile-stamp
+tsu_tile-finish tsu_tile-eco: | tsu_tile-stamp
 
 .PHONY: tsu_port-stamp tsu_tile-stamp
 tsu_port-stamp:

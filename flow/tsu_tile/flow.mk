@@ -29,7 +29,7 @@ TILE_ORFS = $(MAKE) --no-print-directory -C $(PROJECT) -f $(FLOW_HOME)/Makefile 
             DONT_USE_CELLS='$(TILE_DONT_USE)'
 
 .PHONY: tsu_tile-handoff tsu_tile-views tsu_tile-synth tsu_tile-floorplan tsu_tile-place \
-        tsu_tile-cts tsu_tile-grt tsu_tile-route tsu_tile-finish \
+        tsu_tile-cts tsu_tile-grt tsu_tile-route tsu_tile-finish tsu_tile-eco \
         tsu_tile-timing tsu_tile-bumps tsu_tile-picture tsu_tile-clean
 
 # ------------------------------------------------------------------------------
@@ -101,6 +101,16 @@ tsu_tile-route: $(PORT_VIEWS)/tsu_port.lef
 # Final database, extraction, timing per corner, DEF, netlist and GDS
 tsu_tile-finish: $(PORT_VIEWS)/tsu_port.lef
 	$(TILE_ORFS) finish
+	cp $(TILE_BUILD)/results/6_final.odb $(TILE_BUILD)/final.odb
+	cp $(TILE_BUILD)/results/6_final.gds $(TILE_BUILD)/final.gds
+
+# Setup and hold left after routing, repaired on the routed database. The
+# result replaces 5_route.odb, and the final stage then runs again.
+tsu_tile-eco: $(PORT_VIEWS)/tsu_port.lef
+	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(TILE_BUILD)/results/5_route.odb $(TILE_BUILD)/results/5_route_before_eco.odb
+	cp $(TILE_BUILD)/results/5_4_eco.odb $(TILE_BUILD)/results/5_route.odb
+	$(TILE_ORFS) do-finish
 	cp $(TILE_BUILD)/results/6_final.odb $(TILE_BUILD)/final.odb
 	cp $(TILE_BUILD)/results/6_final.gds $(TILE_BUILD)/final.gds
 
