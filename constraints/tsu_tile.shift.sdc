@@ -70,14 +70,39 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Each chain holds one clock domain, and every clock has the same waveform in
-# this mode, so all scan ports are timed against the core clock.
+# this mode. Scan inputs are timed against the core clock, except chain 79,
+# which the flow stitches from the bus clock's flops. Each scan output is
+# timed against the clock of its own chain: in partition N, chains 16N to
+# 16N+7 shift on rx_clk_N, 16N+8 on the core clock and 16N+9 to 16N+15 on
+# tx_clk, as the partition's stitching assigns them. Against the core clock,
+# the receive chains' outputs missed hold by the core tree's latency.
 set core_clock [at_mean_arrival core_clk]
-set scan_inputs [get_ports {scan_in[*]}]
-set scan_outputs [get_ports {scan_out[*]}]
-set_input_delay {*}$core_clock -max 2000 $scan_inputs
-set_input_delay {*}$core_clock -min 0 $scan_inputs
-set_output_delay {*}$core_clock -max 2000 $scan_outputs
-set_output_delay {*}$core_clock -min 0 $scan_outputs
+set bus_clock [at_mean_arrival hclk]
+set transmit_clock [at_mean_arrival tx_clk]
+foreach port_index {0 1 2 3} {
+  set receive_clock($port_index) [at_mean_arrival rx_clk_$port_index]
+}
+for {set chain 0} {$chain < 80} {incr chain} {
+  set port_index [expr {$chain / 16}]
+  set position [expr {$chain % 16}]
+  set input_clock $core_clock
+  if {$chain == 79} {
+    set input_clock $bus_clock
+    set output_clock $bus_clock
+  } elseif {$chain >= 64 || $position == 8} {
+    set output_clock $core_clock
+  } elseif {$position < 8} {
+    set output_clock $receive_clock($port_index)
+  } else {
+    set output_clock $transmit_clock
+  }
+  set scan_input [get_ports "scan_in\[$chain\]"]
+  set scan_output [get_ports "scan_out\[$chain\]"]
+  set_input_delay {*}$input_clock -max 2000 $scan_input
+  set_input_delay {*}$input_clock -min 0 $scan_input
+  set_output_delay {*}$output_clock -max 2000 $scan_output
+  set_output_delay {*}$output_clock -min 0 $scan_output
+}
 
 # ============================================================================
 # Functional ports

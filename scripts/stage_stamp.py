@@ -21,6 +21,7 @@ PORT = "flow/tsu_port/"
 TILE = "flow/tsu_tile/"
 TILE_REPORTS = {"bumps.tcl", "picture.tcl", "report_timing.tcl", "port_views.tcl", "handoff_views.tcl", "flow.mk",
                 "eco.tcl"}
+TILE_FINAL = ["final_report.tcl", "final_timing.tcl"]
 TILE_EARLY = ["plan.tcl", "macros.tcl", "pins.tcl", "pdn.tcl", "tapcell.tcl", "clock_sites.tcl",
               "post_floorplan.tcl", "post_global_place.tcl"]
 
@@ -39,11 +40,13 @@ GROUPS = {
                       ["flow/common/scan.tcl", "build/tsu_tile/views/*.lef", "build/tsu_tile/views/*.lib"], 2),
         ("place", [TILE + "post_global_place.tcl", "flow/common/place_gate*.tcl"], 3),
         ("cts", [TILE + "*"], 4),
+        ("finish", [TILE + name for name in TILE_FINAL], 6),
     ],
 }
 
-# The tile's clock tree group takes every other flow file of the tile.
-EXCLUDED = {"tsu_tile": {TILE + name for name in TILE_EARLY} | {TILE + name for name in TILE_REPORTS}}
+# The tile's clock tree group takes every other flow file of the tile, up to
+# routing; the final stage's hooks form a group of their own.
+EXCLUDED = {"tsu_tile": {TILE + name for name in TILE_EARLY + TILE_FINAL} | {TILE + name for name in TILE_REPORTS}}
 
 
 def digest(patterns, previous, excluded=frozenset()):

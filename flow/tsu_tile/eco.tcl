@@ -52,7 +52,10 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# Slew first: routed wires left some high-fanout nets over the slow
+# corner's 320 ps limit.
 set_dont_use $::env(DONT_USE_CELLS)
+repair_design_helper
 repair_timing_helper
 
 # Only new and resized cells move in legalization.

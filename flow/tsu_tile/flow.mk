@@ -139,7 +139,7 @@ tsu_tile-bumps:
 	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/bumps.tcl
 
 tsu_tile-picture:
-	xvfb-run -a $(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/picture.tcl OPENROAD_CMD='openroad -gui -no_init'
+	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/picture.tcl OPENROAD_CMD='openroad -gui -no_init'
 
 tsu_tile-clean:
 	rm -rf $(TILE_BUILD)/results $(TILE_BUILD)/logs $(TILE_BUILD)/reports $(TILE_BUILD)/objects

@@ -3,7 +3,7 @@
 # Layout pictures of the latest tile database
 # ============================================================================
 
-# Run under 'openroad -gui' with a display (xvfb-run serves).
+# Run under openroad -gui; the flow renders offscreen (QT_QPA_PLATFORM).
 set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "3_place"}]
 read_db $::env(RESULTS_DIR)/$stage.odb
 
