@@ -380,7 +380,10 @@ with the supply pins on M6.
 The tile is routed on M1 to M7, with M8 and M9 for power only. The four
 partitions stand in a row under the north edge, 0 to 3 from west to east,
 12 um apart, with a 6 um band above them for the tap input buffers. Each tap
-pin lies directly over its partition pin. The top's strip runs under the
+pin lies directly over its partition pin. The band also holds two or three
+HB4 delay cells in front of every tap pin of a partition, because the tap
+budgets count from the clock at the partition's pin while the tap registers
+inside are clocked about 100 ps later. The top's strip runs under the
 partitions and is 96 um high, the 84 um SRAM height plus a 12 um channel.
 SRAM N stands in R0 flush with the south core edge under the east half of
 partition N, with its pins facing ``tsu_txfifo`` N and gate N to its west.

@@ -24,4 +24,5 @@ sign-off PASS       tsu_port    GDS               +32.3       0           +10.2 
 trunk, global route tsu_tile    global route      -156.0      -741.3      --           0           --     52,623        tile_route.rst
 trunk on M6, M7    tsu_tile    global route      +1.6        0           +7.9         0           --     52,997        tile_trunk_m6.rst
 route and final    tsu_tile    GDS               +3.2        0           +6.0         0           0      53,012        tile_final.rst
+sign-off FAIL      tsu_tile    GDS               +3.2        0           -54.6        0           0      53,012        tile_final.rst
 ==================  ==========  ================  ==========  ==========  ===========  ==========  =====  ============  ==========================

@@ -80,10 +80,73 @@ in ``func`` at every corner. It failed on:
   were timed against the core clock's mean arrival of about 525 ps, while
   their own clocks reach no register of the tile and count from the pin
   (hold -130 ps at ``scan_out[6]``). Each scan output is now
-  timed against its own chain's clock. Six ``scan_in[64]`` paths into
-  ``u_tod_master`` also miss hold by up to 55 ps in ``shift``, because the
-  flow repairs hold in ``func`` only.
+  timed against its own chain's clock. The scan inputs 64 to 69 also miss
+  hold by up to 55 ps at the first flop of their chains in ``shift``,
+  because the flow repairs hold in ``func`` only.
 - ``electrical``: the 34 slew misses above.
 
-The final stage was run again with the supply pins tied, and the second
-whole run is recorded below.
+The final stage was run again with the supply pins tied (4,504 cells), and
+the second whole run is recorded below.
+
+Second sign-off run
+-------------------
+
+The second whole run (``signoff run signoff/tsu_tile.toml -j 12 --record``,
+55 minutes) gave SIGNOFF FAIL: 26 checks passed, ``clocks`` failed, and
+``slack`` and ``electrical`` stayed open on the rows of ``signoff/pending``.
+The following table gives its figures.
+
+==============================  ================  ==========================
+Figure                          Limit             Second run
+==============================  ================  ==========================
+setup, func, SS / TT / FF       0                 +3.2 / +155.8 / +213.0 ps
+hold, func, SS / TT / FF        0                 +3.2 / +5.5 / +3.6 ps
+setup, shift, SS                0                 +367.4 ps
+hold, shift, SS / TT / FF       0                 -54.6 / -38.0 / -30.7 ps
+static drop VDD / VSS           2.5%              1.01% / 1.28%
+power (workload, SS)            --                79.1 mW, SRAMs and
+                                                  partitions 75.1 mW
+clock pin slew, TT              60 ps             130.5 ps, 8 of 4,651 pins
+port skew, core_clk, SS         47.05 ps          18.5 ps
+router violations, DRC, LVS     0                 0, pass, pass
+==============================  ================  ==========================
+
+The crossings check passed 15 of 15, and grid 7 of 7. The six shift hold
+misses are the paths from ``scan_in[64]`` to ``scan_in[69]`` of the first
+run, and the slew misses
+are the 34 pins above. The clock pin slew fault was not on the pending list
+when the run started, so the run is FAIL rather than OPEN. The worst of the
+eight pins lies in ``tsu_regs``, and the net that drives them was not traced in this
+pass.
+
+Own checks on the final databases
+---------------------------------
+
+- Scan shift (``make check-scan-shift``): 99 passed, 0 failed. Every one of
+  the 16 partition chains and the tile's 80 chains (16 of its own and the
+  partitions' 64, through the partition netlists) shifts its marker out at
+  the expected edge.
+- SLVT share (``make check-slvt``): partition 4.9% (2,231 of 45,363 cells),
+  tile 3.3% (1,198 of 36,502).
+- Trunk report (``make check-trunk``): 29 passed, 0 failed, as tabled above.
+- Flat timing (``make check-flat-timing``, the tile and four partition
+  netlists with their SPEF): ``func`` passes at SS, TT and FF, with the worst
+  setup +3.2 ps (SS) and the worst hold +0.6 ps (SS, ``tod_load_value`` into
+  the master's west register). ``shift`` fails at every corner. The script
+  applies the partitions' 941 ps bound between port and core clocks to the
+  scan inputs, which the tile times against the core clock (setup -2,264.6
+  ps), and the gates' generated clocks start without their trunk latency,
+  because OpenSTA passes no edge through an ICG whose test enable is held at
+  1 (hold -310.6 ps). Sign-off's own shift timing of the same layout misses
+  only the six scan input paths, so these are faults of the script's
+  shift setup, listed in ``signoff/pending``.
+
+Not done
+--------
+
+The ECO stage (``make tsu_tile-eco``: slew and timing repair, incremental
+route) repaired the 32 slew misses and 145 hold endpoints of its own
+extraction in a copy of this database, but its detailed route ran for 50
+minutes at 4 threads without finishing its first pass over the die and was
+stopped, so its result is not part of this run. ``make signoff`` was not run
+as one command. Its steps were run one by one as above.

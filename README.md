@@ -9,15 +9,16 @@ passes a 128-bit result into the core clock. The top (`tsu_tile`) holds the
 partitions, one 256 x 128 SRAM per port for transmit records, the master time
 of day, the register block and the core clock trunk.
 
-![Routed port partition: receive path in the west half, transmit path in the east half, supply straps on M5 and M6](runs/port_final.png)
+![Routed tile: the four port partitions in a row under the north edge, the SRAMs in the strip below, filler in the strip](runs/tile_final.png)
 
 ## Status
 
-The design is **not signed off**. The port partition is signed off at its
-own level: `signoff run` gives SIGNOFF PASS on its GDS (`runs/port_final.rst`).
-The tile has its core clock trunk, clock trees and a global route without
-overflow, but its clock targets and setup are not met and it has no detailed
-route, GDS or sign-off run yet (`runs/tile_route.rst`).
+The design is **not signed off**. Both levels are routed and streamed. The
+port partition gives SIGNOFF PASS at its own level (`runs/port_final.rst`).
+The tile's whole `signoff run` gives SIGNOFF FAIL (`runs/tile_final.rst`):
+26 checks pass, DRC, LVS, static drop and `func` timing among them, and the
+three faults below remain. Every clock target of the requirements is met on
+the routed tile by the project's trunk report.
 
 The RTL is frozen at commit 4dcb51f. Later RTL changes need a reason from a
 report, a review row or a failing test.
@@ -33,25 +34,36 @@ Closed:
   equivalent) and 19 of 20;
 - the partition to GDS with its views, and SIGNOFF PASS on it, with setup
   +32.3 ps, hold +10.2 ps, static drop 0.34% and 0 DRC and LVS faults;
-- constraints for both modes at both levels, with the crossing bound into
-  the partitions shared out as 470.5 ps for each level;
-- the project's own checks: floorplan check, four-state reset simulation,
-  scan shift simulation (all 16 partition chains flushed on its final
-  netlist), SLVT share, trunk report and flat timing scripts;
+- the tile to GDS: core clock trunk on M6 and M7 with five regional gates,
+  tap hold delay cells, 0 router violations, and its hand-off views
+  (`make tsu_tile-handoff`);
+- the clock targets on the routed tile: core_clk insertion 559.6 ps and skew
+  87.6 ps, 86.1% of core clock flops gated, every gate enable met, rx_clk
+  within 191 ps and 36 ps and tx_clk within 340 ps and 33 ps in every
+  partition;
+- constraints for both modes at both levels;
+- the project's own checks: floorplan check (both levels pass), four-state
+  reset simulation, and on the final databases the scan shift simulation
+  through all 96 chains of both levels, the SLVT share, the trunk report and
+  flat timing in `func` at SS, TT and FF;
 - CI (`.ci/run`): function checks with coverage and mutants, the partition
   flow through global placement, early sign-off at both levels and the
   floorplan check, about 20 minutes.
 
 Open (each with its figure in `signoff/pending`):
-- tile core_clk insertion 664 ps against 595 ps and skew 129 ps against
-  100 ps at global route, and the configuration gate's enable 1.4 ps short;
-- tile setup -156 ps (estimate) from the scan outputs' bound, which counts
-  the launch clock latency, and tap inputs 62 ps short of hold against the
-  partition views, because their budgets leave out the partition's internal
-  clock latency;
-- the tile's detailed route, GDS, hand-off views and whole `signoff run`,
-  and the own checks that need the tile's final database (trunk report on the
-  routed tile, flat timing, SLVT share, tile scan shift);
+- tile `clocks`: 8 of 4,651 flop clock pins over the 60 ps clock slew limit
+  at TT (worst 130.5 ps in `tsu_regs`); this fault was not yet listed when
+  the run started, which makes the run FAIL rather than OPEN;
+- tile `electrical`: 34 pins over the 320 ps slew limit at SS (worst
+  357.3 ps) on two high-fanout nets; the ECO stage (`make tsu_tile-eco`)
+  repairs them, but its incremental route did not finish in this pass;
+- tile `slack` in `shift`: scan inputs 64 to 69 miss hold at their first
+  flops by up to 54.6 ps, because the flow repairs hold in `func` only;
+- flat timing in `shift` fails from the script's own shift setup (partition
+  crossing bound applied to scan inputs, gate clocks without trunk latency);
+  `func` passes at every corner;
+- `make signoff` has not been run as one command; its steps were run one by
+  one for the figures here;
 - a core reset while a port clock is stopped lets stale but complete tags
   through after the reset (review table, row S6);
 - the partition is about 41,600 cells against the plan's 24,000, and the
@@ -60,27 +72,28 @@ Open (each with its figure in `signoff/pending`):
 ## Targets and results
 
 The table gives each target of the requirements against the latest
-measured figure, with the run behind it. Figures before routing are
-estimates.
+measured figure, with the run behind it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| rx tags delivered at line rate | 100% | 100% | bench `+test=workload`, partition sign-off run |
-| tx records stored | 100% | 100% | bench `+test=workload`, partition sign-off run |
-| rx tag latency | at most 13.665 ns | 10.765 ns | bench `+test=workload`, partition sign-off run |
-| Gated share of core_clk flops | at least 85% | 86.1% | trunk report, tile global route, `runs/tile_route.rst` |
-| core_clk insertion, skew | 595 ps, 100 ps | 664.3 ps, 129.4 ps (estimate; 596.1 ps, 94.8 ps after the tree) | trunk report, tile global route |
-| rx_clk, tx_clk insertion, skew | 350 ps, 80 ps | rx 192 ps, 36 ps; tx 350 ps, 32 ps (estimate) | trunk report, tile global route |
-| Gate enable setup | met | port gates +383 ps, configuration gate -1.4 ps (estimate) | trunk report, tile global route |
+| rx tags delivered at line rate | 100% | 100% | bench `+test=workload`, sign-off runs |
+| tx records stored | 100% | 100% | bench `+test=workload`, sign-off runs |
+| rx tag latency | at most 13.665 ns | 10.765 ns | bench `+test=workload`, sign-off runs |
+| core_clk insertion, skew | 595 ps, 100 ps | 559.6 ps, 87.6 ps | trunk report, routed tile |
+| Gated share of core_clk flops | at least 85% | 86.1% | trunk report, routed tile |
+| Gate enable setup | met | port gates +405 ps, configuration gate +61.2 ps | trunk report, routed tile |
+| rx_clk, tx_clk insertion, skew | 350 ps, 80 ps | rx 190.9 ps, 35.9 ps; tx 339.2 ps, 32.3 ps | trunk report, routed tile |
 | Partition outline | about 1.2:1, 58% | 112.752 x 93.960 um, 1.20:1, 59% | `runs/port_final.rst` |
 | Partition layers | M1 to M6 | M1 to M6 | partition sign-off run |
 | Top layers, channels | M1 to M7, at most 12 um | M1 to M7, 11.664 um | tile floorplan |
-| SLVT share | at most 32% | 4.9% partition (2,231 of 45,363 cells); tile not measured on this layout | `scripts/slvt_share.py` on the final partition netlist |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.34%; top not run | partition sign-off run |
-| Setup and hold, every mode and corner | 0 | partition +32.3 ps, +10.2 ps; tile -156 ps setup at global route | partition sign-off run, `runs/tile_route.rst` |
-| DRC and LVS | clean | partition clean; tile not routed | partition sign-off run |
+| SLVT share | at most 32% | partition 4.9% (2,231 of 45,363 cells), tile 3.3% (1,198 of 36,502) | `make check-slvt` on the final netlists |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.34%; tile 1.01% VDD, 1.28% VSS (bump sources) | sign-off runs |
+| Setup and hold, every mode and corner | 0 | partition +32.3 ps, +10.2 ps; tile func +3.2 ps, +3.2 ps; tile shift hold -54.6 ps | sign-off runs |
+| DRC and LVS | clean | both levels clean, 0 router violations | sign-off runs |
 
-The README's figures come from commit afbef23 and the runs named.
+The README's figures come from commit ae1b96e and the runs named. The
+partition's figures are from its sign-off run of `runs/port_final.rst`, whose
+inputs have not changed since.
 
 ## Tools
 
@@ -97,6 +110,8 @@ that `.ci/run` installs when missing.
 | `make tsu_port-finish`, `make tsu_tile-finish` | one level to its final database and GDS (earlier stages: `-place`, `-cts`, `-grt`, `-route`) |
 | `make tsu_tile-views PORT_STAGE=6_final` | the partition's LEF and Liberty for the tile, one corner a session |
 | `make tsu_tile-handoff` | the tile's LEF and Liberty for the chip, beside its GDS, netlist, SPEF and SDC |
+| `make tsu_tile-eco` | slew, setup and hold repair on the routed tile, incremental route, then the final stage again |
+| `make check-trunk check-flat-timing check-slvt check-scan-shift` | the project's own checks on the final databases of both levels |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` at both levels and the project's own checks |
 | `python3 model/gen_cases.py` | regenerates the vectors in `tests/cases/` |
 
