@@ -115,9 +115,10 @@ The crossings check passed 15 of 15, and grid 7 of 7. The six shift hold
 misses are the paths from ``scan_in[64]`` to ``scan_in[69]`` of the first
 run, and the slew misses
 are the 34 pins above. The clock pin slew fault was not on the pending list
-when the run started, so the run is FAIL rather than OPEN. The worst of the
-eight pins lies in ``tsu_regs``, and the net that drives them was not traced in this
-pass.
+when the run started, so the run is FAIL rather than OPEN. The worst pins
+hang on one leaf net of the free-flop tree of tap 0
+(``clknet_4_7__leaf_core_clk_free_port0_out``), whose five flops and dummy
+load spread over 59 um, beyond the tree builder's 30 um cluster diameter.
 
 Own checks on the final databases
 ---------------------------------

@@ -52,8 +52,9 @@ Closed:
 
 Open (each with its figure in `signoff/pending`):
 - tile `clocks`: 8 of 4,651 flop clock pins over the 60 ps clock slew limit
-  at TT (worst 130.5 ps in `tsu_regs`); this fault was not yet listed when
-  the run started, which makes the run FAIL rather than OPEN;
+  at TT (worst 130.5 ps), on a 59 um leaf net of the free-flop tree at tap 0;
+  this fault was not yet listed when the run started, which makes the run
+  FAIL rather than OPEN;
 - tile `electrical`: 34 pins over the 320 ps slew limit at SS (worst
   357.3 ps) on two high-fanout nets; the ECO stage (`make tsu_tile-eco`)
   repairs them, but its incremental route did not finish in this pass;
