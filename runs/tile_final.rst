@@ -28,6 +28,9 @@ The tile's cells, without fill and taps, number 36,502: 13,618 repair and
 hold buffers (the 4,494 tap delay cells among them), 4,651 flops, 15,241
 logic gates, 514 clock buffers and 5 clock gates.
 
+The worst setup and hold paths of the sign-off run and the global route's
+congestion table are in ``tile_final_excerpts.txt``.
+
 .. image:: tile_final.png
    :width: 90%
 
