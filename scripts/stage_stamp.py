@@ -12,15 +12,13 @@ from pathlib import Path
 PROJECT = Path(__file__).resolve().parent.parent
 
 # Inputs of each group of stages; a later group includes the earlier ones.
-# Report, picture and view scripts feed no database, and the ECO is a stage
-# of its own after routing, so they are left out.
+# Report, picture and view scripts feed no database, so they are left out.
 PORT_RTL = [f"rtl/{module}.sv" for module in (
     "tsu_port", "tsu_tap", "tsu_tod_counter", "tsu_capture", "tsu_parser", "tsu_result",
     "tsu_cdc_fifo", "tsu_sync", "tsu_reset_sync")]
 PORT = "flow/tsu_port/"
 TILE = "flow/tsu_tile/"
-TILE_REPORTS = {"bumps.tcl", "picture.tcl", "report_timing.tcl", "port_views.tcl", "handoff_views.tcl", "flow.mk",
-                "eco.tcl"}
+TILE_REPORTS = {"bumps.tcl", "picture.tcl", "report_timing.tcl", "port_views.tcl", "handoff_views.tcl", "flow.mk"}
 TILE_FINAL = ["final_report.tcl", "final_timing.tcl"]
 TILE_EARLY = ["plan.tcl", "macros.tcl", "pins.tcl", "pdn.tcl", "tapcell.tcl", "clock_sites.tcl",
               "post_floorplan.tcl", "post_global_place.tcl"]

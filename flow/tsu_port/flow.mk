@@ -61,7 +61,7 @@ tsu_port-finish:
 # Setup and hold left after routing, repaired on the routed database. The
 # result replaces 5_route.odb, so tsu_port-finish then rebuilds the GDS.
 tsu_port-eco:
-	$(ORFS) run RUN_SCRIPT=$(PORT_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SDC=$(PROJECT)/constraints/tsu_port.func.sdc
 	cp $(BUILD)/results/5_route.odb $(BUILD)/results/5_route_before_eco.odb
 	cp $(BUILD)/results/5_4_eco.odb $(BUILD)/results/5_route.odb
 	$(ORFS) do-finish do-gds

@@ -107,7 +107,8 @@ tsu_tile-finish: $(PORT_VIEWS)/tsu_port.lef
 # Setup and hold left after routing, repaired on the routed database. The
 # result replaces 5_route.odb, and the final stage then runs again.
 tsu_tile-eco: $(PORT_VIEWS)/tsu_port.lef
-	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(TILE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	  ECO_SDC=$(PROJECT)/constraints/tsu_tile.func.sdc ECO_REPAIR_DESIGN=1
 	cp $(TILE_BUILD)/results/5_route.odb $(TILE_BUILD)/results/5_route_before_eco.odb
 	cp $(TILE_BUILD)/results/5_4_eco.odb $(TILE_BUILD)/results/5_route.odb
 	$(TILE_ORFS) do-finish

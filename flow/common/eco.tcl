@@ -1,6 +1,6 @@
 # ============================================================================
 # eco.tcl
-# Setup and hold repair on the routed tile
+# Slew, setup and hold repair on a routed database
 # ============================================================================
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -13,7 +13,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 # reference pin, so the stage's written SDC is not read first.
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-read_sdc $::env(TILE_SDC)
+read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
@@ -52,10 +52,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Slew first: routed wires left some high-fanout nets over the slow
-# corner's 320 ps limit.
+# Slew first where asked (ECO_REPAIR_DESIGN): routed wires left some
+# high-fanout nets of the tile over the slow corner's 320 ps limit.
 set_dont_use $::env(DONT_USE_CELLS)
-repair_design_helper
+if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+  repair_design_helper
+}
 repair_timing_helper
 
 # Only new and resized cells move in legalization.
