@@ -74,14 +74,16 @@ tsu_tile-stamp:
 # then sign-off of both levels and the project's own checks. Each step runs
 # even when an earlier check fails, and the target fails if any did.
 SIGNOFF_JOBS ?= 6
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?=
 
 signoff:
 	$(MAKE) tsu_port-finish NUM_CORES=8
 	$(MAKE) tsu_tile-views PORT_STAGE=6_final NUM_CORES=4
 	$(MAKE) tsu_tile-finish NUM_CORES=8
 	status=0; \
-	signoff run signoff/tsu_port.toml -j $(SIGNOFF_JOBS) --out build/signoff/tsu_port || status=1; \
-	signoff run signoff/tsu_tile.toml -j $(SIGNOFF_JOBS) --out build/signoff/tsu_tile || status=1; \
+	signoff run signoff/tsu_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tsu_port || status=1; \
+	signoff run signoff/tsu_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tsu_tile || status=1; \
 	scripts/reset_xcheck.sh || status=1; \
 	$(MAKE) -k check-floorplan-port check-floorplan-tile check-slvt check-scan-shift check-trunk \
 	  check-flat-timing || status=1; \

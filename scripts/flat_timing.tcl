@@ -50,11 +50,17 @@ proc flat_read {} {
   # Liberty of the corner
   if {$corner ni {SS FF TT}} { error "FLAT_CORNER must be SS, FF or TT, not '$corner'" }
   suppress_msg 1212 198 1010
+  set gate_conditions 0
   foreach vt {L R SL} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
       set views [lsort [glob -nocomplain $library/asap7sc7p5t_${group}_${vt}VT_${corner}_nldm_*.lib*]]
       if {![llength $views]} { error "no $group ${vt}VT Liberty at $corner in $library" }
-      read_liberty [lindex $views 0]
+      set view [lindex $views 0]
+      if {$group eq "SEQ"} {
+        lassign [flat_open_gates $view] view removed
+        incr gate_conditions $removed
+      }
+      read_liberty $view
     }
   }
   # The SRAM has a typical view only, which the SDC derates twice as much.
@@ -113,14 +119,22 @@ proc flat_read {} {
   # The partition's own SDC bounds every path between its port clocks and the
   # core clock, each a Gray pointer or a FIFO word read under one, by the
   # shortest period without a hold check. Those clocks meet only inside the
-  # partitions, so the same bound applies here under the tile's clock names.
+  # partitions, so the same bound applies here under the tile's clock names,
+  # to paths launched by registers. Paths from the tile's ports keep the
+  # tile's own constraints: in shift, the scan inputs are timed against the
+  # core clock into chains that shift on the port clocks.
   set crossing_bound 941.0
   set core_clocks [get_clocks -quiet {core_clk gclk_*}]
   set port_clocks [get_clocks -quiet {rx_clk_* tx_clk}]
-  set_max_delay $crossing_bound -ignore_clock_latency -from $port_clocks -to $core_clocks
-  set_false_path -hold -from $port_clocks -to $core_clocks
-  set_max_delay $crossing_bound -ignore_clock_latency -from $core_clocks -to $port_clocks
-  set_false_path -hold -from $core_clocks -to $port_clocks
+  set core_registers [all_registers -clock $core_clocks]
+  set port_registers [all_registers -clock $port_clocks]
+  if {![llength $core_registers] || ![llength $port_registers]} {
+    error "no registers on the core clocks or on the port clocks"
+  }
+  set_max_delay $crossing_bound -ignore_clock_latency -from $port_registers -to $core_clocks
+  set_false_path -hold -from $port_registers -to $core_clocks
+  set_max_delay $crossing_bound -ignore_clock_latency -from $core_registers -to $port_clocks
+  set_false_path -hold -from $core_registers -to $port_clocks
 
   # Parasitics
   read_spef $tile_spef
@@ -150,6 +164,7 @@ proc flat_read {} {
   }
 
   puts "flat: corner $corner, mode $mode, constraints $sdc"
+  puts "flat: $gate_conditions conditions of clock gate arcs left out of the Liberty views read"
   puts "flat: netlists $tile_netlist and $port_netlist (u_port0..3)"
   foreach spef [concat [list $tile_spef] $port_spefs] {
     set note [expr {[string match *estimated* [file tail $spef]] ? "estimated from placement, not extracted" : "extracted"}]
@@ -158,6 +173,16 @@ proc flat_read {} {
   puts "flat: $::flat_through_pins exception pins at partition boundaries taken as -through"
   puts "flat: $::flat_reference_pins input delays referred to the first clock pin inside a partition"
   return [list $corner $mode]
+}
+
+# Clock gate arcs (flow/common/open_gates.tcl): OpenSTA passes no clock edge
+# through a kit clock gate whose test enable is held at 1, so each sequential
+# view is read from a run-time copy without the arcs' conditions.
+source [file join [file dirname [file normalize [info script]]] .. flow common open_gates.tcl]
+proc flat_open_gates {view} {
+  set folder [file join [flat_setting FLAT_WORK /tmp] flat_liberty_[pid]]
+  set ::flat_liberty_folder $folder
+  return [open_gate_view $view $folder]
 }
 
 # A reference pin on a partition's clock pin is a module pin here, which has
@@ -261,5 +286,6 @@ if {[catch {
   flat_item 0 "flat timing could not run at [flat_setting FLAT_CORNER SS] [flat_setting FLAT_MODE func]: $error"
 }
 
+if {[info exists ::flat_liberty_folder]} { file delete -force $::flat_liberty_folder }
 puts "flat timing: $flat_passed passed, $flat_failed failed"
 exit [expr {$flat_failed ? 1 : 0}]

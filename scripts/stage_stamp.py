@@ -20,6 +20,7 @@ PORT = "flow/tsu_port/"
 TILE = "flow/tsu_tile/"
 TILE_REPORTS = {"bumps.tcl", "picture.tcl", "report_timing.tcl", "port_views.tcl", "handoff_views.tcl", "flow.mk"}
 TILE_FINAL = ["final_report.tcl", "final_timing.tcl"]
+TILE_ECO = ["eco.mk"]
 TILE_EARLY = ["plan.tcl", "macros.tcl", "pins.tcl", "pdn.tcl", "tapcell.tcl", "clock_sites.tcl",
               "post_floorplan.tcl", "post_global_place.tcl"]
 
@@ -38,13 +39,16 @@ GROUPS = {
                       ["flow/common/scan.tcl", "build/tsu_tile/views/*.lef", "build/tsu_tile/views/*.lib"], 2),
         ("place", [TILE + "post_global_place.tcl", "flow/common/place_gate*.tcl"], 3),
         ("cts", [TILE + "*"], 4),
+        ("eco", ["flow/common/eco.tcl", "flow/common/open_gates.tcl"] + [TILE + name for name in TILE_ECO], 5.4),
         ("finish", [TILE + name for name in TILE_FINAL], 6),
     ],
 }
 
 # The tile's clock tree group takes every other flow file of the tile, up to
-# routing; the final stage's hooks form a group of their own.
-EXCLUDED = {"tsu_tile": {TILE + name for name in TILE_EARLY + TILE_FINAL} | {TILE + name for name in TILE_REPORTS}}
+# routing; the ECO on the routed database (stage 5.4: 5_4_*) and the final
+# stage's hooks form groups of their own.
+EXCLUDED = {"tsu_tile": {TILE + name for name in TILE_EARLY + TILE_ECO + TILE_FINAL} |
+                        {TILE + name for name in TILE_REPORTS}}
 
 
 def digest(patterns, previous, excluded=frozenset()):
@@ -58,8 +62,11 @@ def digest(patterns, previous, excluded=frozenset()):
 
 
 def stage_of(path):
-    found = re.match(r"(\d+)_", path.name)
-    return int(found.group(1)) if found else None
+    """Stage number of a result: 5 for 5_route.odb, 5.4 for 5_4_eco.odb."""
+    found = re.match(r"(\d+)_(?:(\d)_)?", path.name)
+    if not found:
+        return None
+    return int(found.group(1)) + (int(found.group(2)) / 10 if found.group(2) else 0)
 
 
 def main():
@@ -70,7 +77,7 @@ def main():
     stamps = build / "stamps"
     stamps.mkdir(parents=True, exist_ok=True)
     outputs = sorted((path for path in results.glob("*") if path.is_file() and stage_of(path)),
-                     key=lambda path: (stage_of(path), path.name)) if results.is_dir() else []
+                     key=lambda path: (int(stage_of(path)), path.name)) if results.is_dir() else []
 
     previous = ""
     stale_from = None

@@ -1,12 +1,63 @@
 # ============================================================================
 # eco.tcl
-# Slew, setup and hold repair on a routed database
+# Slew, clock slew, setup and hold repair on a routed database
 # ============================================================================
+#
+# Settings (environment):
+#   ECO_INPUT          database read, in RESULTS_DIR (default 5_route.odb)
+#   ECO_OUTPUT         database written, in RESULTS_DIR (default 5_4_eco.odb)
+#   ECO_SDC            the mode's committed SDC
+#   ECO_CLOCK_SLEW     ps; clock sinks over it move to a copy of their driver
+#                      placed at their centre (unset: no clock change)
+#   ECO_REPAIR_DESIGN  1: slew and capacitance repair before timing repair
+#   ECO_HOLD_ONLY      1: hold repair alone (a mode whose setup is not
+#                      repaired here, such as shift)
+#   ECO_ROUTE          1 (default): detailed route, fill and supplies;
+#                      0: the database is written with global routes only,
+#                      and a later run of this script routes it
+#
+# A run with ECO_ROUTE = 0 leaves the touched nets without wires. The routing
+# run takes every signal and clock net without wires, so a chain of runs, one
+# a mode, ends in one detailed route. Nets without wires have no extracted
+# parasitics in the later run; its report says how many.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
+
+proc eco_env {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} { return $::env($name) }
+  return $default
+}
+
+# Sequential views from run-time copies with unconditional clock gate arcs
+# (open_gates.tcl), where asked (ECO_OPEN_GATES): without them OpenSTA gives
+# the gated registers no clock edge while the test enable is held at 1.
+if {[eco_env ECO_OPEN_GATES 0]} {
+  source [file join [file dirname [file normalize [info script]]] open_gates.tcl]
+  set removed 0
+  foreach corner $::env(CORNERS) {
+    set key "[string toupper $corner]_LIB_FILES"
+    set views {}
+    foreach view $::env($key) {
+      if {[string match *_SEQ_* [file tail $view]]} {
+        lassign [open_gate_view $view $::env(OBJECTS_DIR)/eco_liberty] view count
+        incr removed $count
+      }
+      lappend views $view
+    }
+    set ::env($key) $views
+  }
+  if {!$removed} { utl::error FLW 949 "ECO: no sequential view with clock gate conditions among the corners' views" }
+  utl::info FLW 950 "ECO: $removed clock gate arc conditions left out of the sequential views read"
+}
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/5_route.odb
+set eco_input  [eco_env ECO_INPUT 5_route.odb]
+set eco_output [eco_env ECO_OUTPUT 5_4_eco.odb]
+set eco_route  [eco_env ECO_ROUTE 1]
+set eco_hold_only [eco_env ECO_HOLD_ONLY 0]
+set eco_clock_slew [eco_env ECO_CLOCK_SLEW ""]
+
+read_db $::env(RESULTS_DIR)/$eco_input
 source $::env(PLATFORM_DIR)/setRC.tcl
 
 # The committed SDC alone: OpenSTA can't replace an input delay that has a
@@ -17,17 +68,32 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 
 # ------------------------------------------------------------------------------
+# Nets routed by an earlier run's global routes only
+# ------------------------------------------------------------------------------
+proc routable {net} {
+  if {[$net isSpecial]} { return 0 }
+  if {[$net getSigType] ni {SIGNAL CLOCK}} { return 0 }
+  return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2}]
+}
+set unwired {}
+foreach net [$block getNets] {
+  if {[routable $net] && [$net getWire] eq "NULL"} { dict set unwired [$net getName] $net }
+}
+utl::info FLW 941 "ECO: [dict size $unwired] nets without wires on input (no extracted parasitics)"
+
+# ------------------------------------------------------------------------------
 # Extracted parasitics, each corner
 # ------------------------------------------------------------------------------
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(OBJECTS_DIR)/eco.spef
+set spef $::env(OBJECTS_DIR)/[file rootname $eco_output].spef
 write_spef $spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
 report_worst_slack -max
 report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
 
 # ------------------------------------------------------------------------------
 # Connections and places before the repair
@@ -46,19 +112,101 @@ foreach inst [$block getInsts] {
   dict set before_insts [$inst getName] [list [[$inst getMaster] getName] [$inst getOrigin]]
 }
 
-# ------------------------------------------------------------------------------
-# Repair
-# ------------------------------------------------------------------------------
 remove_fillers
 global_route -start_incremental
 
-# Slew first where asked (ECO_REPAIR_DESIGN): routed wires left some
-# high-fanout nets of the tile over the slow corner's 320 ps limit.
+# ------------------------------------------------------------------------------
+# Clock sinks over the slew limit
+# ------------------------------------------------------------------------------
+# A leaf net that reaches a few far sinks over a long low-metal wire gives
+# them a slow clock edge. Those sinks move to a copy of the leaf's buffer
+# placed at their centre, fed from the buffer's own input net: the far wire
+# is cut and the sinks keep about the same insertion delay. The repair below
+# sees the three changed nets without parasitics (the resizer's estimates
+# can't be mixed with the extracted ones while the global route is
+# incremental, EST-0104), so their clock arrivals read a few ps early until
+# the final stage extracts them.
+proc eco_split_clock_leaves {limit_ps} {
+  set block [ord::get_db_block]
+  set leaves {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] > $limit_ps} {
+      set iterm [sta::sta_to_db_pin $pin]
+      dict lappend leaves [[$iterm getNet] getName] $iterm
+    }
+  }
+  set count 0
+  dict for {name sinks} $leaves {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { utl::error FLW 942 "ECO: clock net $name has no cell driver" }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    set inputs [lmap mterm [$master getMTerms] {
+      if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} { set mterm } else continue
+    }]
+    if {[llength $inputs] != 1} { utl::error FLW 943 "ECO: clock driver [$inst getName] of $name is not a buffer" }
+    set in_mterm [lindex $inputs 0]
+    set in_net [[$inst findITerm [$in_mterm getName]] getNet]
+    set out_name [[$driver getMTerm] getName]
+
+    set x 0
+    set y 0
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] sx sy
+      incr x $sx
+      incr y $sy
+    }
+    set x [expr {$x / [llength $sinks]}]
+    set y [expr {$y / [llength $sinks]}]
+
+    set copy_name "eco_clk_split_${count}"
+    set copy [odb::dbInst_create $block $master $copy_name]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block "${copy_name}_net"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm [$in_mterm getName]] connect $in_net
+    [$copy findITerm $out_name] connect $copy_net
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    utl::info FLW 944 "ECO: [llength $sinks] sinks of $name moved to $copy_name at ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um"
+    incr count
+  }
+  utl::info FLW 945 "ECO: $count clock nets split at [expr {$limit_ps}] ps"
+}
+
+if {$eco_clock_slew ne ""} {
+  eco_split_clock_leaves $eco_clock_slew
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
 set_dont_use $::env(DONT_USE_CELLS)
-if {[info exists ::env(ECO_REPAIR_DESIGN)] && $::env(ECO_REPAIR_DESIGN)} {
+if {[eco_env ECO_REPAIR_DESIGN 0]} {
   repair_design_helper
 }
-repair_timing_helper
+# A hold miss beyond ECO_HOLD_LIMIT (ps) means the timing is read wrong, not
+# that an ECO should repair it: the run stops before adding buffers.
+set hold_limit [eco_env ECO_HOLD_LIMIT ""]
+if {$hold_limit ne ""} {
+  set worst_hold [sta::worst_slack -min]
+  if {$worst_hold < -$hold_limit} {
+    report_checks -path_delay min -format full_clock_expanded
+    utl::error FLW 951 "ECO: worst hold slack [format %.1f $worst_hold] ps is beyond the $hold_limit ps an ECO repairs"
+  }
+}
+if {$eco_hold_only} {
+  repair_timing_helper -hold
+} else {
+  repair_timing_helper
+}
 
 # Only new and resized cells move in legalization.
 set locked {}
@@ -101,15 +249,64 @@ dict for {name net} $touched {
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
 
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_[file rootname $eco_output].rpt
+
+if {!$eco_route} {
+  orfs_write_db $::env(RESULTS_DIR)/$eco_output
+  exit
+}
 
 # ------------------------------------------------------------------------------
 # Detailed route, fill and supplies
 # ------------------------------------------------------------------------------
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
+# Every net without wires must have global routes by now: those of this run
+# from the incremental global route, those of earlier runs from theirs.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[routable $net] && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  utl::error FLW 946 "ECO: [llength $unrouted] nets have neither wires nor global routes: [lrange $unrouted 0 9]"
+}
+
+# Given a routed database, the detailed router did not keep the existing
+# wires apart from the nets it routed: on the tile its first pass counted
+# 535,495 violations a third of the way through with the design's guides
+# kept, and 784,829 half way with the guides of the wired nets cleared. With
+# ECO_REROUTE_ALL, every signal and clock wire is removed and the whole
+# design is routed again from its global routes, as the route stage does.
+if {[eco_env ECO_REROUTE_ALL 0]} {
+  set removed 0
+  foreach net [$block getNets] {
+    if {[routable $net] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr removed
+    }
+  }
+  set unrouted {}
+  foreach net [$block getNets] {
+    if {[routable $net] && [llength [$net getGuides]] == 0} { lappend unrouted [$net getName] }
+  }
+  if {[llength $unrouted]} {
+    utl::error FLW 953 "ECO: [llength $unrouted] nets have no global routes: [lrange $unrouted 0 9]"
+  }
+  utl::info FLW 952 "ECO: wires of $removed nets removed; the design is routed again from its global routes"
+}
+
+detailed_route -output_drc $::env(REPORTS_DIR)/[file rootname $eco_output]_drc.rpt -verbose 1 \
   -droute_end_iter 64
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
+set left {}
+foreach net [$block getNets] {
+  if {[routable $net] && [$net getWire] eq "NULL"} { lappend left [$net getName] }
+}
+if {[llength $left]} {
+  utl::error FLW 947 "ECO: [llength $left] nets left without wires: [lrange $left 0 9]"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/$eco_output

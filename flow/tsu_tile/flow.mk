@@ -98,20 +98,28 @@ tsu_tile-route: $(PORT_VIEWS)/tsu_port.lef
 	cp $(TILE_BUILD)/results/5_route.odb $(TILE_BUILD)/routed.odb
 	cp $(TILE_BUILD)/results/5_route.sdc $(TILE_BUILD)/routed.sdc
 
-# Final database, extraction, timing per corner, DEF, netlist and GDS
-tsu_tile-finish: $(PORT_VIEWS)/tsu_port.lef
-	$(TILE_ORFS) finish
-	cp $(TILE_BUILD)/results/6_final.odb $(TILE_BUILD)/final.odb
-	cp $(TILE_BUILD)/results/6_final.gds $(TILE_BUILD)/final.gds
+# ECO on the routed database (eco.mk): the functional run, then the shift
+# run with the detailed route. It reads 5_3_fillcell.odb, the routed database
+# before any ECO, and its result replaces 5_route.odb.
+include $(TILE_FLOW)/eco.mk
 
-# Setup and hold left after routing, repaired on the routed database. The
-# result replaces 5_route.odb, and the final stage then runs again.
-tsu_tile-eco: $(PORT_VIEWS)/tsu_port.lef
-	$(TILE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	  ECO_SDC=$(PROJECT)/constraints/tsu_tile.func.sdc ECO_REPAIR_DESIGN=1
-	cp $(TILE_BUILD)/results/5_route.odb $(TILE_BUILD)/results/5_route_before_eco.odb
-	cp $(TILE_BUILD)/results/5_4_eco.odb $(TILE_BUILD)/results/5_route.odb
-	$(TILE_ORFS) do-finish
+tsu_tile-eco: tsu_tile-route
+	if [ ! -f $(TILE_BUILD)/results/5_4_eco_func.odb ]; then \
+	  rm -f $(TILE_BUILD)/results/5_4_eco.odb; \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func \
+	    $(TILE_ECO_FUNC) || exit 1; \
+	fi
+	if [ ! -f $(TILE_BUILD)/results/5_4_eco.odb ]; then \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    $(TILE_ECO_SHIFT) NUM_CORES=$(ECO_CORES) || exit 1; \
+	fi
+	cmp -s $(TILE_BUILD)/results/5_4_eco.odb $(TILE_BUILD)/results/5_route.odb || \
+	  cp $(TILE_BUILD)/results/5_4_eco.odb $(TILE_BUILD)/results/5_route.odb
+	cp $(TILE_BUILD)/results/5_route.odb $(TILE_BUILD)/routed.odb
+
+# Final database, extraction, timing per corner, DEF, netlist and GDS
+tsu_tile-finish: $(PORT_VIEWS)/tsu_port.lef tsu_tile-eco
+	$(TILE_ORFS) finish
 	cp $(TILE_BUILD)/results/6_final.odb $(TILE_BUILD)/final.odb
 	cp $(TILE_BUILD)/results/6_final.gds $(TILE_BUILD)/final.gds
 

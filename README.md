@@ -111,7 +111,7 @@ that `.ci/run` installs when missing.
 | `make tsu_port-finish`, `make tsu_tile-finish` | one level to its final database and GDS (earlier stages: `-place`, `-cts`, `-grt`, `-route`) |
 | `make tsu_tile-views PORT_STAGE=6_final` | the partition's LEF and Liberty for the tile, one corner a session |
 | `make tsu_tile-handoff` | the tile's LEF and Liberty for the chip, beside its GDS, netlist, SPEF and SDC |
-| `make tsu_tile-eco` | slew, setup and hold repair on the routed tile, incremental route, then the final stage again |
+| `make tsu_tile-eco` | the ECO on the routed tile (`flow/tsu_tile/eco.mk`): clock leaf split, slew, setup and hold in `func`, hold in `shift`, then a detailed route of the whole tile; `make tsu_tile-finish` runs it first |
 | `make check-trunk check-flat-timing check-slvt check-scan-shift` | the project's own checks on the final databases of both levels |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` at both levels and the project's own checks |
 | `python3 model/gen_cases.py` | regenerates the vectors in `tests/cases/` |
