@@ -11,18 +11,20 @@ at the slow corner with 5% OCV; WNS and TNS are setup, hold is the worst hold
 slack. Timing up to global route uses estimated parasitics. A dash means the
 stage did not produce the figure.
 
-==================  ==========  ================  ==========  ==========  ===========  ==========  =====  ============  ==========================
-Run                 Level       Stage reached     WNS (ps)    TNS (ps)    Hold (ps)    Overflow    DRC    Area (um2)    Record
-==================  ==========  ================  ==========  ==========  ===========  ==========  =====  ============  ==========================
-trial synthesis     tsu_port    synthesis         --          --          --           --          --     5,295         port_trial_synthesis.rst
-place, 128 bytes    tsu_port    placement         +50.0       0           --           --          --     6,193         port_place_128.rst
-route, 96 bytes     tsu_port    detailed route    +8.1        0           +36.7        0           0      6,399         port_route_96.rst
-place               tsu_tile    placement         -123.1      -3,652.9    +0.9         --          --     --            tile_place.rst
-final and sign-off  tsu_port    GDS               +28.2       0           +8.7         0           0      6,359         port_final_96.rst
-rebuild, sign-off   tsu_port    GDS               +32.3       0           +10.2        0           0      6,349         port_final.rst
-sign-off PASS       tsu_port    GDS               +32.3       0           +10.2        0           0      6,349         port_final.rst
-trunk, global route tsu_tile    global route      -156.0      -741.3      --           0           --     52,623        tile_route.rst
-trunk on M6, M7    tsu_tile    global route      +1.6        0           +7.9         0           --     52,997        tile_trunk_m6.rst
-route and final    tsu_tile    GDS               +3.2        0           +6.0         0           0      53,012        tile_final.rst
-sign-off FAIL      tsu_tile    GDS               +3.2        0           -54.6        0           0      53,012        tile_final.rst
-==================  ==========  ================  ==========  ==========  ===========  ==========  =====  ============  ==========================
+===================  ==========  ================  ==========  ==========  ===========  ==========  =====  ============  ==========================
+Run                  Level       Stage reached     WNS (ps)    TNS (ps)    Hold (ps)    Overflow    DRC    Area (um2)    Record
+===================  ==========  ================  ==========  ==========  ===========  ==========  =====  ============  ==========================
+trial synthesis      tsu_port    synthesis         --          --          --           --          --     5,295         port_trial_synthesis.rst
+place, 128 bytes     tsu_port    placement         +50.0       0           --           --          --     6,193         port_place_128.rst
+route, 96 bytes      tsu_port    detailed route    +8.1        0           +36.7        0           0      6,399         port_route_96.rst
+place                tsu_tile    placement         -123.1      -3,652.9    +0.9         --          --     --            tile_place.rst
+final and sign-off   tsu_port    GDS               +28.2       0           +8.7         0           0      6,359         port_final_96.rst
+rebuild, sign-off    tsu_port    GDS               +32.3       0           +10.2        0           0      6,349         port_final.rst
+sign-off PASS        tsu_port    GDS               +32.3       0           +10.2        0           0      6,349         port_final.rst
+trunk, global route  tsu_tile    global route      -156.0      -741.3      --           0           --     52,623        tile_route.rst
+trunk on M6, M7      tsu_tile    global route      +1.6        0           +7.9         0           --     52,997        tile_trunk_m6.rst
+route and final      tsu_tile    GDS               +3.2        0           +6.0         0           0      53,012        tile_final.rst
+sign-off FAIL        tsu_tile    GDS               +3.2        0           -54.6        0           0      53,012        tile_final.rst
+ECO and final        tsu_tile    GDS               +4.2        0           +13.3        0           0      53,028        tile_eco.rst
+sign-off OPEN        tsu_tile    GDS               +9.0        0           +19.5        0           0      53,028        tile_eco.rst
+===================  ==========  ================  ==========  ==========  ===========  ==========  =====  ============  ==========================

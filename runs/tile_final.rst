@@ -55,6 +55,10 @@ rx_clk insertion, skew          350, 80 ps   191.3, 35.9 ps   190.9, 35.9 ps
 tx_clk insertion, skew          350, 80 ps   349.8, 32.3 ps   339.2, 32.3 ps
 ==============================  ===========  ===============  ===============
 
+The report of this run took the skew of the earliest pin's pair alone; the
+pair search that replaced it reads 116.0 ps after the ECO
+(``tile_eco.rst``), where these regions stand as far apart as here.
+
 The mean late arrival of the regions lies between 521.9 ps (port 2) and
 536.2 ps (port 3), and the four partitions' flops between 533.6 and 551.6 ps.
 The pair that sets the skew is a free flop of ``tsu_txfifo`` 0 (early) and a

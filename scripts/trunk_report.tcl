@@ -86,21 +86,39 @@ proc clock_path {pin} {
 }
 
 # Output pin of the deepest cell that two clock pins share, or {} when they
-# share only the clock port.
+# share only the clock port. Each pin's path is kept once it is traced.
+proc cached_path {name} {
+  global clock_paths
+  if {![info exists clock_paths($name)]} {
+    set clock_paths($name) [lmap step [clock_path [get_pins $name]] {
+      list [get_full_name [lindex $step 0]] [lindex $step 1]
+    }]
+  }
+  return $clock_paths($name)
+}
+
 proc common_point {first second} {
   set upper {}
-  foreach step [clock_path [get_pins $second]] {
-    dict set upper [get_full_name [lindex $step 0]] 1
+  foreach step [cached_path $second] {
+    dict set upper [lindex $step 0] 1
   }
-  foreach step [clock_path [get_pins $first]] {
-    if {[dict exists $upper [get_full_name [lindex $step 0]]]} { return [lindex $step 1] }
+  foreach step [cached_path $first] {
+    if {[dict exists $upper [lindex $step 0]]} { return [lindex $step 1] }
   }
   return {}
 }
 
-# Insertion and skew of a group of clock pins. Skew is the latest late arrival
-# less the earliest early arrival, less the derate difference on the clock
-# path that those two pins share.
+proc shared_credit {first second} {
+  set common [common_point $first $second]
+  if {$common eq ""} { return 0.0 }
+  return [expr {[get_property $common arrival_max_rise] - [get_property $common arrival_min_rise]}]
+}
+
+# Insertion and skew of a group of clock pins. Skew is the largest, over
+# pairs of pins, of one pin's late arrival less the other's early arrival,
+# less the derate difference on the clock path that the two share. The
+# credit is never negative, so only pairs whose plain difference exceeds the
+# best skew found so far are traced; the search is exact.
 proc group_figures {group} {
   set count [dict size $group]
   set latest_pin {}
@@ -116,14 +134,43 @@ proc group_figures {group} {
     if {$early < $earliest} { set earliest $early; set earliest_pin $pin }
     if {$late < $shortest} { set shortest $late }
   }
+  set lates {}
+  set earlies {}
+  dict for {pin times} $group {
+    lappend lates [list $pin [lindex $times 0]]
+    lappend earlies [list $pin [lindex $times 1]]
+  }
+  set lates [lsort -real -decreasing -index 1 $lates]
+  set earlies [lsort -real -increasing -index 1 $earlies]
+  set skew -1e30
+  set skew_late {}
+  set skew_early {}
   set credit 0.0
-  set common [common_point $latest_pin $earliest_pin]
-  if {$common ne ""} {
-    set credit [expr {[get_property $common arrival_max_rise] - [get_property $common arrival_min_rise]}]
+  foreach late_entry $lates {
+    lassign $late_entry late_pin late
+    if {$late - $earliest <= $skew} break
+    foreach early_entry $earlies {
+      lassign $early_entry early_pin early
+      if {$late - $early <= $skew} break
+      if {$early_pin eq $late_pin} continue
+      set pair_credit [shared_credit $late_pin $early_pin]
+      if {$late - $early - $pair_credit > $skew} {
+        set skew [expr {$late - $early - $pair_credit}]
+        set skew_late $late_pin
+        set skew_early $early_pin
+        set credit $pair_credit
+      }
+    }
+  }
+  if {$skew_late eq ""} {
+    # A group of one pin
+    set skew 0.0
+    set skew_late $latest_pin
+    set skew_early $earliest_pin
   }
   dict create count $count late_min $shortest late_max $latest mean [expr {$sum / $count}] \
-    early_min $earliest skew [expr {$latest - $earliest - $credit}] credit $credit \
-    latest_pin $latest_pin earliest_pin $earliest_pin
+    early_min $earliest skew $skew credit $credit \
+    latest_pin $skew_late earliest_pin $skew_early
 }
 
 proc figures_row {name figures} {

@@ -9,16 +9,17 @@ passes a 128-bit result into the core clock. The top (`tsu_tile`) holds the
 partitions, one 256 x 128 SRAM per port for transmit records, the master time
 of day, the register block and the core clock trunk.
 
-![Routed tile: the four port partitions in a row under the north edge, the SRAMs in the strip below, filler in the strip](runs/tile_final.png)
+![Routed tile after the ECO: the four port partitions in a row under the north edge, the SRAMs in the strip below, filler in the strip](runs/tile_eco.png)
 
 ## Status
 
 The design is **not signed off**. Both levels are routed and streamed. The
 port partition gives SIGNOFF PASS at its own level (`runs/port_final.rst`).
-The tile's whole `signoff run` gives SIGNOFF FAIL (`runs/tile_final.rst`):
-26 checks pass, DRC, LVS, static drop and `func` timing among them, and the
-three faults below remain. Every clock target of the requirements is met on
-the routed tile by the project's trunk report.
+The tile, after its ECO on the routed database, gives SIGNOFF OPEN
+(`runs/tile_eco.rst`): every check passes, `func` and `shift` timing at SS,
+TT and FF, clock pin slew, DRC and LVS among them, except one slew item at SS,
+which stands in `signoff/pending`. The project's trunk report fails one
+clock target, the core_clk skew.
 
 The RTL is frozen at commit 4dcb51f. Later RTL changes need a reason from a
 report, a review row or a failing test.
@@ -35,34 +36,36 @@ Closed:
 - the partition to GDS with its views, and SIGNOFF PASS on it, with setup
   +32.3 ps, hold +10.2 ps, static drop 0.34% and 0 DRC and LVS faults;
 - the tile to GDS: core clock trunk on M6 and M7 with five regional gates,
-  tap hold delay cells, 0 router violations, and its hand-off views
-  (`make tsu_tile-handoff`);
-- the clock targets on the routed tile: core_clk insertion 559.6 ps and skew
-  87.6 ps, 86.1% of core clock flops gated, every gate enable met, rx_clk
+  tap hold delay cells, the ECO on the routed database (clock leaf split,
+  slew and hold in `func`, hold in `shift`, whole detailed route again),
+  0 router violations, and its hand-off views (`make tsu_tile-handoff`);
+- tile timing in both modes at every corner, by sign-off and by flat timing
+  across the hierarchy; clock pin slew (worst 29.6 ps at SS);
+- the clock targets on the routed tile other than skew: core_clk insertion
+  559.7 ps, 86.1% of core clock flops gated, every gate enable met, rx_clk
   within 191 ps and 36 ps and tx_clk within 340 ps and 33 ps in every
   partition;
 - constraints for both modes at both levels;
 - the project's own checks: floorplan check (both levels pass), four-state
   reset simulation, and on the final databases the scan shift simulation
-  through all 96 chains of both levels, the SLVT share, the trunk report and
-  flat timing in `func` at SS, TT and FF;
+  through all 96 chains of both levels, the SLVT share, flat timing in both
+  modes at SS, TT and FF, and the trunk report (28 of 29 pass);
 - CI (`.ci/run`): function checks with coverage and mutants, the partition
   flow through global placement, early sign-off at both levels and the
-  floorplan check, about 20 minutes.
+  floorplan check, about 20 minutes on an idle machine.
 
 Open (each with its figure in `signoff/pending`):
-- tile `clocks`: 8 of 4,651 flop clock pins over the 60 ps clock slew limit
-  at TT (worst 130.5 ps), on a 59 um leaf net of the free-flop tree at tap 0;
-  this fault was not yet listed when the run started, which makes the run
-  FAIL rather than OPEN;
-- tile `electrical`: 34 pins over the 320 ps slew limit at SS (worst
-  357.3 ps) on two high-fanout nets; the ECO stage (`make tsu_tile-eco`)
-  repairs them, but its incremental route did not finish in this pass;
-- tile `slack` in `shift`: scan inputs 64 to 69 miss hold at their first
-  flops by up to 54.6 ps, because the flow repairs hold in `func` only;
-- flat timing in `shift` fails from the script's own shift setup (partition
-  crossing bound applied to scan inputs, gate clocks without trunk latency);
-  `func` passes at every corner;
+- tile `electrical`: one pin over the 320 ps slew limit at SS, the end of a
+  100 um net from partition 0's output `tx_rec_data[20]`, which the ECO's
+  slew repair left unbuffered; TT and FF pass. Next step: buffer the long
+  nets from partition outputs in the flow before routing;
+- core_clk skew 116.0 ps against 100 ps (trunk report): partition 0's
+  receive FIFO read side at 559.7 ps late against the configuration tree at
+  tap 2 at 434.6 ps early, with 9.1 ps of shared path. The report used to
+  take only the earliest pin's pair and read 87.6 ps on the database before
+  the ECO, where the same two regions stood as far apart; it now searches
+  every pair. Next step: balance the configuration tree's stops to the
+  partitions' latency at clock tree synthesis;
 - `make signoff` has not been run as one command; its steps were run one by
   one for the figures here;
 - a core reset while a port clock is stopped lets stale but complete tags
@@ -80,19 +83,22 @@ measured figure, with the run behind it.
 | rx tags delivered at line rate | 100% | 100% | bench `+test=workload`, sign-off runs |
 | tx records stored | 100% | 100% | bench `+test=workload`, sign-off runs |
 | rx tag latency | at most 13.665 ns | 10.765 ns | bench `+test=workload`, sign-off runs |
-| core_clk insertion, skew | 595 ps, 100 ps | 559.6 ps, 87.6 ps | trunk report, routed tile |
-| Gated share of core_clk flops | at least 85% | 86.1% | trunk report, routed tile |
-| Gate enable setup | met | port gates +405 ps, configuration gate +61.2 ps | trunk report, routed tile |
-| rx_clk, tx_clk insertion, skew | 350 ps, 80 ps | rx 190.9 ps, 35.9 ps; tx 339.2 ps, 32.3 ps | trunk report, routed tile |
+| core_clk insertion, skew | 595 ps, 100 ps | 559.7 ps, **116.0 ps (fails)** | trunk report, tile after the ECO |
+| Gated share of core_clk flops | at least 85% | 86.1% | trunk report, tile after the ECO |
+| Gate enable setup | met | port gates +403 ps, configuration gate +43.0 ps | trunk report, tile after the ECO |
+| rx_clk, tx_clk insertion, skew | 350 ps, 80 ps | rx 190.9 ps, 35.9 ps; tx 339.2 ps, 32.3 ps | trunk report, tile after the ECO |
 | Partition outline | about 1.2:1, 58% | 112.752 x 93.960 um, 1.20:1, 59% | `runs/port_final.rst` |
 | Partition layers | M1 to M6 | M1 to M6 | partition sign-off run |
 | Top layers, channels | M1 to M7, at most 12 um | M1 to M7, 11.664 um | tile floorplan |
-| SLVT share | at most 32% | partition 4.9% (2,231 of 45,363 cells), tile 3.3% (1,198 of 36,502) | `make check-slvt` on the final netlists |
+| SLVT share | at most 32% | partition 4.9% (2,231 of 45,363 cells), tile 3.3% (1,202 of 36,700) | `make check-slvt` on the final netlists |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.34%; tile 1.01% VDD, 1.28% VSS (bump sources) | sign-off runs |
-| Setup and hold, every mode and corner | 0 | partition +32.3 ps, +10.2 ps; tile func +3.2 ps, +3.2 ps; tile shift hold -54.6 ps | sign-off runs |
+| Setup and hold, every mode and corner | 0 | partition +32.3 ps, +10.2 ps; tile +9.0 ps (func SS), +11.5 ps (func FF) | sign-off runs |
 | DRC and LVS | clean | both levels clean, 0 router violations | sign-off runs |
+| Clock pin slew, other slew | 60 ps (TT), 320 ps | 25.2 ps at TT; one pin at 334.8 ps at SS (**fails**) | tile sign-off run |
 
-The README's figures come from commit ae1b96e and the runs named. The
+The README's figures come from commit 7d16243 (flow, constraints and
+sign-off configuration) and the runs named; the trunk report's skew comes
+from the pair search of the commit that records `runs/tile_eco.rst`. The
 partition's figures are from its sign-off run of `runs/port_final.rst`, whose
 inputs have not changed since.
 
