@@ -40,7 +40,7 @@ Closed:
   slew and hold in `func`, hold in `shift`, whole detailed route again),
   0 router violations, and its hand-off views (`make tsu_tile-handoff`);
 - tile timing in both modes at every corner, by sign-off and by flat timing
-  across the hierarchy; clock pin slew (worst 29.6 ps at SS);
+  across the hierarchy; clock pin slew (worst 25.2 ps at TT, sign-off);
 - the clock targets on the routed tile other than skew: core_clk insertion
   559.7 ps, 86.1% of core clock flops gated, every gate enable met, rx_clk
   within 191 ps and 36 ps and tx_clk within 340 ps and 33 ps in every
@@ -52,7 +52,8 @@ Closed:
   modes at SS, TT and FF, and the trunk report (28 of 29 pass);
 - CI (`.ci/run`): function checks with coverage and mutants, the partition
   flow through global placement, early sign-off at both levels and the
-  floorplan check, about 20 minutes on an idle machine.
+  floorplan check: 9 passed, 0 failed in 27 minutes in a fresh clone of
+  commit b32da99 with an empty HOME.
 
 Open (each with its figure in `signoff/pending`):
 - tile `electrical`: one pin over the 320 ps slew limit at SS, the end of a
@@ -97,8 +98,8 @@ measured figure, with the run behind it.
 | Clock pin slew, other slew | 60 ps (TT), 320 ps | 25.2 ps at TT; one pin at 334.8 ps at SS (**fails**) | tile sign-off run |
 
 The README's figures come from commit 7d16243 (flow, constraints and
-sign-off configuration) and the runs named; the trunk report's skew comes
-from the pair search of the commit that records `runs/tile_eco.rst`. The
+sign-off configuration) and the runs named; the trunk report's figures come
+from its pair search of commit b32da99. The
 partition's figures are from its sign-off run of `runs/port_final.rst`, whose
 inputs have not changed since.
 
