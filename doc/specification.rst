@@ -463,16 +463,20 @@ checked in a separate run at a host rate that the bus supports.
 3.3.
 
 The flow repairs timing with the ``func`` constraints up to detailed routing.
-The routed tile then takes an engineering change in two runs on extracted
+The routed tile then takes an engineering change in three runs on extracted
 parasitics, followed by one detailed route of the whole tile from its global
 routes, since the detailed router does not route a few nets among existing
-wires without disturbing them. The first run, in
-``func``, moves the clock sinks whose slew exceeds 50 ps at the slow corner to
-a copy of their leaf buffer placed at their centre, and repairs slew, setup
-and hold. The second run repairs hold in ``shift``, where the scan inputs are
-timed against the core clock, with the slow corner alone loaded, because
-with two corners in one session the gate clocks' latency mixes them. Both
-runs read the kit's sequential views without the condition on the clock
-gate's CLK to GCLK arc, because OpenSTA passes no clock edge through a gate
-whose test enable is held at 1; the project's flat timing check reads them
-the same way.
+wires without disturbing them. The first run, in ``func``, moves the clock
+sinks whose slew exceeds 50 ps at the slow corner to a copy of their leaf
+buffer placed at their centre; takes the named steps of
+``flow/tsu_tile/eco_steps.txt``, which balance the core clock tree (three
+partition feeds one delay buffer shorter, four early groups of the top one
+longer) and speed up the tag ready input of partition 3 that the balance
+moves; buffers the partition output nets whose slew the resizer leaves
+alone; and repairs slew, setup and hold. The second and third runs repair
+hold in ``shift``, with the fast corner alone and then the slow corner
+alone, because with two corners in one session the gate clocks' latency
+mixes them. All runs read the kit's sequential views without the condition
+on the clock gate's CLK to GCLK arc, because OpenSTA passes no clock edge
+through a gate whose test enable is held at 1; the project's flat timing
+check reads them the same way.

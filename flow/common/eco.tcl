@@ -9,7 +9,11 @@
 #   ECO_SDC            the mode's committed SDC
 #   ECO_CLOCK_SLEW     ps; clock sinks over it move to a copy of their driver
 #                      placed at their centre (unset: no clock change)
+#   ECO_STEPS          file of steps by instance name: clock balance and
+#                      cell swaps (see below)
 #   ECO_REPAIR_DESIGN  1: slew and capacitance repair before timing repair
+#   ECO_BLOCK_SLEW     ps; a net from a hardened block's output with a load
+#                      over it gets a buffer beside the block's pin
 #   ECO_HOLD_ONLY      1: hold repair alone (a mode whose setup is not
 #                      repaired here, such as shift)
 #   ECO_ROUTE          1 (default): detailed route, fill and supplies;
@@ -186,11 +190,174 @@ if {$eco_clock_slew ne ""} {
 }
 
 # ------------------------------------------------------------------------------
+# Steps by name: clock balance and cell swaps
+# ------------------------------------------------------------------------------
+# ECO_STEPS names a file of steps, one a line ('#' starts a comment):
+#   remove INST       a buffer of a clock balancing chain (balance_*) leaves
+#                     it: its loads move to its input net, and the buffer and
+#                     its output net go
+#   add INST          a BUFx2_ASAP7_75t_L goes in front of the input of INST,
+#                     a clock buffer, beside it
+#   swap INST MASTER  INST takes MASTER, a cell of the same footprint
+#   keep INST         the nets on INST's pins are marked dont_touch, so that
+#                     the repair below adds no buffer on them
+# A new clock net takes the non-default rule of the net it comes from. Like
+# the split nets above, the changed nets have no parasitics in this run.
+proc eco_buffer_pins {inst} {
+  set input ""
+  set output ""
+  foreach iterm [$inst getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ne "SIGNAL"} continue
+    switch [$mterm getIoType] {
+      INPUT  { if {$input ne ""} { return {} }; set input $iterm }
+      OUTPUT { if {$output ne ""} { return {} }; set output $iterm }
+    }
+  }
+  if {$input eq "" || $output eq ""} { return {} }
+  return [list $input $output]
+}
+
+proc eco_steps {path} {
+  set block [ord::get_db_block]
+  set file [open $path]
+  set lines [split [read $file] "\n"]
+  close $file
+  set counts [dict create remove 0 add 0 swap 0 keep 0]
+  foreach line $lines {
+    set line [string trim [regsub {#.*$} $line ""]]
+    if {$line eq ""} continue
+    set action [lindex $line 0]
+    set name [lindex $line 1]
+    if {$action ni {remove add swap keep} || [llength $line] != ($action eq "swap" ? 3 : 2)} {
+      utl::error FLW 954 "ECO: step '$line' is not 'remove INST', 'add INST', 'swap INST MASTER' or 'keep INST'"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { utl::error FLW 955 "ECO: step '$line': no instance $name" }
+    if {$action eq "swap"} {
+      set master [[ord::get_db] findMaster [lindex $line 2]]
+      if {$master eq "NULL"} { utl::error FLW 959 "ECO: step '$line': no cell [lindex $line 2]" }
+      if {[$master getWidth] != [[$inst getMaster] getWidth]} {
+        utl::error FLW 965 "ECO: step '$line': [lindex $line 2] is not as wide as [[$inst getMaster] getName]"
+      }
+      $inst swapMaster $master
+      dict incr counts swap
+      utl::info FLW 960 "ECO: step: $line"
+      continue
+    }
+    if {$action eq "keep"} {
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+          [$iterm getNet] setDoNotTouch 1
+        }
+      }
+      dict incr counts keep
+      utl::info FLW 960 "ECO: step: $line"
+      continue
+    }
+    set pins [eco_buffer_pins $inst]
+    if {![llength $pins]} { utl::error FLW 956 "ECO: step '$line': $name is not a buffer" }
+    lassign $pins input output
+    set in_net [$input getNet]
+    set out_net [$output getNet]
+    if {$in_net eq "NULL" || $out_net eq "NULL" || [$in_net getSigType] ne "CLOCK"} {
+      utl::error FLW 957 "ECO: step '$line': $name is not on a clock net"
+    }
+    if {$action eq "remove"} {
+      if {![string match balance_* $name]} {
+        utl::error FLW 958 "ECO: step '$line': only balancing buffers (balance_*) are removed"
+      }
+      foreach iterm [$out_net getITerms] {
+        if {$iterm eq $output} continue
+        $iterm disconnect
+        $iterm connect $in_net
+      }
+      $input disconnect
+      $output disconnect
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+    } else {
+      set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+      set buffer_name "eco_balance_[dict get $counts add]"
+      set buffer [odb::dbInst_create $block $master $buffer_name]
+      lassign [$inst getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      set net [odb::dbNet_create $block "${buffer_name}_out"]
+      $net setSigType CLOCK
+      if {[$in_net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule [$in_net getNonDefaultRule] }
+      [$buffer findITerm A] connect $in_net
+      [$buffer findITerm Y] connect $net
+      $input disconnect
+      $input connect $net
+    }
+    dict incr counts $action
+    utl::info FLW 960 "ECO: step: $line"
+  }
+  utl::info FLW 961 "ECO: steps: [dict get $counts remove] clock buffers removed, [dict get $counts add] added, [dict get $counts swap] cells swapped, nets of [dict get $counts keep] cells kept"
+}
+
+set eco_steps [eco_env ECO_STEPS ""]
+if {$eco_steps ne ""} {
+  eco_steps $eco_steps
+}
+
+# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 set_dont_use $::env(DONT_USE_CELLS)
 if {[eco_env ECO_REPAIR_DESIGN 0]} {
   repair_design_helper
+}
+
+# repair_design leaves a net alone when a hardened block's output pin drives
+# it (on the tile, one 100 um net from a partition output kept 344 ps of slew
+# at its load against 320 ps). Where a load of such a net has more slew than
+# ECO_BLOCK_SLEW (ps), a buffer beside the block's pin takes every load.
+proc eco_buffer_block_outputs {limit_ps} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"] {
+      set iterm [sta::sta_to_db_pin $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+      set worst 0.0
+      foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+        set slew [get_property $load slew_max]
+        if {$slew > $worst} { set worst $slew }
+      }
+      if {$worst <= $limit_ps} continue
+      if {[llength [$net getBTerms]]} {
+        utl::warn FLW 962 "ECO: net [$net getName] from [$inst getName] ([format %.1f $worst] ps) also drives a port and is left as it is"
+        continue
+      }
+      set name "eco_block_buffer_$count"
+      set buffer [odb::dbInst_create $block $master $name]
+      set box [$iterm getBBox]
+      $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      $buffer setPlacementStatus PLACED
+      set out_net [odb::dbNet_create $block "${name}_out"]
+      $out_net setSigType SIGNAL
+      foreach load [$net getITerms] {
+        if {$load eq $iterm} continue
+        $load disconnect
+        $load connect $out_net
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $out_net
+      utl::info FLW 963 "ECO: [$net getName] from [get_full_name $pin] ([format %.1f $worst] ps at a load) buffered by $name"
+      incr count
+    }
+  }
+  utl::info FLW 964 "ECO: $count block output nets buffered over $limit_ps ps"
+}
+
+set eco_block_slew [eco_env ECO_BLOCK_SLEW ""]
+if {$eco_block_slew ne ""} {
+  eco_buffer_block_outputs $eco_block_slew
 }
 # A hold miss beyond ECO_HOLD_LIMIT (ps) means the timing is read wrong, not
 # that an ECO should repair it: the run stops before adding buffers.

@@ -99,15 +99,20 @@ tsu_tile-route: $(PORT_VIEWS)/tsu_port.lef
 	cp $(TILE_BUILD)/results/5_route.sdc $(TILE_BUILD)/routed.sdc
 
 # ECO on the routed database (eco.mk): the functional run, then the shift
-# run with the detailed route. It reads 5_3_fillcell.odb, the routed database
+# runs, the last with the detailed route. It reads 5_3_fillcell.odb, the routed database
 # before any ECO, and its result replaces 5_route.odb.
 include $(TILE_FLOW)/eco.mk
 
 tsu_tile-eco: tsu_tile-route
 	if [ ! -f $(TILE_BUILD)/results/5_4_eco_func.odb ]; then \
-	  rm -f $(TILE_BUILD)/results/5_4_eco.odb; \
+	  rm -f $(TILE_BUILD)/results/5_4_eco_shift_fast.odb $(TILE_BUILD)/results/5_4_eco.odb; \
 	  $(TILE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func \
 	    $(TILE_ECO_FUNC) || exit 1; \
+	fi
+	if [ ! -f $(TILE_BUILD)/results/5_4_eco_shift_fast.odb ]; then \
+	  rm -f $(TILE_BUILD)/results/5_4_eco.odb; \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift_fast \
+	    $(TILE_ECO_SHIFT_FAST) || exit 1; \
 	fi
 	if [ ! -f $(TILE_BUILD)/results/5_4_eco.odb ]; then \
 	  $(TILE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
