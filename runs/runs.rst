@@ -27,4 +27,6 @@ route and final      tsu_tile    GDS               +3.2        0           +6.0 
 sign-off FAIL        tsu_tile    GDS               +3.2        0           -54.6        0           0      53,012        tile_final.rst
 ECO and final        tsu_tile    GDS               +4.2        0           +13.3        0           0      53,028        tile_eco.rst
 sign-off OPEN        tsu_tile    GDS               +9.0        0           +19.5        0           0      53,028        tile_eco.rst
+second ECO, final    tsu_tile    GDS               +9.2        0           +11.5        0           0      53,036        tile_eco2.rst
+sign-off OPEN        tsu_tile    GDS               +9.2        0           +24.7        0           0      53,036        tile_eco2.rst
 ===================  ==========  ================  ==========  ==========  ===========  ==========  =====  ============  ==========================

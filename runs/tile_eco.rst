@@ -6,6 +6,9 @@
 ECO on the Routed Tile
 ======================
 
+The ECO of ``tile_eco2.rst`` replaces this one and starts from the same
+database; this record stays as the run that decided it.
+
 This run took the routed tile of ``tile_final.rst`` (``5_3_fillcell.odb``,
 the detailed route before any change) through the ECO stage of commit
 7d16243 (``make tsu_tile-eco``, settings in ``flow/tsu_tile/eco.mk``), the

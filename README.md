@@ -9,17 +9,18 @@ passes a 128-bit result into the core clock. The top (`tsu_tile`) holds the
 partitions, one 256 x 128 SRAM per port for transmit records, the master time
 of day, the register block and the core clock trunk.
 
-![Routed tile after the ECO: the four port partitions in a row under the north edge, the SRAMs in the strip below, filler in the strip](runs/tile_eco.png)
+![Routed tile after the second ECO: the four port partitions in a row under the north edge, the SRAMs in the strip below, filler in the strip](runs/tile_eco2.png)
 
 ## Status
 
 The design is **not signed off**. Both levels are routed and streamed. The
 port partition gives SIGNOFF PASS at its own level (`runs/port_final.rst`).
-The tile, after its ECO on the routed database, gives SIGNOFF OPEN
-(`runs/tile_eco.rst`): every check passes, `func` and `shift` timing at SS,
-TT and FF, clock pin slew, DRC and LVS among them, except one slew item at SS,
-which stands in `signoff/pending`. The project's trunk report fails one
-clock target, the core_clk skew.
+The tile, after its second ECO on the routed database, gives SIGNOFF OPEN
+(`runs/tile_eco2.rst`): every check passes, `func` and `shift` timing at SS,
+TT and FF, clock pin slew, DRC and LVS among them, except one slew item at
+FF (12 pins on one net), which stands in `signoff/pending`. The project's
+own checks all pass on the final databases, the trunk report's core_clk
+skew among them (98.5 ps against 100 ps).
 
 The RTL is frozen at commit 4dcb51f. Later RTL changes need a reason from a
 report, a review row or a failing test.
@@ -37,36 +38,36 @@ Closed:
   +32.3 ps, hold +10.2 ps, static drop 0.34% and 0 DRC and LVS faults;
 - the tile to GDS: core clock trunk on M6 and M7 with five regional gates,
   tap hold delay cells, the ECO on the routed database (clock leaf split,
-  slew and hold in `func`, hold in `shift`, whole detailed route again),
-  0 router violations, and its hand-off views (`make tsu_tile-handoff`);
+  named core clock balance steps, slew and hold in `func`, hold in `shift`
+  at FF and at SS, whole detailed route again), 0 router violations, and
+  its hand-off views (`make tsu_tile-handoff`);
 - tile timing in both modes at every corner, by sign-off and by flat timing
-  across the hierarchy; clock pin slew (worst 25.2 ps at TT, sign-off);
-- the clock targets on the routed tile other than skew: core_clk insertion
-  559.7 ps, 86.1% of core clock flops gated, every gate enable met, rx_clk
-  within 191 ps and 36 ps and tx_clk within 340 ps and 33 ps in every
+  across the hierarchy; clock pin slew;
+- the clock targets on the routed tile: core_clk insertion 551.5 ps and
+  skew 98.5 ps, 86.1% of core clock flops gated, every gate enable met,
+  rx_clk within 191 ps and 36 ps and tx_clk within 340 ps and 33 ps in every
   partition;
 - constraints for both modes at both levels;
 - the project's own checks: floorplan check (both levels pass), four-state
   reset simulation, and on the final databases the scan shift simulation
   through all 96 chains of both levels, the SLVT share, flat timing in both
-  modes at SS, TT and FF, and the trunk report (28 of 29 pass);
+  modes at SS, TT and FF (126 of 126 pass), and the trunk report (29 of 29
+  pass);
 - CI (`.ci/run`): function checks with coverage and mutants, the partition
   flow through global placement, early sign-off at both levels and the
-  floorplan check: 9 passed, 0 failed in 27 minutes in a fresh clone of
-  commit b32da99 with an empty HOME.
+  floorplan check: 9 passed, 0 failed in 29 minutes in a fresh clone of
+  commit cf240ac with an empty HOME.
 
 Open (each with its figure in `signoff/pending`):
-- tile `electrical`: one pin over the 320 ps slew limit at SS, the end of a
-  100 um net from partition 0's output `tx_rec_data[20]`, which the ECO's
-  slew repair left unbuffered; TT and FF pass. Next step: buffer the long
-  nets from partition outputs in the flow before routing;
-- core_clk skew 116.0 ps against 100 ps (trunk report): partition 0's
-  receive FIFO read side at 559.7 ps late against the configuration tree at
-  tap 2 at 434.6 ps early, with 9.1 ps of shared path. The report used to
-  take only the earliest pin's pair and read 87.6 ps on the database before
-  the ECO, where the same two regions stood as far apart; it now searches
-  every pair. Next step: balance the configuration tree's stops to the
-  partitions' latency at clock tree synthesis;
+- tile `electrical`: 12 pins over the 320 ps slew limit at FF (worst
+  332.5 ps; 316.5 ps at SS), all loads of one 53-load net that the ECO's
+  whole-tile reroute laid on M2 to M4 with 315 vias. An incremental route
+  to split the net was stopped at 418,252 router violations. Next step:
+  split such nets in the ECO's first run, before the reroute;
+- the core_clk skew passes with 1.5 ps to spare: the SRAM 1 clock came out
+  8.7 ps later than the balance steps were computed to give;
+- the trunk report took 57 of its 60 minutes on a loaded machine (the exact
+  pair search over the port clock sinks);
 - `make signoff` has not been run as one command; its steps were run one by
   one for the figures here;
 - a core reset while a port clock is stopped lets stale but complete tags
@@ -84,22 +85,22 @@ measured figure, with the run behind it.
 | rx tags delivered at line rate | 100% | 100% | bench `+test=workload`, sign-off runs |
 | tx records stored | 100% | 100% | bench `+test=workload`, sign-off runs |
 | rx tag latency | at most 13.665 ns | 10.765 ns | bench `+test=workload`, sign-off runs |
-| core_clk insertion, skew | 595 ps, 100 ps | 559.7 ps, **116.0 ps (fails)** | trunk report, tile after the ECO |
-| Gated share of core_clk flops | at least 85% | 86.1% | trunk report, tile after the ECO |
-| Gate enable setup | met | port gates +403 ps, configuration gate +43.0 ps | trunk report, tile after the ECO |
-| rx_clk, tx_clk insertion, skew | 350 ps, 80 ps | rx 190.9 ps, 35.9 ps; tx 339.2 ps, 32.3 ps | trunk report, tile after the ECO |
+| core_clk insertion, skew | 595 ps, 100 ps | 551.5 ps, 98.5 ps | trunk report, tile after the second ECO |
+| Gated share of core_clk flops | at least 85% | 86.1% | trunk report, tile after the second ECO |
+| Gate enable setup | met | port gates +405.6 ps, configuration gate +43.2 ps | trunk report, tile after the second ECO |
+| rx_clk, tx_clk insertion, skew | 350 ps, 80 ps | rx 190.9 ps, 35.9 ps; tx 339.2 ps, 32.3 ps | trunk report, tile after the second ECO |
 | Partition outline | about 1.2:1, 58% | 112.752 x 93.960 um, 1.20:1, 59% | `runs/port_final.rst` |
 | Partition layers | M1 to M6 | M1 to M6 | partition sign-off run |
 | Top layers, channels | M1 to M7, at most 12 um | M1 to M7, 11.664 um | tile floorplan |
-| SLVT share | at most 32% | partition 4.9% (2,231 of 45,363 cells), tile 3.3% (1,202 of 36,700) | `make check-slvt` on the final netlists |
+| SLVT share | at most 32% | partition 4.9% (2,231 of 45,363 cells), tile 3.3% (1,200 of 36,809) | `make check-slvt` on the final netlists |
 | Static IR drop | 0.5% partition, 2.5% top | partition 0.34%; tile 1.01% VDD, 1.28% VSS (bump sources) | sign-off runs |
-| Setup and hold, every mode and corner | 0 | partition +32.3 ps, +10.2 ps; tile +9.0 ps (func SS), +11.5 ps (func FF) | sign-off runs |
+| Setup and hold, every mode and corner | 0 | partition +32.3 ps, +10.2 ps; tile +9.2 ps (func SS), +11.5 ps (FF, both modes) | sign-off runs |
 | DRC and LVS | clean | both levels clean, 0 router violations | sign-off runs |
-| Clock pin slew, other slew | 60 ps (TT), 320 ps | 25.2 ps at TT; one pin at 334.8 ps at SS (**fails**) | tile sign-off run |
+| Clock pin slew, other slew | 60 ps (TT), 320 ps | 24.6 ps at TT; 12 pins of one net up to 332.5 ps at FF (**fails**) | tile sign-off run |
 
-The README's figures come from commit 7d16243 (flow, constraints and
-sign-off configuration) and the runs named; the trunk report's figures come
-from its pair search of commit b32da99. The
+The tile's figures come from commit cf240ac (flow, ECO steps, constraints
+and sign-off configuration; `runs/tile_eco2.rst`), with the pending list of
+the landing commit, and the own checks' scripts of that commit. The
 partition's figures are from its sign-off run of `runs/port_final.rst`, whose
 inputs have not changed since.
 
