@@ -97,11 +97,22 @@ proc cached_path {name} {
   return $clock_paths($name)
 }
 
-proc common_point {first second} {
-  set upper {}
-  foreach step [cached_path $second] {
-    dict set upper [lindex $step 0] 1
+# The set of cells on each pin's path and the credit at each shared pin are
+# kept once found: the pair search asks for them millions of times.
+proc path_cells {name} {
+  global path_cell_sets
+  if {![info exists path_cell_sets($name)]} {
+    set cells {}
+    foreach step [cached_path $name] {
+      dict set cells [lindex $step 0] 1
+    }
+    set path_cell_sets($name) $cells
   }
+  return $path_cell_sets($name)
+}
+
+proc common_point {first second} {
+  set upper [path_cells $second]
   foreach step [cached_path $first] {
     if {[dict exists $upper [lindex $step 0]]} { return [lindex $step 1] }
   }
@@ -109,9 +120,14 @@ proc common_point {first second} {
 }
 
 proc shared_credit {first second} {
+  global credit_at
   set common [common_point $first $second]
   if {$common eq ""} { return 0.0 }
-  return [expr {[get_property $common arrival_max_rise] - [get_property $common arrival_min_rise]}]
+  set key [get_full_name $common]
+  if {![info exists credit_at($key)]} {
+    set credit_at($key) [expr {[get_property $common arrival_max_rise] - [get_property $common arrival_min_rise]}]
+  }
+  return $credit_at($key)
 }
 
 # Insertion and skew of a group of clock pins. Skew is the largest, over

@@ -52,7 +52,9 @@ Closed:
   reset simulation, and on the final databases the scan shift simulation
   through all 96 chains of both levels, the SLVT share, flat timing in both
   modes at SS, TT and FF (126 of 126 pass), and the trunk report (29 of 29
-  pass);
+  pass; its pair search now keeps each pin's path set and each shared pin's
+  credit, and took 20 minutes on the final tile, with the same output, where
+  it had taken 57 of its 60-minute limit on a loaded machine);
 - CI (`.ci/run`): function checks with coverage and mutants, the partition
   flow through global placement, early sign-off at both levels and the
   floorplan check: 9 passed, 0 failed in 29 minutes in a fresh clone of
@@ -66,8 +68,6 @@ Open (each with its figure in `signoff/pending`):
   split such nets in the ECO's first run, before the reroute;
 - the core_clk skew passes with 1.5 ps to spare: the SRAM 1 clock came out
   8.7 ps later than the balance steps were computed to give;
-- the trunk report took 57 of its 60 minutes on a loaded machine (the exact
-  pair search over the port clock sinks);
 - `make signoff` has not been run as one command; its steps were run one by
   one for the figures here;
 - a core reset while a port clock is stopped lets stale but complete tags
