@@ -134,7 +134,7 @@ Own checks on the final databases
   report took 57 minutes of its 60-minute time limit, on a machine loaded
   with the sign-off run and CI; the exact pair search over 3,539 sinks of
   each port clock is the slow part. With the pair search keeping each pin's
-  path set and each shared pin's credit (commit after cf240ac), a second run
+  path set and each shared pin's credit (commit 79f345f), a second run
   on the same netlists and parasitics took 20 minutes and printed the same
   report, line for line.
 - Flat timing (``make check-flat-timing``): 126 passed, 0 failed, in both

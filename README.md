@@ -57,8 +57,9 @@ Closed:
   it had taken 57 of its 60-minute limit on a loaded machine);
 - CI (`.ci/run`): function checks with coverage and mutants, the partition
   flow through global placement, early sign-off at both levels and the
-  floorplan check: 9 passed, 0 failed in 29 minutes in a fresh clone of
-  commit cf240ac with an empty HOME.
+  floorplan check: 9 passed, 0 failed in 22 minutes in a fresh clone of
+  commit 0d94f95 with an empty HOME (later commits change the trunk report
+  script and documents, which CI does not run).
 
 Open (each with its figure in `signoff/pending`):
 - tile `electrical`: 12 pins over the 320 ps slew limit at FF (worst
