@@ -61,7 +61,7 @@ Closed:
   commit 0d94f95 with an empty HOME (later commits change the trunk report
   script and documents, which CI does not run).
 
-Open (each with its figure in `signoff/pending`):
+Open (the sign-off item and the S6 row stand in `signoff/pending` with their figures):
 - tile `electrical`: 12 pins over the 320 ps slew limit at FF (worst
   332.5 ps; 316.5 ps at SS), all loads of one 53-load net that the ECO's
   whole-tile reroute laid on M2 to M4 with 315 vias. An incremental route
