@@ -14,6 +14,9 @@
 #   ECO_REPAIR_DESIGN  1: slew and capacitance repair before timing repair
 #   ECO_BLOCK_SLEW     ps; a net from a hardened block's output with a load
 #                      over it gets a buffer beside the block's pin
+#   ECO_NET_SLEW       ps; a net from a cell with at least four loads, one of
+#                      them over it, gives the half of its loads with the
+#                      most slew to a buffer at their centre
 #   ECO_HOLD_ONLY      1: hold repair alone (a mode whose setup is not
 #                      repaired here, such as shift)
 #   ECO_ROUTE          1 (default): detailed route, fill and supplies;
@@ -359,6 +362,85 @@ set eco_block_slew [eco_env ECO_BLOCK_SLEW ""]
 if {$eco_block_slew ne ""} {
   eco_buffer_block_outputs $eco_block_slew
 }
+# A net from a cell whose far loads come near the slew limit can pass it once
+# the design is routed again: on the tile, a 53-load net from a BUFx10 read
+# 309.8 ps at its worst load before the whole-design reroute and 332.5 ps
+# after it (fast corner, limit 320 ps), with its driver's own output at 15 ps,
+# so the slew was the wire's. repair_design left it, as it reads these nets
+# below its limit. Where a load of a net from a cell reads more slew than
+# ECO_NET_SLEW (ps, extracted parasitics, worst of the loaded corners), the
+# half of its loads with the most slew move to a BUFx6f at their centre, fed
+# from the net: each of the two nets then spans about half the wire. Nets
+# with fewer than four loads (long point-to-point wires), nets that reach a
+# hardened block or a port, clock nets and kept nets are left alone. Nets
+# that repair_design changed have no parasitics here and read low slews.
+proc eco_split_slow_nets {limit_ps} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  set candidates {}
+  foreach pin [get_pins -hierarchical -filter "direction == input"] {
+    if {[get_property $pin slew_max] <= $limit_ps} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+    set net [$iterm getNet]
+    if {$net ne "NULL"} { dict set candidates [$net getName] $net }
+  }
+  set count 0
+  dict for {name net} $candidates {
+    if {[$net getSigType] ne "SIGNAL" || [$net isDoNotTouch] || [llength [$net getBTerms]]} {
+      utl::info FLW 966 "ECO: net $name is left as it is (not a plain signal net)"
+      continue
+    }
+    set driver ""
+    set loads {}
+    set block_load 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+      if {[[[$iterm getInst] getMaster] isBlock]} { set block_load 1 }
+      set pin [sta::find_pin [format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName]]]
+      lappend loads [list $iterm [get_property $pin slew_max]]
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock] || $block_load || [llength $loads] < 4} {
+      utl::info FLW 966 "ECO: net $name is left as it is ([llength $loads] loads; fewer than four, or a block on the net)"
+      continue
+    }
+    set loads [lsort -real -decreasing -index 1 $loads]
+    set moved [lrange $loads 0 [expr {([llength $loads] + 1) / 2 - 1}]]
+    set x 0
+    set y 0
+    foreach load $moved {
+      lassign [[[lindex $load 0] getInst] getLocation] lx ly
+      incr x $lx
+      incr y $ly
+    }
+    set x [expr {$x / [llength $moved]}]
+    set y [expr {$y / [llength $moved]}]
+    set buffer_name "eco_net_split_$count"
+    set buffer [odb::dbInst_create $block $master $buffer_name]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set out_net [odb::dbNet_create $block "${buffer_name}_out"]
+    $out_net setSigType SIGNAL
+    foreach load $moved {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $out_net
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $out_net
+    utl::info FLW 967 [format "ECO: %d of %d loads of %s (driver %s, worst %.1f ps, least moved %.1f ps) moved to %s at (%.3f, %.3f) um" \
+      [llength $moved] [llength $loads] $name [[$driver getInst] getName] [lindex $moved 0 1] [lindex $moved end 1] \
+      $buffer_name [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    incr count
+  }
+  utl::info FLW 968 "ECO: $count nets split over $limit_ps ps"
+}
+
+set eco_net_slew [eco_env ECO_NET_SLEW ""]
+if {$eco_net_slew ne ""} {
+  eco_split_slow_nets $eco_net_slew
+}
+
 # A hold miss beyond ECO_HOLD_LIMIT (ps) means the timing is read wrong, not
 # that an ECO should repair it: the run stops before adding buffers.
 set hold_limit [eco_env ECO_HOLD_LIMIT ""]

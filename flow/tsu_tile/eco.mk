@@ -16,6 +16,10 @@ TILE_ECO_COMMON = ECO_OPEN_GATES=1 ECO_HOLD_LIMIT=150
 # nets.
 # - ECO_BLOCK_SLEW: a partition output net with a load over 288 ps (the
 #   320 ps limit less the 10% slew margin) gets a buffer at the pin.
+# - ECO_NET_SLEW: a net from a cell whose worst load reads over 272 ps
+#   (85% of the 320 ps limit) gives its slower half of loads to a new buffer,
+#   since the whole-design reroute of the third run changes each wire: one
+#   net rose from 309.8 to 332.5 ps at the fast corner in that reroute.
 # - SETUP_SLACK_MARGIN 10 ps: the run reads the input and output budgets
 #   against the register at the mean clock arrival of the tree before the
 #   steps, which move the mean by about 5 ps, and it sees the changed clock
@@ -23,7 +27,7 @@ TILE_ECO_COMMON = ECO_OPEN_GATES=1 ECO_HOLD_LIMIT=150
 TILE_ECO_FUNC = $(TILE_ECO_COMMON) ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_func.odb \
                 ECO_SDC=$(PROJECT)/constraints/tsu_tile.func.sdc \
                 ECO_CLOCK_SLEW=50 ECO_STEPS=$(TILE_FLOW)/eco_steps.txt \
-                ECO_REPAIR_DESIGN=1 ECO_BLOCK_SLEW=288 SETUP_SLACK_MARGIN=10 ECO_ROUTE=0
+                ECO_REPAIR_DESIGN=1 ECO_BLOCK_SLEW=288 ECO_NET_SLEW=272 SETUP_SLACK_MARGIN=10 ECO_ROUTE=0
 
 # Second run, shift constraints at the fast corner alone: hold repair, no
 # route. The balance steps move clock groups by about 9 ps at FF, so shift
