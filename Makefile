@@ -71,9 +71,12 @@ tsu_tile-stamp:
 # Sign-off of both levels
 # ------------------------------------------------------------------------------
 # Every level from its sources to GDS, the partition's views for the tile,
-# then sign-off of both levels and the project's own checks. Each step runs
-# even when an earlier check fails, and the target fails if any did.
-SIGNOFF_JOBS ?= 6
+# then sign-off of both levels and the project's own checks, side by side,
+# each into its own log under build/signoff (printed at the end). Each part
+# runs even when another fails, and the target fails if any did.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_PORT_JOBS ?= 3
+CHECK_JOBS ?= 4
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
@@ -81,10 +84,20 @@ signoff:
 	$(MAKE) tsu_port-finish NUM_CORES=8
 	$(MAKE) tsu_tile-views PORT_STAGE=6_final NUM_CORES=4
 	$(MAKE) tsu_tile-finish NUM_CORES=8
+	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/tsu_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tsu_port || status=1; \
-	signoff run signoff/tsu_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tsu_tile || status=1; \
-	scripts/reset_xcheck.sh || status=1; \
-	$(MAKE) -k check-floorplan-port check-floorplan-tile check-slvt check-scan-shift check-trunk \
-	  check-flat-timing || status=1; \
+	signoff run signoff/tsu_port.toml -j $(SIGNOFF_PORT_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tsu_port \
+	  > build/signoff/tsu_port.log 2>&1 & port=$$!; \
+	signoff run signoff/tsu_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tsu_tile \
+	  > build/signoff/tsu_tile.log 2>&1 & tile=$$!; \
+	scripts/reset_xcheck.sh > build/signoff/reset_xcheck.log 2>&1 & xcheck=$$!; \
+	$(MAKE) -k -j $(CHECK_JOBS) check-floorplan-port check-floorplan-tile check-slvt check-scan-shift \
+	  check-trunk check-flat-timing > build/signoff/checks.log 2>&1 & checks=$$!; \
+	wait $$port || status=1; \
+	wait $$tile || status=1; \
+	wait $$xcheck || status=1; \
+	wait $$checks || status=1; \
+	for log in tsu_port tsu_tile reset_xcheck checks; do \
+	  echo "==== build/signoff/$$log.log"; cat build/signoff/$$log.log; \
+	done; \
 	exit $$status

@@ -21,6 +21,7 @@ TILE = "flow/tsu_tile/"
 TILE_REPORTS = {"bumps.tcl", "picture.tcl", "report_timing.tcl", "port_views.tcl", "handoff_views.tcl", "flow.mk"}
 TILE_FINAL = ["final_report.tcl", "final_timing.tcl"]
 TILE_ECO = ["eco.mk", "eco_steps.txt"]
+TILE_SWAP = ["eco_swaps.txt"]
 TILE_EARLY = ["plan.tcl", "macros.tcl", "pins.tcl", "pdn.tcl", "tapcell.tcl", "clock_sites.tcl",
               "post_floorplan.tcl", "post_global_place.tcl"]
 
@@ -40,14 +41,15 @@ GROUPS = {
         ("place", [TILE + "post_global_place.tcl", "flow/common/place_gate*.tcl"], 3),
         ("cts", [TILE + "*"], 4),
         ("eco", ["flow/common/eco.tcl", "flow/common/open_gates.tcl"] + [TILE + name for name in TILE_ECO], 5.4),
+        ("swap", ["flow/common/eco_swap.tcl"] + [TILE + name for name in TILE_SWAP], 5.5),
         ("finish", [TILE + name for name in TILE_FINAL], 6),
     ],
 }
 
 # The tile's clock tree group takes every other flow file of the tile, up to
-# routing; the ECO on the routed database (stage 5.4: 5_4_*) and the final
-# stage's hooks form groups of their own.
-EXCLUDED = {"tsu_tile": {TILE + name for name in TILE_EARLY + TILE_ECO + TILE_FINAL} |
+# routing; the ECO on the routed database (stage 5.4: 5_4_*), its cell swaps
+# (stage 5.5: 5_5_*) and the final stage's hooks form groups of their own.
+EXCLUDED = {"tsu_tile": {TILE + name for name in TILE_EARLY + TILE_ECO + TILE_SWAP + TILE_FINAL} |
                         {TILE + name for name in TILE_REPORTS}}
 
 

@@ -99,9 +99,15 @@ tsu_tile-route: $(PORT_VIEWS)/tsu_port.lef
 	cp $(TILE_BUILD)/results/5_route.sdc $(TILE_BUILD)/routed.sdc
 
 # ECO on the routed database (eco.mk): the functional run, then the shift
-# runs, the last with the detailed route. It reads 5_3_fillcell.odb, the routed database
-# before any ECO, and its result replaces 5_route.odb.
+# runs, the last with the detailed route, then cell swaps that change no
+# wire. It reads 5_3_fillcell.odb, the routed database before any ECO, and
+# its result replaces 5_route.odb.
 include $(TILE_FLOW)/eco.mk
+
+# Cell swaps on the routed database after the ECO runs (eco_swaps.txt): each
+# keeps its cell's size and pin shapes (flow/common/eco_swap.tcl), so no
+# wire changes.
+TILE_ECO_SWAP = ECO_INPUT=5_4_eco.odb ECO_OUTPUT=5_5_eco_swap.odb ECO_SWAPS=$(TILE_FLOW)/eco_swaps.txt
 
 tsu_tile-eco: tsu_tile-route
 	if [ ! -f $(TILE_BUILD)/results/5_4_eco_func.odb ]; then \
@@ -118,8 +124,12 @@ tsu_tile-eco: tsu_tile-route
 	  $(TILE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
 	    $(TILE_ECO_SHIFT) NUM_CORES=$(ECO_CORES) || exit 1; \
 	fi
-	cmp -s $(TILE_BUILD)/results/5_4_eco.odb $(TILE_BUILD)/results/5_route.odb || \
-	  cp $(TILE_BUILD)/results/5_4_eco.odb $(TILE_BUILD)/results/5_route.odb
+	if [ ! -f $(TILE_BUILD)/results/5_5_eco_swap.odb ]; then \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_eco_swap \
+	    $(TILE_ECO_SWAP) || exit 1; \
+	fi
+	cmp -s $(TILE_BUILD)/results/5_5_eco_swap.odb $(TILE_BUILD)/results/5_route.odb || \
+	  cp $(TILE_BUILD)/results/5_5_eco_swap.odb $(TILE_BUILD)/results/5_route.odb
 	cp $(TILE_BUILD)/results/5_route.odb $(TILE_BUILD)/routed.odb
 
 # Final database, extraction, timing per corner, DEF, netlist and GDS
