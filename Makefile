@@ -71,11 +71,14 @@ tsu_tile-stamp:
 # Sign-off of both levels
 # ------------------------------------------------------------------------------
 # Every level from its sources to GDS, the partition's views for the tile,
-# then sign-off of both levels and the project's own checks, side by side,
-# each into its own log under build/signoff (printed at the end). Each part
-# runs even when another fails, and the target fails if any did.
-SIGNOFF_JOBS ?= 8
-SIGNOFF_PORT_JOBS ?= 3
+# then sign-off of both levels, with the project's own checks and the reset
+# simulation beside them, each into its own log under build/signoff (printed
+# at the end). The tile's sign-off reads the partition's report
+# (build/signoff/tsu_port/report.json: power, ir, levels), so it follows the
+# partition's run. Each part runs even when another fails, and the target
+# fails if any did.
+SIGNOFF_JOBS ?= 10
+SIGNOFF_PORT_JOBS ?= 8
 CHECK_JOBS ?= 4
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
@@ -86,15 +89,13 @@ signoff:
 	$(MAKE) tsu_tile-finish NUM_CORES=8
 	mkdir -p build/signoff
 	status=0; \
-	signoff run signoff/tsu_port.toml -j $(SIGNOFF_PORT_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tsu_port \
-	  > build/signoff/tsu_port.log 2>&1 & port=$$!; \
-	signoff run signoff/tsu_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tsu_tile \
-	  > build/signoff/tsu_tile.log 2>&1 & tile=$$!; \
 	scripts/reset_xcheck.sh > build/signoff/reset_xcheck.log 2>&1 & xcheck=$$!; \
 	$(MAKE) -k -j $(CHECK_JOBS) check-floorplan-port check-floorplan-tile check-slvt check-scan-shift \
 	  check-trunk check-flat-timing > build/signoff/checks.log 2>&1 & checks=$$!; \
-	wait $$port || status=1; \
-	wait $$tile || status=1; \
+	signoff run signoff/tsu_port.toml -j $(SIGNOFF_PORT_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tsu_port \
+	  > build/signoff/tsu_port.log 2>&1 || status=1; \
+	signoff run signoff/tsu_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tsu_tile \
+	  > build/signoff/tsu_tile.log 2>&1 || status=1; \
 	wait $$xcheck || status=1; \
 	wait $$checks || status=1; \
 	for log in tsu_port tsu_tile reset_xcheck checks; do \
