@@ -473,10 +473,15 @@ buffer placed at their centre; takes the named steps of
 partition feeds one delay buffer shorter, four early groups of the top one
 longer) and speed up the tag ready input of partition 3 that the balance
 moves; buffers the partition output nets whose slew the resizer leaves
-alone; and repairs slew, setup and hold. The second and third runs repair
+alone; repairs slew; gives the slower half of the loads of each net from a
+cell with a load over 85% of the slew limit to a buffer at their centre,
+because the whole-tile reroute changes each wire; and repairs setup and
+hold. The second and third runs repair
 hold in ``shift``, with the fast corner alone and then the slow corner
 alone, because with two corners in one session the gate clocks' latency
-mixes them. All runs read the kit's sequential views without the condition
+mixes them. After the detailed route, the cell swaps of
+``flow/tsu_tile/eco_swaps.txt`` take cells of the same size and pin shapes
+(another threshold voltage), so that no wire changes. All runs read the kit's sequential views without the condition
 on the clock gate's CLK to GCLK arc, because OpenSTA passes no clock edge
 through a gate whose test enable is held at 1; the project's flat timing
 check reads them the same way.

@@ -29,4 +29,6 @@ ECO and final        tsu_tile    GDS               +4.2        0           +13.3
 sign-off OPEN        tsu_tile    GDS               +9.0        0           +19.5        0           0      53,028        tile_eco.rst
 second ECO, final    tsu_tile    GDS               +9.2        0           +11.5        0           0      53,036        tile_eco2.rst
 sign-off OPEN        tsu_tile    GDS               +9.2        0           +24.7        0           0      53,036        tile_eco2.rst
+third ECO, final     tsu_tile    GDS               +6.3        0           +11.3        0           0      53,037        tile_eco3.rst
+sign-off PASS        tsu_tile    GDS               +6.3        0           +27.1        0           0      53,037        tile_eco3.rst
 ===================  ==========  ================  ==========  ==========  ===========  ==========  =====  ============  ==========================

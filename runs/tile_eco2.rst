@@ -7,6 +7,9 @@
 Second ECO on the Routed Tile
 =============================
 
+The ECO of ``tile_eco3.rst`` replaces this one and starts from the same
+database; this record stays as the run that decided it.
+
 This run took the routed tile of ``tile_final.rst`` (``5_3_fillcell.odb``,
 the detailed route before any change) through the ECO stage of commit
 cf240ac (``make tsu_tile-eco``, settings in ``flow/tsu_tile/eco.mk``, named
