@@ -96,6 +96,8 @@ module tsu_tile_tb;
   longint rx_period_fs [4];
   longint tx_period_fs = PORT_PERIOD_FS;
   bit rx_run [4];
+  bit tx_run = 1'b1;
+  bit hclk_run = 1'b1;
 
   initial begin
     for (int p = 0; p < 4; p++) begin
@@ -130,6 +132,8 @@ module tsu_tile_tb;
     longint total_ps = 0;
     #0.29;
     forever begin
+      if (!tx_run && !tx_clk)
+        wait (tx_run);
       half_period(tx_period_fs, total_fs, total_ps);
       tx_clk = ~tx_clk;
     end
@@ -140,6 +144,8 @@ module tsu_tile_tb;
     longint total_ps = 0;
     #1.7;
     forever begin
+      if (!hclk_run && !hclk)
+        wait (hclk_run);
       half_period(HCLK_PERIOD_FS, total_fs, total_ps);
       hclk = ~hclk;
     end
@@ -706,7 +712,7 @@ module tsu_tile_tb;
   bit lane_reference_am [LANES];
   logic [31:0] lane_latency [LANES];
   logic [31:0] lane_am_correction [LANES];
-  // ts_valid: 0 expect low, 1 expect high, 2 low then high
+  // ts_valid: 0 expect low, 1 expect high, 2 low then high, 3 count every high
   int lane_tsv_mode [LANES];
   bit lane_tsv_seen_high [LANES];
   // lost: 0 expect low, 1 either, 2 either on the next result only
@@ -723,6 +729,17 @@ module tsu_tile_tb;
   int tags_taken [4];
   int tags_lost_flag [4];
   bit tag_idle_required [4];
+  // core cycles with tag valid while a watch is open
+  bit idle_watch [4];
+  int idle_watch_cycles [4];
+  // tags of the frames from stale_begin to stale_end, counted and not checked
+  int stale_begin [4];
+  int stale_end [4];
+  int stale_tags [4];
+  logic [15:0] stale_first_sequence [4];
+  // results with ts_valid set while tsv mode 3 expects it low
+  int lane_tsv_leaks [LANES];
+  string lane_tsv_leak_first [LANES];
   bit latency_check [4];
   real latency_worst_ns = 0.0;
   real tolerance_ns = 2.0;
@@ -745,12 +762,18 @@ module tsu_tile_tb;
       lane_breaks[l] = 0;
       lane_period_written[l] = 1'b0;
       lane_am_correction[l] = l[0] ? 32'hFFFB_2000 : 32'h0004_E000;
+      lane_tsv_leaks[l] = 0;
     end
     for (int p = 0; p < 4; p++) begin
       tags_taken[p] = 0;
       tags_lost_flag[p] = 0;
       tag_idle_required[p] = 1'b0;
       latency_check[p] = 1'b1;
+      idle_watch[p] = 1'b0;
+      idle_watch_cycles[p] = 0;
+      stale_begin[p] = 0;
+      stale_end[p] = 0;
+      stale_tags[p] = 0;
     end
   end
 
@@ -822,6 +845,11 @@ module tsu_tile_tb;
     case (lane_tsv_mode[lane])
       0: if (result[2]) fail($sformatf("%s: ts_valid set", what));
       1: if (!result[2]) fail($sformatf("%s: ts_valid clear", what));
+      3: if (result[2]) begin
+        if (lane_tsv_leaks[lane] == 0)
+          lane_tsv_leak_first[lane] = what;
+        lane_tsv_leaks[lane]++;
+      end
       default: begin
         if (lane_tsv_seen_high[lane] && !result[2])
           fail($sformatf("%s: ts_valid fell again", what));
@@ -839,9 +867,22 @@ module tsu_tile_tb;
     return (result[31:0] & 32'hFFFF_FFF3) == info[31:0];
   endfunction
 
+  function automatic bit stale_tag(input int port, input logic [127:0] tag);
+    for (int serial = stale_begin[port]; serial < stale_end[port]; serial++)
+      if (fields_match(frame_info[port][serial % MAX_FRAMES], tag))
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   task automatic check_tag(input int port, input logic [127:0] tag, input realtime taken);
     int serial = lane_checked[port];
     string what;
+    if (stale_tag(port, tag)) begin
+      if (stale_tags[port] == 0)
+        stale_first_sequence[port] = tag[31:16];
+      stale_tags[port]++;
+      return;
+    end
     while (serial < lane_frames[port]
            && (frame_droppable[port][serial % MAX_FRAMES] || frame_optional[port][serial % MAX_FRAMES])
            && !(fields_match(frame_info[port][serial % MAX_FRAMES], tag)
@@ -888,6 +929,8 @@ module tsu_tile_tb;
         data = rx_tag_data[p];
         if (tag_idle_required[p] && valid !== 1'b0)
           fail($sformatf("rx port %0d: tag valid %b while it must be idle", p, valid));
+        if (idle_watch[p] && valid !== 1'b0)
+          idle_watch_cycles[p]++;
 
         // a waiting tag stays unchanged unless a reset withdraws it
         if (!core_rst_n || !rx_rst_n[p])
@@ -2454,6 +2497,531 @@ module tsu_tile_tb;
   endtask
 
   // ==========================================================================
+  // Run: core reset while a port clock is stopped
+  // ==========================================================================
+
+  // The clock stops low after one more cycle.
+  task automatic stop_rx_clock(input int port);
+    @(negedge rx_clk[port]);
+    rx_run[port] = 1'b0;
+    #2;
+  endtask
+
+  task automatic stop_tx_clock();
+    @(negedge tx_clk);
+    tx_run = 1'b0;
+    #2;
+  endtask
+
+  task automatic close_idle_watch(input int port, input string when);
+    idle_watch[port] = 1'b0;
+    if (idle_watch_cycles[port] > 0)
+      fail($sformatf("rx port %0d: tag valid in %0d core cycles %s", port, idle_watch_cycles[port], when));
+    idle_watch_cycles[port] = 0;
+  endtask
+
+  task automatic report_stale_tags(input int port);
+    if (stale_tags[port] > 0)
+      fail($sformatf("rx port %0d: %0d tags of frames loaded before the core reset left after it (first seq %h)",
+                     port, stale_tags[port], stale_first_sequence[port]));
+    stale_tags[port] = 0;
+  endtask
+
+  task automatic report_tsv_leaks(input int lane, input string when);
+    if (lane_tsv_leaks[lane] > 0)
+      fail($sformatf("%s port %0d: ts_valid set in %0d results %s (first %s)", lane < 4 ? "rx" : "tx", lane % 4,
+                     lane_tsv_leaks[lane], when, lane_tsv_leak_first[lane]));
+    lane_tsv_leaks[lane] = 0;
+  endtask
+
+  // Core reset with rx_clk_0 stopped and the receive side kept, some tags
+  // still waiting in the crossing FIFO. Software enables the direction after
+  // the restart, or before it so that the port never sees it disabled.
+  task automatic stop_core_rx_round(input bit enable_first, input int first_frame);
+    int pending_from;
+
+    // tags taken, then tags left waiting
+    play_frames(0, S_FILL, first_frame, 3);
+    wait (!command_busy[0]);
+    drain(40);
+    @(negedge core_clk);
+    rx_tag_ready[0] <= 1'b0;
+    pending_from = lane_frames[0];
+
+    // stop between frames, or inside the fifth frame of continuous traffic
+    if (enable_first) begin
+      play_frames(0, S_FILL, first_frame + 3, 20);
+      wait (lane_frames[0] == pending_from + 5);
+    end else begin
+      play_frames(0, S_FILL, first_frame + 3, 4);
+      wait (!command_busy[0]);
+      drain(40);
+    end
+    stop_rx_clock(0);
+    if (rx_tag_valid[0] !== 1'b1)
+      fail("rx port 0: no tag waiting when rx_clk_0 stopped");
+    if (enable_first && frame_end_known[0][(lane_frames[0] - 1) % MAX_FRAMES])
+      fail("rx port 0: header window ended before rx_clk_0 stopped");
+
+    // core reset and first access
+    core_reset_pulse();
+    stale_end[0] = lane_frames[0];
+    tag_idle_required[0] = 1'b0;
+    idle_watch[0] = 1'b1;
+    lane_tsv_mode[0] = 3;
+    lane_lost_mode[0] = 1;
+    lane_reference_valid[0] = 1'b0;
+    @(negedge core_clk);
+    rx_tag_ready[0] <= 1'b1;
+    #20;
+    core_release_and_access();
+    reg_write(A_TOD_PERIOD, TOD_PERIOD_BENCH);
+    reg_write(A_RELOAD_INTERVAL, 32'd200);
+    if (enable_first)
+      program_port(0, 1'b1, 1'b0);
+    else
+      play_frames(0, S_FILL, first_frame + 17, 8);
+    #(enable_first ? 1000 : 400);
+
+    // restart and the window in which results may be dropped
+    rx_run[0] = 1'b1;
+    close_idle_watch(0, "while rx_clk_0 was stopped after the core reset");
+    repeat (8) @(posedge rx_clk[0]);
+    repeat (8) @(posedge core_clk);
+    if (enable_first)
+      lane_drop_mode[0] = 1'b0;
+    else
+      lane_forbid_mode[0] = 1'b1;
+    wait (!command_busy[0]);
+    drain(60);
+    lane_forbid_mode[0] = 1'b0;
+
+    // enable after the restart
+    if (!enable_first) begin
+      program_port(0, 1'b1, 1'b0);
+      repeat (8) @(posedge rx_clk[0]);
+      lane_drop_mode[0] = 1'b0;
+      play_frames(0, S_FILL, first_frame + 34, 5);
+      wait (!command_busy[0]);
+      drain(60);
+    end
+    check_all_tagged(0);
+    report_tsv_leaks(0, "before the master was loaded after the core reset");
+
+    // master load and its step reload
+    west_load({48'h0000_0002_0000, 32'd500_000_000, 16'h0});
+    drain(100);
+    lane_tsv_mode[0] = 1;
+    lane_lost_mode[0] = 0;
+    play_frames(0, S_FILL, first_frame + 51, 10);
+    wait (!command_busy[0]);
+    drain(60);
+    check_all_tagged(0);
+    report_stale_tags(0);
+  endtask
+
+  task automatic run_stop_core_rx();
+    configure(24'd200, 4'b0001, 4'b0000);
+    set_lane_modes(2, 1);
+    set_tolerance(200);
+    stale_begin[0] = lane_frames[0];
+    stop_core_rx_round(1'b0, 10);
+    stop_core_rx_round(1'b1, 78);
+    note($sformatf("rx port 0: %0d frames, %0d tags", lane_frames[0], tags_taken[0]));
+  endtask
+
+  // Searches for the records of tx frames that must have left none.
+  task automatic count_found_records(input int port, input int from, input int to, input string which);
+    int hits = 0;
+    logic [15:0] sequence_id;
+    for (int serial = from; serial < to; serial++) begin
+      logic [127:0] info = frame_info[4 + port][serial % MAX_FRAMES];
+      bit found;
+      logic [127:0] record;
+      if (!info[74])
+        continue;
+      match(port, info[31:16], info[7:4], info[15:8], found, record);
+      if (found) begin
+        if (hits == 0)
+          sequence_id = info[31:16];
+        hits++;
+      end
+    end
+    if (hits > 0)
+      fail($sformatf("tx port %0d: %0d records found of frames %s (first seq %h)", port, hits, which, sequence_id));
+  endtask
+
+  function automatic int events_between(input int lane, input int from, input int to);
+    int events = 0;
+    for (int serial = from; serial < to; serial++)
+      events += int'(frame_info[lane][serial % MAX_FRAMES][74]);
+    return events;
+  endfunction
+
+  // Core reset with tx_clk stopped late in a burst of back-to-back event
+  // frames on every port. The first round resets the core once the backlog
+  // has been stored and enables after the restart, the second resets with
+  // the backlog still in the crossing FIFOs and enables before the restart.
+  task automatic stop_core_tx_round(input bit enable_first, input int burst_first, input int single_first);
+    int round_first [4];
+    int stale_to [4];
+    int window_to [4];
+    int required_from [4];
+    int required [4];
+    int window_events [4];
+    int stored [4];
+    int window_found = 0;
+    string counts = "";
+    logic [31:0] value;
+    bit found;
+    logic [127:0] record;
+
+    // bursts, tx_clk stopped in them
+    for (int p = 0; p < 4; p++) begin
+      round_first[p] = lane_frames[4 + p];
+      play_frames(4 + p, S_BURST, burst_first + 3 * p, 40);
+    end
+    wait (lane_frames[4] >= round_first[0] + 36);
+    stop_tx_clock();
+    if (!enable_first)
+      #40;
+
+    // core reset and first access
+    core_reset_pulse();
+    for (int l = 4; l < LANES; l++) begin
+      stale_to[l - 4] = lane_frames[l];
+      lane_tsv_mode[l] = 3;
+      lane_lost_mode[l] = 1;
+      lane_reference_valid[l] = 1'b0;
+    end
+    #20;
+    core_release_and_access();
+    reg_write(A_TOD_PERIOD, TOD_PERIOD_BENCH);
+    reg_write(A_RELOAD_INTERVAL, 32'd200);
+    if (enable_first)
+      for (int p = 0; p < 4; p++)
+        program_port(p, 1'b0, 1'b1);
+    #300;
+    for (int p = 0; p < 4; p++) begin
+      reg_read(port_register(p, P_TXFIFO_COUNT), value);
+      stored[p] = int'(value[8:0]);
+      counts = {counts, $sformatf(" %0d", stored[p])};
+    end
+    if (stored[0] != 0 || stored[1] != 0 || stored[2] != 0 || stored[3] != 0)
+      fail({"records stored while tx_clk was stopped after the core reset, ports 0 to 3:", counts});
+
+    // restart and the window in which results may be dropped
+    tx_run = 1'b1;
+    repeat (8) @(posedge tx_clk);
+    repeat (8) @(posedge core_clk);
+    for (int l = 4; l < LANES; l++) begin
+      window_to[l - 4] = lane_frames[l];
+      if (enable_first)
+        lane_drop_mode[l] = 1'b0;
+      else
+        lane_forbid_mode[l] = 1'b1;
+    end
+    wait_lanes();
+
+    // frames while still disabled, then the enable
+    if (!enable_first) begin
+      for (int p = 0; p < 4; p++)
+        play_frames(4 + p, S_SINGLE, single_first + 2 * p, 2);
+      wait_lanes();
+      drain(60);
+      for (int l = 4; l < LANES; l++)
+        lane_forbid_mode[l] = 1'b0;
+      for (int p = 0; p < 4; p++)
+        program_port(p, 1'b0, 1'b1);
+      repeat (8) @(posedge tx_clk);
+      for (int l = 4; l < LANES; l++)
+        lane_drop_mode[l] = 1'b0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      required_from[p] = enable_first ? window_to[p] : lane_frames[4 + p];
+      play_frames(4 + p, S_SINGLE, single_first + 8 + 2 * p, 2);
+    end
+    wait_lanes();
+    drain(100);
+
+    // records held against the frames that may have left one
+    counts = "";
+    for (int p = 0; p < 4; p++) begin
+      required[p] = events_between(4 + p, required_from[p], lane_frames[4 + p]);
+      window_events[p] = events_between(4 + p, stale_to[p], window_to[p]);
+      reg_read(port_register(p, P_TXFIFO_COUNT), value);
+      stored[p] = int'(value[8:0]);
+      if (stored[p] < required[p] || stored[p] > required[p] + window_events[p])
+        counts = {counts, $sformatf(" port %0d %0d (%0d to %0d)", p, stored[p], required[p],
+                                    required[p] + window_events[p])};
+    end
+    if (counts != "")
+      fail({"records stored after the restart outside the frames that may give one:", counts});
+
+    // port 0 accounted record by record
+    for (int serial = stale_to[0]; serial < window_to[0]; serial++)
+      if (frame_info[4][serial % MAX_FRAMES][74]) begin
+        match_frame(0, serial, 1'b0, found, record);
+        window_found += int'(found);
+      end
+    if (!enable_first)
+      count_found_records(0, window_to[0], required_from[0], "sent while the direction was disabled");
+    for (int p = 0; p < 4; p++)
+      for (int serial = required_from[p]; serial < lane_frames[4 + p]; serial++)
+        if (frame_info[4 + p][serial % MAX_FRAMES][74])
+          match_check(p, serial, 1'b1);
+    if (stored[0] != window_found + required[0])
+      fail($sformatf("tx port 0: %0d records stored, %0d of them from frames after the restart", stored[0],
+                     window_found + required[0]));
+    count_found_records(0, stale_to[0] - 6, stale_to[0], "loaded before the core reset");
+    count_found_records(0, round_first[0], round_first[0] + 1, "loaded before the core reset");
+    for (int l = 4; l < LANES; l++)
+      report_tsv_leaks(l, "before the master was loaded after the core reset");
+
+    // master load and its step reload
+    west_load({48'h0000_0002_0000, 32'd500_000_000, 16'h0});
+    drain(100);
+    for (int l = 4; l < LANES; l++) begin
+      lane_tsv_mode[l] = 1;
+      lane_lost_mode[l] = 0;
+      required_from[l - 4] = lane_frames[l];
+      play_frames(l, S_SINGLE, single_first + 16 + 2 * (l - 4), 2);
+    end
+    wait_lanes();
+    drain(60);
+    for (int p = 0; p < 4; p++)
+      for (int serial = required_from[p]; serial < lane_frames[4 + p]; serial++)
+        match_check(p, serial, 1'b1);
+    note($sformatf("tx round %0d: %0d of %0d window records stored on port 0", enable_first, window_found,
+                   window_events[0]));
+  endtask
+
+  task automatic run_stop_core_tx();
+    configure(24'd200, 4'h0, 4'hF);
+    set_lane_modes(2, 1);
+    set_tolerance(200);
+    stop_core_tx_round(1'b0, 0, 8);
+    stop_core_tx_round(1'b1, 80, 32);
+  endtask
+
+  // ==========================================================================
+  // Run: core reset while hclk is stopped
+  // ==========================================================================
+
+  localparam int STOPPED_BUS_CYCLES = 16;
+
+  // Stops hclk after stop_edges edges of the data phase and pulses the core
+  // reset, then restarts hclk and waits for the response.
+  task automatic bus_stop_core_reset(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                     input int stop_edges, input real reset_delay,
+                                     output logic [31:0] rdata, output bit error, output int cycles);
+    bit first_error_cycle = 1'b0;
+    string kind = "read";
+    if (write)
+      kind = "write";
+    @(negedge hclk);
+    ahb_hsel <= 1'b1;
+    ahb_haddr <= address;
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= write;
+    ahb_hsize <= 3'd2;
+    for (int edge_count = 0; edge_count <= stop_edges; edge_count++) begin
+      @(posedge hclk);
+      if (edge_count == stop_edges) begin
+        #0.01;
+        hclk_run = 1'b0;
+      end
+      @(negedge hclk);
+      if (edge_count == 0) begin
+        ahb_hsel <= 1'b0;
+        ahb_htrans <= 2'b00;
+        ahb_hwdata <= wdata;
+      end
+      if (ahb_hresp === 1'b1)
+        first_error_cycle = 1'b1;
+    end
+    #0.1;
+    if (ahb_hreadyout !== 1'b0)
+      fail($sformatf("bus: transfer at %h not waiting when hclk stopped", address));
+
+    // core reset with hclk stopped
+    #(reset_delay);
+    core_reset_pulse();
+    #20;
+    core_rst_n = 1'b1;
+    #20;
+
+    // restart and response
+    hclk_run = 1'b1;
+    cycles = 0;
+    while (ahb_hreadyout !== 1'b1 && cycles <= 4 * STOPPED_BUS_CYCLES) begin
+      if (ahb_hresp === 1'b1)
+        first_error_cycle = 1'b1;
+      @(negedge hclk);
+      cycles++;
+    end
+    rdata = ahb_hrdata;
+    error = ahb_hresp === 1'b1;
+    if (cycles > 4 * STOPPED_BUS_CYCLES) begin
+      fail($sformatf("bus: %s at %h in flight at the core reset not ended %0d hclk cycles after hclk restarted",
+                     kind, address, cycles - 1));
+
+      // a bus reset frees the slave for the next rounds
+      hresetn = 1'b0;
+      #20;
+      @(negedge hclk);
+      hresetn = 1'b1;
+      repeat (4) @(negedge hclk);
+    end else begin
+      if (cycles > STOPPED_BUS_CYCLES)
+        fail($sformatf("bus: %s at %h in flight at the core reset ended %0d hclk cycles after hclk restarted",
+                       kind, address, cycles));
+      if (error && !first_error_cycle)
+        fail($sformatf("bus: one-cycle ERROR response at %h", address));
+      if (!error && first_error_cycle)
+        fail($sformatf("bus: ERROR first cycle then OKAY at %h", address));
+    end
+    for (int p = 0; p < 4; p++)
+      tag_idle_required[p] = 1'b0;
+  endtask
+
+  task automatic run_stop_core_bus();
+    logic [11:0] read_address = port_register(1, P_RX_PERIOD);
+    logic [11:0] other_address = port_register(1, P_TX_PERIOD);
+    logic [11:0] write_address = port_register(1, P_RX_COLUMN_STEP);
+    logic [31:0] value;
+    bit error;
+    int read_errors = 0;
+    int read_old = 0;
+    int write_errors = 0;
+    int write_kept = 0;
+    int cycles;
+    int worst_cycles = 0;
+    configure(24'd0, 4'h0, 4'h0);
+    for (int round = 0; round < 6; round++) begin
+      int stop_edges = round % 3;
+      real reset_delay = round < 3 ? 0.3 : 5.0;
+
+      // read, after a read of another register
+      reg_write(read_address, 32'h0012_3456);
+      reg_write(other_address, 32'h0065_4321);
+      reg_expect(other_address, 32'h0065_4321, 32'hFFFF_FFFF);
+      bus_stop_core_reset(1'b0, read_address, 32'h0, stop_edges, reset_delay, value, error, cycles);
+      worst_cycles = cycles > worst_cycles ? cycles : worst_cycles;
+      if (cycles <= 4 * STOPPED_BUS_CYCLES) begin
+        if (error)
+          read_errors++;
+        else if (value == 32'h0012_3456)
+          read_old++;
+        else if (value != 32'h0001_47AE)
+          fail($sformatf("round %0d: read of %h in flight at the core reset returned %h", round, read_address, value));
+      end
+      reg_expect(read_address, 32'h0001_47AE, 32'hFFFF_FFFF);
+
+      // write, read back
+      reg_write(write_address, 32'h0001_2345);
+      bus_stop_core_reset(1'b1, write_address, 32'h000A_BCDE, stop_edges, reset_delay, value, error, cycles);
+      worst_cycles = cycles > worst_cycles ? cycles : worst_cycles;
+      reg_read(write_address, value);
+
+      // a write that never ended may or may not have been performed
+      if (cycles > 4 * STOPPED_BUS_CYCLES)
+        error = 1'b0;
+      if (error)
+        write_errors++;
+      if (value == 32'h000A_BCDE)
+        write_kept++;
+      if (value != 32'h0000_51EC && error)
+        fail($sformatf("round %0d: write in flight at the core reset got ERROR, then %h read back", round, value));
+      if (value != 32'h0000_51EC && !error && value != 32'h000A_BCDE)
+        fail($sformatf("round %0d: write in flight at the core reset got OKAY, then %h read back", round, value));
+      reg_expect(A_ID, 32'h5453_5501, 32'hFFFF_FFFF);
+    end
+    note($sformatf("reads: %0d ERROR, %0d with the value before the reset; writes: %0d ERROR, %0d kept",
+                   read_errors, read_old, write_errors, write_kept));
+    note($sformatf("slowest response %0d hclk cycles after hclk restarted", worst_cycles));
+  endtask
+
+  // ==========================================================================
+  // Run: bus reset against a MATCH write
+  // ==========================================================================
+
+  // Writes MATCH, asserts hresetn after reset_edges cycles of its data
+  // phase and holds it for 200 ns, longer than any search here, then
+  // presents a read in the first cycle after the release.
+  task automatic bus_reset_match(input int port, input logic [27:0] key, input int reset_edges);
+    logic [31:0] value;
+    bit error;
+    @(negedge hclk);
+    ahb_hsel <= 1'b1;
+    ahb_haddr <= port_register(port, P_MATCH);
+    ahb_htrans <= 2'b10;
+    ahb_hwrite <= 1'b1;
+    ahb_hsize <= 3'd2;
+    @(negedge hclk);
+    ahb_hsel <= 1'b0;
+    ahb_htrans <= 2'b00;
+    ahb_hwdata <= {4'd0, key};
+    repeat (reset_edges) @(negedge hclk);
+    hresetn = 1'b0;
+    repeat (50) begin
+      @(negedge hclk);
+      if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== 32'd0)
+        fail($sformatf("bus outputs not idle during bus reset: ready %b resp %b data %h",
+                       ahb_hreadyout, ahb_hresp, ahb_hrdata));
+    end
+    hresetn = 1'b1;
+    bus_at_negedge(1'b0, A_ID, 32'd0, 3'd2, 2'b10, value, error);
+    if (error || value != 32'h5453_5501)
+      fail($sformatf("ID read in the first cycle after the bus reset: %h, error %b", value, error));
+  endtask
+
+  // Two records share each key, so a MATCH performed once leaves one of
+  // them to be found, one performed twice leaves none.
+  task automatic run_reset_bus_once();
+    int performed = 0;
+    configure(24'd0, 4'h0, 4'h1);
+    set_lane_modes(0, 1);
+    for (int round = 0; round < 6; round++) begin
+      int first = lane_frames[4];
+      logic [127:0] info;
+      logic [127:0] record;
+      logic [95:0] stamps [2];
+      bit found;
+      int left = 0;
+      logic [31:0] count;
+      reg_read(port_register(0, P_TXFIFO_COUNT), count);
+      play_frame(4, S_SINGLE, 8 + round);
+      play_frame(4, S_SINGLE, 8 + round);
+      wait_lanes();
+      drain(60);
+      reg_expect(port_register(0, P_TXFIFO_COUNT), count + 32'd2, 32'h1FF);
+      info = frame_info[4][first % MAX_FRAMES];
+
+      bus_reset_match(0, {info[15:8], info[7:4], info[31:16]}, round);
+      for (int search = 0; search < 3; search++) begin
+        match(0, info[31:16], info[7:4], info[15:8], found, record);
+        if (!found)
+          break;
+        if (!fields_match(info, record))
+          fail($sformatf("round %0d: record %h, expected fields %h", round, record[31:0], info[31:0]));
+        if (left < 2)
+          stamps[left] = record[127:32];
+        left++;
+      end
+      case (left)
+        0: fail($sformatf("round %0d: MATCH in flight at the bus reset performed twice, no record of seq %h left",
+                          round, info[31:16]));
+        1: performed++;
+        2: if (units_difference(stamps[1], stamps[0]) <= 0)
+             fail($sformatf("round %0d: records of seq %h found out of order", round, info[31:16]));
+        default: fail($sformatf("round %0d: %0d records of seq %h from two frames", round, left, info[31:16]));
+      endcase
+    end
+    note($sformatf("MATCH in flight at the bus reset performed in %0d of 6 rounds", performed));
+  endtask
+
+  // ==========================================================================
   // Run: registers
   // ==========================================================================
 
@@ -2683,18 +3251,24 @@ module tsu_tile_tb;
   int run_index = -1;
   bit run_finished = 1'b0;
 
+  // The stopped-clock cases follow the reset run of their domain, because
+  // sign-off takes at most twelve runs.
   initial begin wait (run_index == 0);  run_workload();     run_finished = 1'b1; end
   initial begin wait (run_index == 1);  run_deep_stacks();  run_finished = 1'b1; end
   initial begin wait (run_index == 2);  run_gate_idle();    run_finished = 1'b1; end
-  initial begin wait (run_index == 3);  run_reset_rx();     run_finished = 1'b1; end
-  initial begin wait (run_index == 4);  run_reset_tx();     run_finished = 1'b1; end
+  initial begin wait (run_index == 3);  run_reset_rx();     run_stop_core_rx(); run_finished = 1'b1; end
+  initial begin wait (run_index == 4);  run_reset_tx();     run_stop_core_tx(); run_finished = 1'b1; end
   initial begin wait (run_index == 5);  run_reset_core();   run_finished = 1'b1; end
-  initial begin wait (run_index == 6);  run_reset_bus();    run_finished = 1'b1; end
+  initial begin wait (run_index == 6);  run_reset_bus();    run_stop_core_bus(); run_reset_bus_once(); run_finished = 1'b1; end
   initial begin wait (run_index == 7);  run_match();        run_finished = 1'b1; end
   initial begin wait (run_index == 8);  run_tod_accuracy(); run_finished = 1'b1; end
   initial begin wait (run_index == 9);  run_window_cut();   run_finished = 1'b1; end
   initial begin wait (run_index == 10); run_burst();        run_finished = 1'b1; end
   initial begin wait (run_index == 11); run_registers();    run_finished = 1'b1; end
+  initial begin wait (run_index == 12); run_stop_core_rx();  run_finished = 1'b1; end
+  initial begin wait (run_index == 13); run_stop_core_tx();  run_finished = 1'b1; end
+  initial begin wait (run_index == 14); run_stop_core_bus(); run_finished = 1'b1; end
+  initial begin wait (run_index == 15); run_reset_bus_once(); run_finished = 1'b1; end
 
   initial begin
     real period_ns;
@@ -2716,6 +3290,10 @@ module tsu_tile_tb;
       "window_cut":   index = 9;
       "burst":        index = 10;
       "registers":    index = 11;
+      "stop_core_rx": index = 12;
+      "stop_core_tx": index = 13;
+      "stop_core_bus": index = 14;
+      "reset_bus_once": index = 15;
       default:        index = -1;
     endcase
     load_vectors();
