@@ -202,9 +202,13 @@ the test or run that covers it.
        never sees the core reset, so its write pointer keeps its value, and
        the entries written before the reset are read out as complete but
        stale tags once the core reset ends.
-     - Open. The core side would have to take the synchronized write pointer
-       as its read pointer while its reset ends, instead of clearing it.
-     - Not covered by a bench run; listed as open.
+     - A core reset clears a done flag on the read side of each crossing
+       FIFO. The read side stays empty until the write side has cleared its
+       pointer and acknowledged, whenever its clock runs again, and the
+       direction drops its frames and holds ``ts_valid`` low until then
+       (specification, section 1.3; interface specification, section 10.1).
+     - ``+test=reset_rx``, ``+test=reset_tx`` (both fail on the RTL of
+       commit 4dcb51f)
    * - S7
      - medium
      - Two /S/ blocks in one word (a start, an idle block, a start in column
@@ -214,3 +218,22 @@ the test or run that covers it.
        than three blocks and may give no result (interface specification,
        section 3.2).
      - ``+test=window_cut``
+   * - S8
+     - medium
+     - A port direction that never sees a core reset, because its clock was
+       stopped through it, keeps ``ts_valid`` set and stamps frames with its
+       old time of day once the direction is enabled again.
+     - The direction takes the core reset from its crossing FIFO's handshake
+       and clears ``ts_valid`` until the next valid reload (specification,
+       section 1.3).
+     - ``+test=reset_rx``, ``+test=reset_tx`` (``ts_valid`` checks; fail on
+       the RTL of commit 4dcb51f)
+   * - S9
+     - low
+     - A bus transfer waits while ``hclk`` is stopped through a core reset.
+       Its outcome was not stated.
+     - No change. The core side performs it once after the reset, on the
+       registers as reset, and the transfer ends normally (interface
+       specification, section 10.1).
+     - ``+test=reset_bus``
+

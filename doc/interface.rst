@@ -532,9 +532,10 @@ Each clock domain has its own active-low raw reset, asserted asynchronously
 and released through a two-stage synchronizer in that domain. A reset pulse
 must be at least 16 ns long, which spans three edges of ``hclk``, the slowest
 clock that must see it. ``core_clk`` and ``hclk`` must run during their own
-resets. A port clock may stop during its reset. The state of the direction is
-then cleared without it and stays cleared until two edges after the clock
-restarts. The following table states what each reset alone does.
+resets. A port clock may stop at any time. Stopped during its own reset, the
+state of the direction is cleared without it and stays cleared until two
+edges after the clock restarts. Stopped outside it, the direction keeps its
+state. The following table states what each reset alone does.
 
 .. list-table::
    :header-rows: 1
@@ -568,6 +569,14 @@ restarts. The following table states what each reset alone does.
      - Registers are kept. A write in flight is performed once or not at
        all.
      - ``ahb_hreadyout`` high, ``ahb_hresp`` low, ``ahb_hrdata`` 0
+
+A core reset while a port clock is stopped discards the results of that
+direction that wait in its crossing FIFO, and ``rx_tag_valid_N`` stays low
+while the clock stays stopped. Once the clock restarts, the direction drops
+its frame state and results for at most 8 of its edges and 8 core cycles,
+and then works as after any core reset. A bus transfer that waits while
+``hclk`` is stopped through a core reset is performed once after the reset,
+on the registers as reset, and ends normally once ``hclk`` runs again.
 
 No result is stale, partial or repeated after any reset, and no bus access is
 performed twice. After a core reset the master issues one invalid reload, so

@@ -79,6 +79,16 @@ The two crossing FIFOs of each partition and the bus bridge follow one rule:
   caused by the other side's asynchronous clear can be seen.
 - No flop of a running domain is cleared asynchronously by another domain's
   reset.
+- A core reset also clears the read side's done flag of each crossing FIFO.
+  The read side stays empty until the write side has seen the flag low,
+  cleared its pointer and acknowledged, and the write side blocks until it
+  sees the flag set again. A core reset through which a port clock was
+  stopped therefore still discards every entry written before it, once the
+  clock restarts. The acknowledge synchronizer has four stages, one more than
+  the pointer synchronizers, so the cleared write pointer is seen first.
+- Until that handshake ends, the port direction drops its frame state and
+  holds ``ts_valid`` low, as a disabled direction does, so that no frame
+  stamped with a time of day from before the core reset gives a result.
 
 Every reset pulse is at least 16 ns long, so that the slowest observing clock
 (``hclk``) samples it on at least three edges. Every core clock gate is open

@@ -485,3 +485,61 @@ def decode(lines):
                 frames.append(tuple(current) + (ending,))
                 current = None
     return frames
+
+
+# ----------------------------------------------------------------------------
+# Crossing FIFO under resets
+# ----------------------------------------------------------------------------
+
+
+class CrossingFifo:
+    """Results of one direction between its port side and the core side.
+
+    A core reset empties the FIFO even when the port clock is stopped through
+    it: the port side takes the reset back at its next edges, and until the
+    core side has seen it do so the FIFO holds nothing and the port side
+    drops its results.
+    """
+
+    DEPTH = 8
+
+    def __init__(self):
+        self.entries = []
+        self.port_running = True
+        self.handshake_pending = False
+        self.lost = False
+
+    def write(self, result):
+        """A result from the port side; False if it is dropped."""
+        if not self.port_running or self.handshake_pending or len(self.entries) == self.DEPTH:
+            self.lost = True
+            return False
+        self.entries.append((result, self.lost))
+        self.lost = False
+        return True
+
+    def read(self):
+        """The oldest result and its lost flag, or None."""
+        if self.handshake_pending or not self.entries:
+            return None
+        return self.entries.pop(0)
+
+    def core_reset(self):
+        self.entries.clear()
+        self.handshake_pending = True
+        if self.port_running:
+            self.port_restarted()
+
+    def port_reset(self):
+        self.entries.clear()
+        self.lost = False
+
+    def port_clock(self, running):
+        self.port_running = running
+        if running and self.handshake_pending:
+            self.port_restarted()
+
+    def port_restarted(self):
+        """The port side clears its pointer and acknowledges."""
+        self.entries.clear()
+        self.handshake_pending = False

@@ -13,6 +13,7 @@ module tsu_cdc_fifo #(
   input  logic             wr_valid,
   input  logic [WIDTH-1:0] wr_data,
   output logic             wr_accept,
+  output logic             wr_core_run,
   input  logic             rd_free_clk,
   input  logic             rd_clk,
   input  logic             rd_rst_n,
@@ -32,6 +33,8 @@ module tsu_cdc_fifo #(
   logic [DEPTH-1:0][WIDTH-1:0] storage;
 
   logic                wr_peer_run;
+  logic                wr_rd_done;
+  logic                wr_ack_q;
   logic                wr_blocked;
   logic                wr_full;
   logic                wr_take;
@@ -41,6 +44,8 @@ module tsu_cdc_fifo #(
   logic [PTR_BITS-1:0] wr_rd_gray;
 
   logic                rd_peer_run;
+  logic                rd_wr_ack;
+  logic                rd_done_q;
   logic                rd_blocked;
   logic                rd_empty;
   logic                rd_load;
@@ -77,8 +82,31 @@ module tsu_cdc_fifo #(
     .q     (wr_rd_gray)
   );
 
+  // Core reset handshake. A core reset clears the read side's done flag, which
+  // stays low until this side has cleared its pointer and acknowledged, so a
+  // core reset that this side's stopped clock never sampled still discards the
+  // entries written before it.
+  tsu_sync #(
+    .WIDTH  (1),
+    .STAGES (2)
+  ) u_wr_done_sync (
+    .clk   (wr_clk),
+    .rst_n (wr_rst_n),
+    .d     (rd_done_q),
+    .q     (wr_rd_done)
+  );
+
+  always_ff @(posedge wr_clk or negedge wr_rst_n) begin
+    if (!wr_rst_n) begin
+      wr_ack_q <= 1'b0;
+    end else begin
+      wr_ack_q <= !wr_rd_done && (wr_gray == '0);
+    end
+  end
+
   // Accept
-  assign wr_blocked  = !wr_peer_run;
+  assign wr_blocked  = !wr_peer_run || !wr_rd_done || wr_ack_q;
+  assign wr_core_run = !wr_blocked;
   assign wr_full     = (wr_gray == (wr_rd_gray ^ FULL_MASK));
   assign wr_accept   = !wr_full && !wr_blocked;
   assign wr_take     = wr_valid && wr_accept;
@@ -130,8 +158,28 @@ module tsu_cdc_fifo #(
     .q     (rd_wr_gray)
   );
 
+  // The acknowledge has one stage more than the pointer synchronizer, so the
+  // cleared write pointer is always seen before the acknowledge.
+  tsu_sync #(
+    .WIDTH  (1),
+    .STAGES (4)
+  ) u_rd_ack_sync (
+    .clk   (rd_free_clk),
+    .rst_n (rd_rst_n),
+    .d     (wr_ack_q),
+    .q     (rd_wr_ack)
+  );
+
+  always_ff @(posedge rd_free_clk or negedge rd_rst_n) begin
+    if (!rd_rst_n) begin
+      rd_done_q <= 1'b0;
+    end else if (rd_wr_ack) begin
+      rd_done_q <= 1'b1;
+    end
+  end
+
   // Load
-  assign rd_blocked  = !rd_peer_run;
+  assign rd_blocked  = !rd_peer_run || !rd_done_q;
   assign rd_empty    = (rd_wr_gray == rd_gray);
   assign rd_load     = !rd_blocked && !rd_empty && (!rd_valid || rd_ready);
   assign rd_ptr_next = rd_ptr + 1'b1;
@@ -162,7 +210,9 @@ module tsu_cdc_fifo #(
     end
   end
 
-  // Gate wake-up
-  assign rd_wake = !rd_empty || rd_valid;
+  // Gate wake-up. A read side that waits for the core reset handshake does not
+  // wake the gate, so a stopped port clock leaves it closed. A port reset does,
+  // because the read pointer clears on the gated clock.
+  assign rd_wake = (!rd_empty && rd_done_q) || rd_valid;
 
 endmodule

@@ -112,30 +112,11 @@ module tsu_port #(
     .q     (tx_enable)
   );
 
-  // Core reset seen in each port clock, sampled without an asynchronous clear
-  tsu_sync #(
-    .WIDTH  (1),
-    .STAGES (2)
-  ) u_rx_core_sync (
-    .clk   (rx_clk),
-    .rst_n (1'b1),
-    .d     (core_rst_n),
-    .q     (rx_core_run)
-  );
-
-  tsu_sync #(
-    .WIDTH  (1),
-    .STAGES (2)
-  ) u_tx_core_sync (
-    .clk   (tx_clk),
-    .rst_n (1'b1),
-    .d     (core_rst_n),
-    .q     (tx_core_run)
-  );
-
-  // A disabled direction drops its frame state and detects no frames.
-  assign rx_run = rx_rst_sync_n && rx_enable;
-  assign tx_run = tx_rst_sync_n && tx_enable;
+  // A disabled direction drops its frame state and detects no frames. So does
+  // a direction whose crossing FIFO has not yet taken back a core reset, which
+  // its clock may have been stopped through.
+  assign rx_run = rx_rst_sync_n && rx_enable && rx_core_run;
+  assign tx_run = tx_rst_sync_n && tx_enable && tx_core_run;
 
   // ==========================================================================
   // Receive path
@@ -261,6 +242,7 @@ module tsu_port #(
     .wr_valid      (rx_wr_valid),
     .wr_data       (rx_wr_data),
     .wr_accept     (rx_wr_accept),
+    .wr_core_run   (rx_core_run),
     .rd_free_clk   (core_clk),
     .rd_clk        (core_gclk),
     .rd_rst_n      (core_rst_sync_n),
@@ -395,6 +377,7 @@ module tsu_port #(
     .wr_valid      (tx_wr_valid),
     .wr_data       (tx_wr_data),
     .wr_accept     (tx_wr_accept),
+    .wr_core_run   (tx_core_run),
     .rd_free_clk   (core_clk),
     .rd_clk        (core_gclk),
     .rd_rst_n      (core_rst_sync_n),

@@ -80,6 +80,17 @@ stages = 3
 reason = "Gray FIFO pointers, each into a three-stage synchronizer of the other side"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_fifo.rd_done_q", "u_tx_fifo.rd_done_q"]
+reason = "core reset handshake: the read side's done flag, a level that changes once after each core reset, into a two-stage synchronizer of the write side"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_rx_fifo.wr_ack_q", "u_tx_fifo.wr_ack_q"]
+stages = 4
+reason = "core reset handshake: the write side's acknowledge, into a four-stage synchronizer, one stage more than the pointer's, so the cleared write pointer arrives first"
+
+[[crossing]]
 scheme = "reset"
 from   = ["rx_rst_n", "tx_rst_n", "core_rst_n"]
 modes  = ["func"]
