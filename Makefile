@@ -6,7 +6,6 @@ SHELL     := /bin/bash
 export TMPDIR := /tmp
 PROJECT   := $(abspath .)
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 4
 
 include flow/tsu_port/flow.mk
 include flow/tsu_tile/flow.mk
@@ -59,7 +58,7 @@ stamps:
 tsu_port-synth tsu_port-floorplan tsu_port-place tsu_port-ci-place tsu_port-cts \
 tsu_port-grt tsu_port-route tsu_port-finish: | tsu_port-stamp
 tsu_tile-synth tsu_tile-floorplan tsu_tile-place tsu_tile-cts tsu_tile-grt tsu_tile-route \
-tsu_tile-finish tsu_tile-eco: | tsu_tile-stamp
+tsu_tile-finish: | tsu_tile-stamp
 
 .PHONY: tsu_port-stamp tsu_tile-stamp
 tsu_port-stamp:
@@ -83,11 +82,19 @@ CHECK_JOBS ?= 4
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
+# Each stage's start and end go to build/signoff/stages.log.
+SIGNOFF_STAGES = tsu_port-synth tsu_port-floorplan tsu_port-place tsu_port-cts tsu_port-grt \
+                 tsu_port-route tsu_port-finish tsu_tile-views tsu_tile-synth tsu_tile-floorplan \
+                 tsu_tile-place tsu_tile-cts tsu_tile-grt tsu_tile-route tsu_tile-finish
+
 signoff:
-	$(MAKE) tsu_port-finish NUM_CORES=8
-	$(MAKE) tsu_tile-views PORT_STAGE=6_final NUM_CORES=4
-	$(MAKE) tsu_tile-finish NUM_CORES=8
 	mkdir -p build/signoff
+	for stage in $(SIGNOFF_STAGES); do \
+	  echo "$$(date -u '+%F %T') start $$stage" >> build/signoff/stages.log; \
+	  $(MAKE) $$stage PORT_STAGE=6_final || exit 1; \
+	  echo "$$(date -u '+%F %T') end $$stage" >> build/signoff/stages.log; \
+	done
+	echo "$$(date -u '+%F %T') start sign-off" >> build/signoff/stages.log
 	status=0; \
 	scripts/reset_xcheck.sh > build/signoff/reset_xcheck.log 2>&1 & xcheck=$$!; \
 	$(MAKE) -k -j $(CHECK_JOBS) check-floorplan-port check-floorplan-tile check-slvt check-scan-shift \
@@ -98,7 +105,8 @@ signoff:
 	  > build/signoff/tsu_tile.log 2>&1 || status=1; \
 	wait $$xcheck || status=1; \
 	wait $$checks || status=1; \
-	for log in tsu_port tsu_tile reset_xcheck checks; do \
+	echo "$$(date -u '+%F %T') end sign-off" >> build/signoff/stages.log; \
+	for log in tsu_port tsu_tile reset_xcheck checks stages; do \
 	  echo "==== build/signoff/$$log.log"; cat build/signoff/$$log.log; \
 	done; \
 	exit $$status

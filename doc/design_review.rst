@@ -236,4 +236,46 @@ the test or run that covers it.
        registers as reset, and the transfer ends normally (interface
        specification, section 10.1).
      - ``+test=reset_bus``
+   * - P1
+     - medium
+     - The core clock balance of the routed tile rested on ECO steps that
+       named generated instances (balancing chain and tree buffers). Any
+       upstream change renames them, so the steps would fail or, worse,
+       leave the tree unbalanced.
+     - The flow balances the taps on global routes (as after the tree), and
+       on the routed database it gives the buffers of the latest and the
+       earliest core clock sinks other threshold-voltage flavours, from the
+       extracted arrivals. No committed file names a generated instance.
+     - ``make signoff``, trunk report (core_clk skew)
+   * - P2
+     - medium
+     - The recorded whole-tile reroute ran at 14 threads and ``make signoff``
+       at 8. Detailed routing depends on the thread count, so the command
+       would not have repeated the recorded database.
+     - The thread count of every stage is pinned in the flow makefiles, and
+       no target or command line sets it.
+     - ``make signoff`` run record
+   * - P3
+     - medium
+     - The configuration stops' clock leaves the trunk at the west tap, so a
+       configuration flop shares only about 90 ps of path with a port
+       region's sinks. With about 550 ps of insertion, the 5% derate on the
+       unshared path takes about half of the 100 ps skew target, and the
+       worst pair (SRAM 1 clock against a configuration flop at the port 1
+       stop) read 97.9 ps.
+     - Open for the structure, which would need a configuration gate at
+       each tap. The cell swaps on the routed database narrow the spread of
+       the arrivals instead.
+     - Trunk report (worst pair and its shared-path credit)
+   * - P4
+     - medium
+     - The drivers of the long nets from the south strip to the partition
+       inputs read 295 to 314 ps at the slow corner against the 320 ps
+       limit. Their extracted slew is up to 34% above the estimate of their
+       global routes, so repair before routing did not see them.
+     - Slew is repaired 30% clear of the limit at every stage, and nets near
+       it are split or buffered on the global routes before the one
+       detailed route. A faster flavour on the routed database is the last
+       step only.
+     - Sign-off electrical check (slew per corner)
 

@@ -472,26 +472,26 @@ checked in a separate run at a host rate that the bus supports.
 ``FIGURE tag_latency_ns`` is the largest rx tag latency measured as in section
 3.3.
 
-The flow repairs timing with the ``func`` constraints up to detailed routing.
-The routed tile then takes an engineering change in three runs on extracted
-parasitics, followed by one detailed route of the whole tile from its global
-routes, since the detailed router does not route a few nets among existing
-wires without disturbing them. The first run, in ``func``, moves the clock
-sinks whose slew exceeds 50 ps at the slow corner to a copy of their leaf
-buffer placed at their centre; takes the named steps of
-``flow/tsu_tile/eco_steps.txt``, which balance the core clock tree (three
-partition feeds one delay buffer shorter, four early groups of the top one
-longer) and speed up the tag ready input of partition 3 that the balance
-moves; buffers the partition output nets whose slew the resizer leaves
-alone; repairs slew; gives the slower half of the loads of each net from a
-cell with a load over 85% of the slew limit to a buffer at their centre,
-because the whole-tile reroute changes each wire; and repairs setup and
-hold. The second and third runs repair
-hold in ``shift``, with the fast corner alone and then the slow corner
-alone, because with two corners in one session the gate clocks' latency
-mixes them. After the detailed route, the cell swaps of
-``flow/tsu_tile/eco_swaps.txt`` take cells of the same size and pin shapes
-(another threshold voltage), so that no wire changes. All runs read the kit's sequential views without the condition
-on the clock gate's CLK to GCLK arc, because OpenSTA passes no clock edge
+The flow repairs timing with the ``func`` constraints up to global routing.
+Between global and detailed routing, four runs on the estimates of the
+global routes follow, each in a session of its own. The first moves the
+clock sinks whose slew exceeds 50 ps at the slow corner to a copy of their
+leaf buffer placed at their centre, buffers the partition output nets with
+a load over 70% of the slew limit (the resizer leaves nets from a hardened
+block alone) and gives the slower half of the loads of each net from a cell
+with a load over 70% of the limit to a buffer at their centre. The second
+repairs slew, setup and hold in ``func``. The third and fourth repair hold
+in ``shift``, with the fast corner alone and then the slow corner alone,
+because with two corners in one session the gate clocks' latency mixes
+them. Slew is repaired 30% clear of the limit at every stage, because the
+extracted slew of the strip's long nets is up to 34% above the estimate of
+their global routes. The tile is then routed once. On the routed database,
+with extracted parasitics, the buffers of the latest and the earliest core
+clock sinks take other threshold-voltage flavours while that narrows the
+spread of the arrivals, and drivers with a pin over 300 ps of slew a faster
+flavour. A flavour has the size and pin shapes of its cell, so no wire
+changes. No committed file names a generated instance. The four runs read the
+kit's sequential views without the condition on the clock gate's CLK to
+GCLK arc, because OpenSTA passes no clock edge
 through a gate whose test enable is held at 1; the project's flat timing
 check reads them the same way.

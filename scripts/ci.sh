@@ -28,7 +28,7 @@ function_lane() {
 }
 
 port_lane() {
-    step port_place make tsu_port-ci-place NUM_CORES=6 &&
+    step port_place make tsu_port-ci-place &&
     step port_early signoff run signoff/tsu_port.toml --early build/tsu_port/results/3_3_place_gp.odb -j 4 --out "$out/port_early" &&
     step port_floorplan make check-floorplan-port
 }
@@ -40,8 +40,8 @@ tile_lane() {
         sleep 10
     done
     [ "$(cat "$out/port_place.rc")" = 0 ] &&
-    step tile_views make tsu_tile-views PORT_STAGE=3_3_place_gp NUM_CORES=4 &&
-    step tile_synth make tsu_tile-synth NUM_CORES=4 &&
+    step tile_views make tsu_tile-views PORT_STAGE=3_3_place_gp &&
+    step tile_synth make tsu_tile-synth &&
     step tile_early signoff run signoff/tsu_tile.toml --early build/tsu_tile/synth.v -j 4 --out "$out/tile_early"
 }
 

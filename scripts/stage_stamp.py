@@ -20,8 +20,8 @@ PORT = "flow/tsu_port/"
 TILE = "flow/tsu_tile/"
 TILE_REPORTS = {"bumps.tcl", "picture.tcl", "report_timing.tcl", "port_views.tcl", "handoff_views.tcl", "flow.mk"}
 TILE_FINAL = ["final_report.tcl", "final_timing.tcl"]
-TILE_ECO = ["eco.mk", "eco_steps.txt"]
-TILE_SWAP = ["eco_swaps.txt"]
+TILE_ECO = ["eco.mk"]
+TILE_TRIM = ["trim.tcl"]
 TILE_EARLY = ["plan.tcl", "macros.tcl", "pins.tcl", "pdn.tcl", "tapcell.tcl", "clock_sites.tcl",
               "post_floorplan.tcl", "post_global_place.tcl"]
 
@@ -40,16 +40,18 @@ GROUPS = {
                       ["flow/common/scan.tcl", "build/tsu_tile/views/*.lef", "build/tsu_tile/views/*.lib"], 2),
         ("place", [TILE + "post_global_place.tcl", "flow/common/place_gate*.tcl"], 3),
         ("cts", [TILE + "*"], 4),
-        ("eco", ["flow/common/eco.tcl", "flow/common/open_gates.tcl"] + [TILE + name for name in TILE_ECO], 5.4),
-        ("swap", ["flow/common/eco_swap.tcl"] + [TILE + name for name in TILE_SWAP], 5.5),
+        ("eco", ["flow/common/eco.tcl", "flow/common/open_gates.tcl"] + [TILE + name for name in TILE_ECO], 5.1),
+        ("trim", [TILE + name for name in TILE_TRIM], 5.5),
         ("finish", [TILE + name for name in TILE_FINAL], 6),
     ],
 }
 
 # The tile's clock tree group takes every other flow file of the tile, up to
-# routing; the ECO on the routed database (stage 5.4: 5_4_*), its cell swaps
-# (stage 5.5: 5_5_*) and the final stage's hooks form groups of their own.
-EXCLUDED = {"tsu_tile": {TILE + name for name in TILE_EARLY + TILE_ECO + TILE_SWAP + TILE_FINAL} |
+# routing; the repair runs on the global routes (eco.mk, from stage 5.1, so
+# that global routing runs again with them), the cell swaps on the routed
+# database (stage 5.5: 5_5_*) and the final stage's hooks form groups of
+# their own.
+EXCLUDED = {"tsu_tile": {TILE + name for name in TILE_EARLY + TILE_ECO + TILE_TRIM + TILE_FINAL} |
                         {TILE + name for name in TILE_REPORTS}}
 
 
@@ -61,6 +63,21 @@ def digest(patterns, previous, excluded=frozenset()):
                 sha.update(str(path.relative_to(PROJECT)).encode())
                 sha.update(path.read_bytes())
     return sha.hexdigest()
+
+
+# Final stage targets in the order that the flow's makefile makes them: the
+# report log comes after the fill database and before the final files, and
+# the merged GDS after those. The log is a target too, so it is kept with the
+# results, or the final report and the GDS merge would run again every time.
+FINAL_ORDER = [("6_1_fill", 0), ("6_report", 1), ("6_1_merged", 3), ("6_final.gds", 4), ("6_", 2)]
+
+
+def order_of(path):
+    stage = stage_of(path)
+    if int(stage) == 6:
+        rank = next(rank for prefix, rank in FINAL_ORDER if path.name.startswith(prefix))
+        return (6, rank, path.name)
+    return (int(stage), 0, path.name)
 
 
 def stage_of(path):
@@ -78,8 +95,11 @@ def main():
     results = build / "results"
     stamps = build / "stamps"
     stamps.mkdir(parents=True, exist_ok=True)
-    outputs = sorted((path for path in results.glob("*") if path.is_file() and stage_of(path)),
-                     key=lambda path: (int(stage_of(path)), path.name)) if results.is_dir() else []
+    outputs = [path for path in results.glob("*") if path.is_file() and stage_of(path)] if results.is_dir() else []
+    report_log = build / "logs" / "6_report.log"
+    if report_log.is_file():
+        outputs.append(report_log)
+    outputs.sort(key=order_of)
 
     previous = ""
     stale_from = None

@@ -44,3 +44,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.15]
+
+# Outline at RTL freeze: 58% starting utilization on the scan netlist, 1.2:1
+
+[[goal]]
+figure = "die_area_um2"
+max = 10595.0

@@ -125,3 +125,9 @@ min = 100.0
 [[goal]]
 figure = "bench_tag_latency_ns"
 max = 13.665
+
+# Outline at RTL freeze: partitions in a row 11.664 um apart, SRAM strip below
+
+[[goal]]
+figure = "die_area_um2"
+max = 97500.0

@@ -9,8 +9,6 @@
 #   ECO_SDC            the mode's committed SDC
 #   ECO_CLOCK_SLEW     ps; clock sinks over it move to a copy of their driver
 #                      placed at their centre (unset: no clock change)
-#   ECO_STEPS          file of steps by instance name: clock balance and
-#                      cell swaps (see below)
 #   ECO_REPAIR_DESIGN  1: slew and capacitance repair before timing repair
 #   ECO_BLOCK_SLEW     ps; a net from a hardened block's output with a load
 #                      over it gets a buffer beside the block's pin
@@ -19,9 +17,16 @@
 #                      most slew to a buffer at their centre
 #   ECO_HOLD_ONLY      1: hold repair alone (a mode whose setup is not
 #                      repaired here, such as shift)
+#   ECO_REPAIR         0: on global routes, the edits above alone, with no
+#                      repair (default 1)
 #   ECO_ROUTE          1 (default): detailed route, fill and supplies;
 #                      0: the database is written with global routes only,
 #                      and a later run of this script routes it
+#   ECO_PARASITICS     extracted (default): a routed database, read with
+#                      extracted parasitics; global_routing: a database
+#                      before detailed routing, read with the estimates of
+#                      its global routes and written with global routes
+#                      only, whatever ECO_ROUTE says
 #
 # A run with ECO_ROUTE = 0 leaves the touched nets without wires. The routing
 # run takes every signal and clock net without wires, so a chain of runs, one
@@ -82,21 +87,27 @@ proc routable {net} {
   if {[$net getSigType] ni {SIGNAL CLOCK}} { return 0 }
   return [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2}]
 }
-set unwired {}
-foreach net [$block getNets] {
-  if {[routable $net] && [$net getWire] eq "NULL"} { dict set unwired [$net getName] $net }
-}
-utl::info FLW 941 "ECO: [dict size $unwired] nets without wires on input (no extracted parasitics)"
-
 # ------------------------------------------------------------------------------
-# Extracted parasitics, each corner
+# Parasitics, each corner
 # ------------------------------------------------------------------------------
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(OBJECTS_DIR)/[file rootname $eco_output].spef
-write_spef $spef
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $spef
+set eco_parasitics [eco_env ECO_PARASITICS extracted]
+if {$eco_parasitics eq "global_routing"} {
+  estimate_parasitics -global_routing
+} elseif {$eco_parasitics eq "extracted"} {
+  set unwired {}
+  foreach net [$block getNets] {
+    if {[routable $net] && [$net getWire] eq "NULL"} { dict set unwired [$net getName] $net }
+  }
+  utl::info FLW 941 "ECO: [dict size $unwired] nets without wires on input (no extracted parasitics)"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(OBJECTS_DIR)/[file rootname $eco_output].spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+} else {
+  utl::error FLW 948 "ECO: ECO_PARASITICS is '$eco_parasitics', not extracted or global_routing"
 }
 report_worst_slack -max
 report_worst_slack -min
@@ -193,123 +204,10 @@ if {$eco_clock_slew ne ""} {
 }
 
 # ------------------------------------------------------------------------------
-# Steps by name: clock balance and cell swaps
-# ------------------------------------------------------------------------------
-# ECO_STEPS names a file of steps, one a line ('#' starts a comment):
-#   remove INST       a buffer of a clock balancing chain (balance_*) leaves
-#                     it: its loads move to its input net, and the buffer and
-#                     its output net go
-#   add INST          a BUFx2_ASAP7_75t_L goes in front of the input of INST,
-#                     a clock buffer, beside it
-#   swap INST MASTER  INST takes MASTER, a cell of the same footprint
-#   keep INST         the nets on INST's pins are marked dont_touch, so that
-#                     the repair below adds no buffer on them
-# A new clock net takes the non-default rule of the net it comes from. Like
-# the split nets above, the changed nets have no parasitics in this run.
-proc eco_buffer_pins {inst} {
-  set input ""
-  set output ""
-  foreach iterm [$inst getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] ne "SIGNAL"} continue
-    switch [$mterm getIoType] {
-      INPUT  { if {$input ne ""} { return {} }; set input $iterm }
-      OUTPUT { if {$output ne ""} { return {} }; set output $iterm }
-    }
-  }
-  if {$input eq "" || $output eq ""} { return {} }
-  return [list $input $output]
-}
-
-proc eco_steps {path} {
-  set block [ord::get_db_block]
-  set file [open $path]
-  set lines [split [read $file] "\n"]
-  close $file
-  set counts [dict create remove 0 add 0 swap 0 keep 0]
-  foreach line $lines {
-    set line [string trim [regsub {#.*$} $line ""]]
-    if {$line eq ""} continue
-    set action [lindex $line 0]
-    set name [lindex $line 1]
-    if {$action ni {remove add swap keep} || [llength $line] != ($action eq "swap" ? 3 : 2)} {
-      utl::error FLW 954 "ECO: step '$line' is not 'remove INST', 'add INST', 'swap INST MASTER' or 'keep INST'"
-    }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { utl::error FLW 955 "ECO: step '$line': no instance $name" }
-    if {$action eq "swap"} {
-      set master [[ord::get_db] findMaster [lindex $line 2]]
-      if {$master eq "NULL"} { utl::error FLW 959 "ECO: step '$line': no cell [lindex $line 2]" }
-      if {[$master getWidth] != [[$inst getMaster] getWidth]} {
-        utl::error FLW 965 "ECO: step '$line': [lindex $line 2] is not as wide as [[$inst getMaster] getName]"
-      }
-      $inst swapMaster $master
-      dict incr counts swap
-      utl::info FLW 960 "ECO: step: $line"
-      continue
-    }
-    if {$action eq "keep"} {
-      foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
-          [$iterm getNet] setDoNotTouch 1
-        }
-      }
-      dict incr counts keep
-      utl::info FLW 960 "ECO: step: $line"
-      continue
-    }
-    set pins [eco_buffer_pins $inst]
-    if {![llength $pins]} { utl::error FLW 956 "ECO: step '$line': $name is not a buffer" }
-    lassign $pins input output
-    set in_net [$input getNet]
-    set out_net [$output getNet]
-    if {$in_net eq "NULL" || $out_net eq "NULL" || [$in_net getSigType] ne "CLOCK"} {
-      utl::error FLW 957 "ECO: step '$line': $name is not on a clock net"
-    }
-    if {$action eq "remove"} {
-      if {![string match balance_* $name]} {
-        utl::error FLW 958 "ECO: step '$line': only balancing buffers (balance_*) are removed"
-      }
-      foreach iterm [$out_net getITerms] {
-        if {$iterm eq $output} continue
-        $iterm disconnect
-        $iterm connect $in_net
-      }
-      $input disconnect
-      $output disconnect
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $out_net
-    } else {
-      set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-      set buffer_name "eco_balance_[dict get $counts add]"
-      set buffer [odb::dbInst_create $block $master $buffer_name]
-      lassign [$inst getLocation] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block "${buffer_name}_out"]
-      $net setSigType CLOCK
-      if {[$in_net getNonDefaultRule] ne "NULL"} { $net setNonDefaultRule [$in_net getNonDefaultRule] }
-      [$buffer findITerm A] connect $in_net
-      [$buffer findITerm Y] connect $net
-      $input disconnect
-      $input connect $net
-    }
-    dict incr counts $action
-    utl::info FLW 960 "ECO: step: $line"
-  }
-  utl::info FLW 961 "ECO: steps: [dict get $counts remove] clock buffers removed, [dict get $counts add] added, [dict get $counts swap] cells swapped, nets of [dict get $counts keep] cells kept"
-}
-
-set eco_steps [eco_env ECO_STEPS ""]
-if {$eco_steps ne ""} {
-  eco_steps $eco_steps
-}
-
-# ------------------------------------------------------------------------------
 # Repair
 # ------------------------------------------------------------------------------
 set_dont_use $::env(DONT_USE_CELLS)
-if {[eco_env ECO_REPAIR_DESIGN 0]} {
+if {[eco_env ECO_REPAIR_DESIGN 0] && $eco_parasitics eq "extracted"} {
   repair_design_helper
 }
 
@@ -441,6 +339,43 @@ if {$eco_net_slew ne ""} {
   eco_split_slow_nets $eco_net_slew
 }
 
+# Only new and resized cells move in legalization.
+proc legalize_new {before_insts} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_insts $name] && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+}
+
+# On global routes the repair runs outside the incremental route, as in the
+# flow's global route stage: the edits above get their routes first, and the
+# resizer routes its own changes.
+# The resizer stops with EST-0104 (inconsistent parasitics state) in a session
+# whose netlist was edited above, so on global routes the edits and the
+# repair go into runs of their own (ECO_REPAIR 0 for the edits).
+if {$eco_parasitics eq "global_routing"} {
+  legalize_new $before_insts
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_[file rootname $eco_output]_edits.rpt
+  estimate_parasitics -global_routing
+  if {![eco_env ECO_REPAIR 1]} {
+    report_worst_slack -max
+    report_worst_slack -min
+    orfs_write_db $::env(RESULTS_DIR)/$eco_output
+    exit
+  }
+  if {[eco_env ECO_REPAIR_DESIGN 0]} {
+    repair_design_helper
+  }
+}
+
 # A hold miss beyond ECO_HOLD_LIMIT (ps) means the timing is read wrong, not
 # that an ECO should repair it: the run stops before adding buffers.
 set hold_limit [eco_env ECO_HOLD_LIMIT ""]
@@ -457,19 +392,19 @@ if {$eco_hold_only} {
   repair_timing_helper
 }
 
-# Only new and resized cells move in legalization.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before_insts $name] && [lindex [dict get $before_insts $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
+if {$eco_parasitics eq "global_routing"} {
+  global_route -start_incremental
+  legalize_new $before_insts
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_[file rootname $eco_output].rpt
+  estimate_parasitics -global_routing
+  report_worst_slack -max
+  report_worst_slack -min
+  report_check_types -max_slew -max_capacitance -violators
+  orfs_write_db $::env(RESULTS_DIR)/$eco_output
+  exit
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
+
+legalize_new $before_insts
 
 # ------------------------------------------------------------------------------
 # Wires of the touched nets

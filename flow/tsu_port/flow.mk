@@ -6,7 +6,9 @@ PORT_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT   := $(abspath $(PORT_FLOW)/../..)
 FLOW_HOME ?= /opt/orfs/flow
 BUILD     ?= $(PROJECT)/build/tsu_port
-NUM_CORES ?= 4
+
+# Threads of every stage, pinned, since detailed routing depends on the count
+PORT_THREADS := 12
 
 # The platform overwrites DONT_USE_CELLS, so it is given here. DFFHQx4 has no scan twin.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
@@ -18,10 +20,10 @@ ORFS = $(MAKE) --no-print-directory -C $(PROJECT) -f $(FLOW_HOME)/Makefile \
        LOG_DIR=$(BUILD)/logs \
        REPORTS_DIR=$(BUILD)/reports \
        OBJECTS_DIR=$(BUILD)/objects \
-       NUM_CORES=$(NUM_CORES) \
+       NUM_CORES=$(PORT_THREADS) \
        DONT_USE_CELLS='$(DONT_USE)'
 
-OPENROAD   = openroad -no_init -no_splash -threads $(NUM_CORES) -exit
+OPENROAD   = openroad -no_init -no_splash -threads $(PORT_THREADS) -exit
 PYTHON_EXE ?= /opt/eda/bin/python
 
 .PHONY: tsu_port-synth tsu_port-outline tsu_port-floorplan tsu_port-place \

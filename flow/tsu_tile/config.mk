@@ -137,9 +137,14 @@ export POST_CTS_TCL           = $(TILE_FLOW)/post_cts.tcl
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
+# Driver outputs on the long nets from the south strip to the partitions read
+# up to 34% more slew once routed and extracted than on the estimates of
+# their global routes (the worst 1% of the 608 outputs over 150 ps; 357 ps
+# against 292 ps at most, slow corner, limit 320 ps), so slew is repaired
+# 30% clear.
 export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 0
-export SLEW_MARGIN        = 10
+export SLEW_MARGIN        = 30
 export CAP_MARGIN         = 10
 
 # ------------------------------------------------------------------------------

@@ -1,51 +1,49 @@
 # ==============================================================================
 # eco.mk
-# tsu_tile ECO settings on the routed database (flow/common/eco.tcl)
+# tsu_tile repair runs on the global routes (flow/common/eco.tcl)
 # ==============================================================================
 
-# All runs read the sequential views with unconditional clock gate arcs, as
-# sign-off times them (flow/common/open_gates.tcl), and stop before repair
-# where a hold miss is beyond 150 ps, which no ECO should repair.
-TILE_ECO_COMMON = ECO_OPEN_GATES=1 ECO_HOLD_LIMIT=150
+# Four runs between global and detailed routing, each in a session of its
+# own, so that the one detailed route of the route stage takes all of them.
+# Each reads the estimates of the global routes and the sequential views with
+# unconditional clock gate arcs, as sign-off times them
+# (flow/common/open_gates.tcl), and stops before repair where a hold miss is
+# beyond 150 ps, which no repair here should take on.
+TILE_GRT_COMMON = ECO_OPEN_GATES=1 ECO_HOLD_LIMIT=150 ECO_PARASITICS=global_routing ECO_ROUTE=0
 
-# First run, functional constraints: clock sinks over 50 ps of slew at the
-# slow corner move to a copy of their leaf buffer (the limit is 60 ps at the
-# typical corner), the steps of eco_steps.txt (core clock
-# balance, and the inputs that it moves), then slew, capacitance,
-# setup and hold repair. The database keeps global routes for the touched
-# nets.
-# - ECO_BLOCK_SLEW: a partition output net with a load over 288 ps (the
-#   320 ps limit less the 10% slew margin) gets a buffer at the pin.
-# - ECO_NET_SLEW: a net from a cell whose worst load reads over 272 ps
-#   (85% of the 320 ps limit) gives its slower half of loads to a new buffer,
-#   since the whole-design reroute of the third run changes each wire: one
-#   net rose from 309.8 to 332.5 ps at the fast corner in that reroute.
-# - SETUP_SLACK_MARGIN 10 ps: the run reads the input and output budgets
-#   against the register at the mean clock arrival of the tree before the
-#   steps, which move the mean by about 5 ps, and it sees the changed clock
-#   nets without parasitics.
-TILE_ECO_FUNC = $(TILE_ECO_COMMON) ECO_INPUT=5_3_fillcell.odb ECO_OUTPUT=5_4_eco_func.odb \
+# First run, functional constraints at both corners: clock sinks over 50 ps
+# of slew at the slow corner move to a copy of their leaf buffer (the limit
+# is 60 ps at the typical corner), then slew, capacitance, setup and hold
+# repair.
+# - ECO_BLOCK_SLEW: a partition output net with a load over 224 ps gets a
+#   buffer at the pin, since repair_design leaves nets from a hardened block
+#   alone.
+# - ECO_NET_SLEW: a net from a cell whose worst load reads over 224 ps gives
+#   its slower half of loads to a new buffer.
+# Both are 70% of the 320 ps limit, as SLEW_MARGIN is for repair_design
+# (config.mk).
+# The edits and the repair run in sessions of their own (eco.tcl, EST-0104).
+TILE_GRT_EDITS = $(TILE_GRT_COMMON) ECO_INPUT=5_1_1_grt_base.odb ECO_OUTPUT=5_1_2_eco_edits.odb \
+                 ECO_SDC=$(PROJECT)/constraints/tsu_tile.func.sdc \
+                 ECO_CLOCK_SLEW=50 ECO_BLOCK_SLEW=224 ECO_NET_SLEW=224 ECO_REPAIR=0
+
+TILE_GRT_FUNC = $(TILE_GRT_COMMON) ECO_INPUT=5_1_2_eco_edits.odb ECO_OUTPUT=5_1_3_eco_func.odb \
                 ECO_SDC=$(PROJECT)/constraints/tsu_tile.func.sdc \
-                ECO_CLOCK_SLEW=50 ECO_STEPS=$(TILE_FLOW)/eco_steps.txt \
-                ECO_REPAIR_DESIGN=1 ECO_BLOCK_SLEW=288 ECO_NET_SLEW=272 SETUP_SLACK_MARGIN=10 ECO_ROUTE=0
+                ECO_REPAIR_DESIGN=1 SETUP_SLACK_MARGIN=10
 
-# Second run, shift constraints at the fast corner alone: hold repair, no
-# route. The balance steps move clock groups by about 9 ps at FF, so shift
-# hold between them is repaired at FF as well as at SS.
-TILE_ECO_SHIFT_FAST = $(TILE_ECO_COMMON) CORNERS=fast ECO_INPUT=5_4_eco_func.odb ECO_OUTPUT=5_4_eco_shift_fast.odb \
-                      ECO_SDC=$(PROJECT)/constraints/tsu_tile.shift.sdc \
-                      ECO_HOLD_ONLY=1 ECO_ROUTE=0
+# Second and third runs, shift constraints, hold repair alone, since the flow
+# repairs with the functional constraints only. One corner a session: with two
+# corners in one session the gate clocks' latency mixed them (a fast launch
+# against a slow capture read -166.8 ps of hold where the slow corner alone
+# has -54.6 ps).
+TILE_GRT_SHIFT_FAST = $(TILE_GRT_COMMON) CORNERS=fast ECO_INPUT=5_1_3_eco_func.odb ECO_OUTPUT=5_1_4_eco_shift_fast.odb \
+                      ECO_SDC=$(PROJECT)/constraints/tsu_tile.shift.sdc ECO_HOLD_ONLY=1
 
-# Third run, shift constraints: hold repair alone, since the flow repairs
-# with the functional constraints only; then one detailed route for all three
-# runs, of the whole design from its global routes (see eco.tcl).
-# It loads the slow corner alone: with two corners in one session, the gate
-# clocks' latency mixed them (a fast launch against a slow capture read
-# -166.8 ps of hold where the slow corner alone has -54.6 ps), and the slow
-# corner holds the worst shift hold misses.
-TILE_ECO_SHIFT = $(TILE_ECO_COMMON) CORNERS=slow ECO_INPUT=5_4_eco_shift_fast.odb ECO_OUTPUT=5_4_eco.odb \
-                 ECO_SDC=$(PROJECT)/constraints/tsu_tile.shift.sdc \
-                 ECO_HOLD_ONLY=1 ECO_ROUTE=1 ECO_REROUTE_ALL=1
+TILE_GRT_SHIFT = $(TILE_GRT_COMMON) CORNERS=slow ECO_INPUT=5_1_4_eco_shift_fast.odb ECO_OUTPUT=5_1_5_eco.odb \
+                 ECO_SDC=$(PROJECT)/constraints/tsu_tile.shift.sdc ECO_HOLD_ONLY=1
 
-# Detailed routing threads of the third run
-ECO_CORES ?= $(NUM_CORES)
+# Cell swaps on the routed database (trim.tcl): the core clock's latest and
+# earliest sinks' buffers take other threshold-voltage flavours, at most 40,
+# and drivers with a pin over 300 ps of slew at the slow corner a faster one.
+TILE_TRIM = TRIM_INPUT=5_3_fillcell.odb TRIM_OUTPUT=5_5_trim.odb \
+            TRIM_SDC=$(PROJECT)/constraints/tsu_tile.func.sdc TRIM_SWAPS=40 TRIM_SLEW=300

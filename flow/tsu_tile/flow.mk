@@ -7,7 +7,10 @@ TILE_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 PROJECT   := $(abspath $(TILE_FLOW)/../..)
 FLOW_HOME ?= /opt/orfs/flow
 TILE_BUILD ?= $(PROJECT)/build/tsu_tile
-NUM_CORES ?= 4
+
+# Threads of every stage, pinned, since detailed routing depends on the count
+TILE_THREADS := 12
+TILE_VIEW_THREADS := 4
 
 # Partition stage that the views are written from, and where they go
 PORT_BUILD ?= $(PROJECT)/build/tsu_port
@@ -24,12 +27,12 @@ TILE_ORFS = $(MAKE) --no-print-directory -C $(PROJECT) -f $(FLOW_HOME)/Makefile 
             LOG_DIR=$(TILE_BUILD)/logs \
             REPORTS_DIR=$(TILE_BUILD)/reports \
             OBJECTS_DIR=$(TILE_BUILD)/objects \
-            NUM_CORES=$(NUM_CORES) \
+            NUM_CORES=$(TILE_THREADS) \
             PORT_VIEWS=$(PORT_VIEWS) \
             DONT_USE_CELLS='$(TILE_DONT_USE)'
 
 .PHONY: tsu_tile-handoff tsu_tile-views tsu_tile-synth tsu_tile-floorplan tsu_tile-place \
-        tsu_tile-cts tsu_tile-grt tsu_tile-route tsu_tile-finish tsu_tile-eco \
+        tsu_tile-cts tsu_tile-grt tsu_tile-route tsu_tile-finish \
         tsu_tile-timing tsu_tile-bumps tsu_tile-picture tsu_tile-clean
 
 # ------------------------------------------------------------------------------
@@ -43,7 +46,7 @@ tsu_tile-views:
 	for corner in slow fast typical; do \
 	  $(MAKE) --no-print-directory -C $(PROJECT) -f $(FLOW_HOME)/Makefile \
 	    DESIGN_CONFIG=$(PROJECT)/flow/tsu_port/config.mk \
-	    WORK_HOME=$(PORT_BUILD) RESULTS_DIR=$(PORT_BUILD)/results \
+	    WORK_HOME=$(PORT_BUILD) RESULTS_DIR=$(PORT_BUILD)/results NUM_CORES=$(TILE_VIEW_THREADS) \
 	    LOG_DIR=$(PORT_VIEWS) REPORTS_DIR=$(PORT_VIEWS) OBJECTS_DIR=$(PORT_VIEWS)/objects \
 	    CORNERS=$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' \
 	    PORT_STAGE=$(PORT_STAGE) PORT_VIEWS=$(PORT_VIEWS) \
@@ -87,53 +90,44 @@ tsu_tile-cts: $(PORT_VIEWS)/tsu_port.lef
 	cp $(TILE_BUILD)/results/4_cts.odb $(TILE_BUILD)/cts.odb
 	cp $(TILE_BUILD)/results/4_cts.sdc $(TILE_BUILD)/cts.sdc
 
+# Global route, tap balancing on its routes and repair (post_global_route.tcl),
+# then the repair runs of eco.mk on the global routes. Their result becomes
+# 5_1_grt.odb, which the route stage reads.
+include $(TILE_FLOW)/eco.mk
+
 tsu_tile-grt: $(PORT_VIEWS)/tsu_port.lef
 	$(TILE_ORFS) grt
+	if [ ! -f $(TILE_BUILD)/results/5_1_5_eco.odb ]; then \
+	  [ -f $(TILE_BUILD)/results/5_1_1_grt_base.odb ] || \
+	    cp $(TILE_BUILD)/results/5_1_grt.odb $(TILE_BUILD)/results/5_1_1_grt_base.odb; \
+	  for run in 5_1_2_eco_edits:TILE_GRT_EDITS 5_1_3_eco_func:TILE_GRT_FUNC \
+	             5_1_4_eco_shift_fast:TILE_GRT_SHIFT_FAST 5_1_5_eco:TILE_GRT_SHIFT; do \
+	    stem=$${run%%:*}; \
+	    [ -f $(TILE_BUILD)/results/$$stem.odb ] && continue; \
+	    $(MAKE) --no-print-directory -f $(TILE_FLOW)/flow.mk tsu_tile-grt-run GRT_RUN=$${run#*:} GRT_STEM=$$stem || exit 1; \
+	  done; \
+	  cp $(TILE_BUILD)/results/5_1_5_eco.odb $(TILE_BUILD)/results/5_1_grt.odb; \
+	fi
 	cp $(TILE_BUILD)/results/5_1_grt.odb $(TILE_BUILD)/grt.odb
 	cp $(TILE_BUILD)/results/5_1_grt.sdc $(TILE_BUILD)/grt.sdc
 
-# Detailed route and filler cells
-tsu_tile-route: $(PORT_VIEWS)/tsu_port.lef
+tsu_tile-grt-run:
+	$(TILE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$(GRT_STEM) $($(GRT_RUN))
+
+# Detailed route and filler cells, then the cell swaps of trim.tcl, which
+# change no wire. Their result replaces 5_route.odb.
+tsu_tile-route: tsu_tile-grt
 	$(TILE_ORFS) route
+	if [ ! -f $(TILE_BUILD)/results/5_5_trim.odb ]; then \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/trim.tcl RUN_LOG_NAME_STEM=5_5_trim $(TILE_TRIM) || exit 1; \
+	fi
+	cmp -s $(TILE_BUILD)/results/5_5_trim.odb $(TILE_BUILD)/results/5_route.odb || \
+	  cp $(TILE_BUILD)/results/5_5_trim.odb $(TILE_BUILD)/results/5_route.odb
 	cp $(TILE_BUILD)/results/5_route.odb $(TILE_BUILD)/routed.odb
 	cp $(TILE_BUILD)/results/5_route.sdc $(TILE_BUILD)/routed.sdc
 
-# ECO on the routed database (eco.mk): the functional run, then the shift
-# runs, the last with the detailed route, then cell swaps that change no
-# wire. It reads 5_3_fillcell.odb, the routed database before any ECO, and
-# its result replaces 5_route.odb.
-include $(TILE_FLOW)/eco.mk
-
-# Cell swaps on the routed database after the ECO runs (eco_swaps.txt): each
-# keeps its cell's size and pin shapes (flow/common/eco_swap.tcl), so no
-# wire changes.
-TILE_ECO_SWAP = ECO_INPUT=5_4_eco.odb ECO_OUTPUT=5_5_eco_swap.odb ECO_SWAPS=$(TILE_FLOW)/eco_swaps.txt
-
-tsu_tile-eco: tsu_tile-route
-	if [ ! -f $(TILE_BUILD)/results/5_4_eco_func.odb ]; then \
-	  rm -f $(TILE_BUILD)/results/5_4_eco_shift_fast.odb $(TILE_BUILD)/results/5_4_eco.odb; \
-	  $(TILE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_func \
-	    $(TILE_ECO_FUNC) || exit 1; \
-	fi
-	if [ ! -f $(TILE_BUILD)/results/5_4_eco_shift_fast.odb ]; then \
-	  rm -f $(TILE_BUILD)/results/5_4_eco.odb; \
-	  $(TILE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_shift_fast \
-	    $(TILE_ECO_SHIFT_FAST) || exit 1; \
-	fi
-	if [ ! -f $(TILE_BUILD)/results/5_4_eco.odb ]; then \
-	  $(TILE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    $(TILE_ECO_SHIFT) NUM_CORES=$(ECO_CORES) || exit 1; \
-	fi
-	if [ ! -f $(TILE_BUILD)/results/5_5_eco_swap.odb ]; then \
-	  $(TILE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco_swap.tcl RUN_LOG_NAME_STEM=5_5_eco_swap \
-	    $(TILE_ECO_SWAP) || exit 1; \
-	fi
-	cmp -s $(TILE_BUILD)/results/5_5_eco_swap.odb $(TILE_BUILD)/results/5_route.odb || \
-	  cp $(TILE_BUILD)/results/5_5_eco_swap.odb $(TILE_BUILD)/results/5_route.odb
-	cp $(TILE_BUILD)/results/5_route.odb $(TILE_BUILD)/routed.odb
-
 # Final database, extraction, timing per corner, DEF, netlist and GDS
-tsu_tile-finish: $(PORT_VIEWS)/tsu_port.lef tsu_tile-eco
+tsu_tile-finish: $(PORT_VIEWS)/tsu_port.lef tsu_tile-route
 	$(TILE_ORFS) finish
 	cp $(TILE_BUILD)/results/6_final.odb $(TILE_BUILD)/final.odb
 	cp $(TILE_BUILD)/results/6_final.gds $(TILE_BUILD)/final.gds

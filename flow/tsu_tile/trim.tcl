@@ -1,0 +1,253 @@
+# ============================================================================
+# trim.tcl
+# Clock skew and slew trimmed by cell swaps on the routed tile
+# ============================================================================
+#
+# Settings (environment):
+#   TRIM_INPUT   database read, in RESULTS_DIR
+#   TRIM_OUTPUT  database written, in RESULTS_DIR
+#   TRIM_SDC     the functional SDC
+#   TRIM_SWAPS   at most this many clock buffer swaps
+#   TRIM_SLEW    ps; a driver with a pin over it at the slow corner takes a
+#                faster flavour of its cell
+#
+# The routed database is read with extracted parasitics. A cell only takes
+# another threshold-voltage flavour of itself, which has the same size and
+# the same pin shapes on every layer, so no wire changes and the database
+# needs no placement or routing step. Any other swap stops the run.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+
+proc trim_env {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    utl::error FLW 970 "trim: $name is not set"
+  }
+  return $::env($name)
+}
+
+read_db $::env(RESULTS_DIR)/[trim_env TRIM_INPUT]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc [trim_env TRIM_SDC]
+set_propagated_clock [all_clocks]
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef $::env(OBJECTS_DIR)/trim.spef
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+
+global plan
+source $::env(TILE_FLOW)/plan.tcl
+source $::env(TILE_FLOW)/clock_procs.tcl
+
+# ============================================================================
+# Flavours
+# ============================================================================
+
+# Pin shapes of a master: each pin by name, with its shapes as layer and box
+# relative to the cell's origin.
+proc pin_shapes {master} {
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    set shapes {}
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set layer [$box getTechLayer]
+        lappend shapes [list [expr {$layer eq "NULL" ? "-" : [$layer getName]}] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    dict set pins [$mterm getName] [lsort $shapes]
+  }
+  return [lsort -stride 2 -index 0 $pins]
+}
+
+# Flavours from slowest to fastest
+set flavours {R L SL}
+
+# The next flavour of a buffer's or an inverter's cell in a direction (1
+# faster, -1 slower), or "" where there is none. Clock gates and the trunk's
+# buffers (dont_touch) keep their cells.
+proc next_flavour {inst step} {
+  if {[$inst isDoNotTouch]} { return "" }
+  set master [$inst getMaster]
+  if {![regexp {^((?:BUF|INV|HB)\w*)_ASAP7_75t_(R|L|SL)$} [$master getName] -> base flavour]} { return "" }
+  set index [expr {[lsearch -exact $::flavours $flavour] + $step}]
+  if {$index < 0 || $index >= [llength $::flavours]} { return "" }
+  set other [[ord::get_db] findMaster ${base}_ASAP7_75t_[lindex $::flavours $index]]
+  if {$other eq "NULL"} { return "" }
+  if {[$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
+    utl::error FLW 974 "trim: [$other getName] is not the size of [$master getName]"
+  }
+  if {[pin_shapes $other] ne [pin_shapes $master]} {
+    utl::error FLW 975 "trim: the pins of [$other getName] differ from those of [$master getName]"
+  }
+  return $other
+}
+
+# The clock cell that drives a buffer's or a clock gate's clock input
+proc clock_parent {inst} {
+  foreach name {A CLK} {
+    set input [$inst findITerm $name]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    set driver [driver_iterm [$input getNet]]
+    if {$driver eq "" || ![passes_clock [$driver getInst]]} { return "" }
+    return [$driver getInst]
+  }
+  return ""
+}
+
+set swaps {}
+proc swap_cell {inst master reason} {
+  set old [[$inst getMaster] getName]
+  $inst swapMaster $master
+  lappend ::swaps [list [$inst getName] $old [$master getName] $reason]
+}
+
+# ============================================================================
+# Core clock sinks
+# ============================================================================
+
+# Every sink below the core_clk port with the buffer that drives it
+set sinks {}
+set core_net [[$block findBTerm core_clk] getNet]
+foreach load [load_iterms $core_net] {
+  foreach sink [sinks_below $load] {
+    set driver [driver_iterm [$sink getNet]]
+    lappend sinks [list $sink [$driver getInst]]
+  }
+}
+utl::info FLW 980 "trim: [llength $sinks] core clock sinks"
+
+# Earliest early and latest late arrival over the sinks, with the sink of each
+proc spread {} {
+  set earliest 1e30
+  set latest -1e30
+  foreach entry $::sinks {
+    lassign $entry sink driver
+    lassign [sink_times $sink] early late
+    if {$early < $earliest} { set earliest $early; set early_entry $entry }
+    if {$late > $latest} { set latest $late; set late_entry $entry }
+  }
+  return [list [expr {$latest - $earliest}] $earliest $latest $early_entry $late_entry]
+}
+
+# ============================================================================
+# Clock skew
+# ============================================================================
+
+# The latest sink's buffer takes a faster flavour and the earliest sink's a
+# slower one, one at a time, where that lowers the spread of the arrivals;
+# a swap that doesn't is taken back. Where a buffer has no further flavour,
+# the buffer that feeds it is tried.
+set limit [trim_env TRIM_SWAPS]
+lassign [spread] before earliest latest
+utl::info FLW 981 [format "trim: core clock arrivals %.1f to %.1f ps, spread %.1f ps" $earliest $latest $before]
+set tried {}
+set current $before
+set trials 0
+while {[llength $swaps] < $limit && $trials < 4 * $limit} {
+  lassign [spread] current earliest latest early_entry late_entry
+  set moved 0
+  foreach {entry step} [list $late_entry 1 $early_entry -1] {
+    set inst [lindex $entry 1]
+    while {$inst ne ""} {
+      set master [next_flavour $inst $step]
+      if {$master ne "" && ![dict exists $tried [$inst getName],$step]} break
+      set inst [clock_parent $inst]
+    }
+    if {$inst eq ""} continue
+    incr trials
+    dict set tried [$inst getName],$step 1
+    set old [$inst getMaster]
+    $inst swapMaster $master
+    set now [lindex [spread] 0]
+    if {$now < $current - 0.1} {
+      $inst swapMaster $old
+      swap_cell $inst $master [format "clock spread %.1f -> %.1f ps" $current $now]
+      set current $now
+      set moved 1
+    } else {
+      $inst swapMaster $old
+    }
+  }
+  if {!$moved} break
+}
+lassign [spread] after earliest latest early_entry late_entry
+set worst_hold [sta::worst_slack -min]
+if {$worst_hold < 0} {
+  report_checks -path_delay min -format full_clock_expanded
+  utl::error FLW 985 [format "trim: worst hold slack %.1f ps after the clock swaps" $worst_hold]
+}
+utl::info FLW 982 [format "trim: core clock arrivals %.1f to %.1f ps, spread %.1f ps after %d swaps (before %.1f)" \
+  $earliest $latest $after [llength $swaps] $before]
+utl::info FLW 983 "trim: earliest [iterm_name [lindex $early_entry 0]], latest [iterm_name [lindex $late_entry 0]]"
+
+# ============================================================================
+# Slew
+# ============================================================================
+
+# A driver with an output or load pin over TRIM_SLEW takes faster flavours
+# while that lowers its worst pin. Pins of the partitions have no slew limit
+# in their views and are left out.
+proc worst_slew {inst} {
+  set worst 0.0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach pin [[$iterm getNet] getITerms] {
+      if {[[[$pin getInst] getMaster] isBlock]} continue
+      set worst [expr {max($worst, [get_property [sta::find_pin [iterm_name $pin]] slew_max])}]
+    }
+  }
+  return $worst
+}
+
+set slew_limit [trim_env TRIM_SLEW]
+set drivers {}
+foreach pin [get_pins -hierarchical] {
+  if {[get_property $pin slew_max] <= $slew_limit} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[[$iterm getInst] getMaster] isBlock]} continue
+  set driver [driver_iterm [$iterm getNet]]
+  if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+  dict set drivers [[$driver getInst] getName] [$driver getInst]
+}
+dict for {name inst} $drivers {
+  set worst [worst_slew $inst]
+  while {[set master [next_flavour $inst 1]] ne ""} {
+    set old [$inst getMaster]
+    $inst swapMaster $master
+    set now [worst_slew $inst]
+    if {$now >= $worst} {
+      $inst swapMaster $old
+      break
+    }
+    $inst swapMaster $old
+    swap_cell $inst $master [format "worst pin slew %.1f -> %.1f ps" $worst $now]
+    set worst $now
+  }
+  if {$worst > $slew_limit} {
+    utl::warn FLW 984 [format "trim: %s keeps %.1f ps of slew" $name $worst]
+  }
+}
+
+# ============================================================================
+# Result
+# ============================================================================
+
+foreach swap $swaps {
+  lassign $swap name old new reason
+  utl::info FLW 976 "trim: $name $old -> $new ($reason)"
+}
+utl::info FLW 978 "trim: [llength $swaps] cells swapped, no wire changed"
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+
+orfs_write_db $::env(RESULTS_DIR)/[trim_env TRIM_OUTPUT]
