@@ -11,7 +11,7 @@ include flow/tsu_port/flow.mk
 include flow/tsu_tile/flow.mk
 -include scripts/checks.mk
 
-.PHONY: all ci bench signoff stamps check-floorplan-port check-floorplan-tile \
+.PHONY: all ci bench signoff stamps handoff check-handoff check-floorplan-port check-floorplan-tile \
         tsu_port-placed-odb tsu_tile-synth-netlist
 
 all: tsu_port-place tsu_tile-place
@@ -47,6 +47,17 @@ check-floorplan-tile:
 	  --level tsu_tile --odb build/tsu_tile/placed.odb
 
 # ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# Both levels' views from their final databases under build/handoff, with a
+# manifest, and the read-back of every view.
+handoff: tsu_port-handoff tsu_tile-handoff
+	python3 scripts/handoff_manifest.py build/handoff
+
+check-handoff:
+	scripts/handoff_check.sh
+
+# ------------------------------------------------------------------------------
 # Stage stamps
 # ------------------------------------------------------------------------------
 # A stage reruns when the content of its inputs changes, not their dates:
@@ -70,7 +81,7 @@ tsu_tile-stamp:
 # Sign-off of both levels
 # ------------------------------------------------------------------------------
 # Every level from its sources to GDS, the partition's views for the tile,
-# then sign-off of both levels, with the project's own checks and the reset
+# the hand-off views of both levels, then sign-off of both levels, with the project's own checks and the reset
 # simulation beside them, each into its own log under build/signoff (printed
 # at the end). The tile's sign-off reads the partition's report
 # (build/signoff/tsu_port/report.json: power, ir, levels), so it follows the
@@ -85,7 +96,7 @@ SIGNOFF_FLAGS ?=
 # Each stage's start and end go to build/signoff/stages.log.
 SIGNOFF_STAGES = tsu_port-synth tsu_port-floorplan tsu_port-place tsu_port-cts tsu_port-grt \
                  tsu_port-route tsu_port-finish tsu_tile-views tsu_tile-synth tsu_tile-floorplan \
-                 tsu_tile-place tsu_tile-cts tsu_tile-grt tsu_tile-route tsu_tile-finish
+                 tsu_tile-place tsu_tile-cts tsu_tile-grt tsu_tile-route tsu_tile-finish handoff
 
 signoff:
 	mkdir -p build/signoff
@@ -98,7 +109,7 @@ signoff:
 	status=0; \
 	scripts/reset_xcheck.sh > build/signoff/reset_xcheck.log 2>&1 & xcheck=$$!; \
 	$(MAKE) -k -j $(CHECK_JOBS) check-floorplan-port check-floorplan-tile check-slvt check-scan-shift \
-	  check-trunk check-flat-timing > build/signoff/checks.log 2>&1 & checks=$$!; \
+	  check-trunk check-flat-timing check-handoff > build/signoff/checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/tsu_port.toml -j $(SIGNOFF_PORT_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tsu_port \
 	  > build/signoff/tsu_port.log 2>&1 || status=1; \
 	signoff run signoff/tsu_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tsu_tile \

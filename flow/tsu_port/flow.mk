@@ -28,7 +28,7 @@ PYTHON_EXE ?= /opt/eda/bin/python
 
 .PHONY: tsu_port-synth tsu_port-outline tsu_port-floorplan tsu_port-place \
         tsu_port-cts tsu_port-grt tsu_port-route tsu_port-finish tsu_port-eco \
-        tsu_port-views tsu_port-ci-place tsu_port-early tsu_port-timing \
+        tsu_port-views tsu_port-handoff tsu_port-ci-place tsu_port-early tsu_port-timing \
         tsu_port-report tsu_port-picture tsu_port-clean
 
 # ------------------------------------------------------------------------------
@@ -81,6 +81,23 @@ tsu_port-views:
 	  $(ORFS) run RUN_SCRIPT=$(PORT_FLOW)/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
 	    CORNERS=$$corner PORT_VIEWS=$(VIEWS) || exit 1; \
 	done
+
+# Hand-off views of the partition: the views that the tile was built and
+# signed off with (tsu_tile-views), the netlists, SPEF, GDS and both modes'
+# SDC.
+HANDOFF ?= $(PROJECT)/build/handoff
+PORT_VIEWS ?= $(PROJECT)/build/tsu_tile/views
+
+tsu_port-handoff:
+	mkdir -p $(HANDOFF)/tsu_port
+	cp $(PORT_VIEWS)/tsu_port.lef $(PORT_VIEWS)/tsu_port_slow.lib $(PORT_VIEWS)/tsu_port_typical.lib \
+	  $(PORT_VIEWS)/tsu_port_fast.lib $(HANDOFF)/tsu_port/
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/physical_netlist.tcl RUN_LOG_NAME_STEM=handoff_netlist \
+	  HANDOFF_DIR=$(HANDOFF)/tsu_port
+	cp $(BUILD)/results/6_final.gds $(HANDOFF)/tsu_port/tsu_port.gds
+	cp $(BUILD)/results/6_final.v $(HANDOFF)/tsu_port/tsu_port.v
+	cp $(BUILD)/results/6_final.spef $(HANDOFF)/tsu_port/tsu_port.spef
+	for mode in func shift; do cp $(PROJECT)/constraints/tsu_port.$$mode.sdc $(HANDOFF)/tsu_port/; done
 
 # CI: the flow through global placement, which stops on an unconstrained
 # endpoint, an unmatched constraint, an illegal macro or an open supply.

@@ -132,19 +132,23 @@ tsu_tile-finish: $(PORT_VIEWS)/tsu_port.lef tsu_tile-route
 	cp $(TILE_BUILD)/results/6_final.odb $(TILE_BUILD)/final.odb
 	cp $(TILE_BUILD)/results/6_final.gds $(TILE_BUILD)/final.gds
 
-# Hand-off views of the tile for the chip: LEF, and Liberty one corner a
-# session, beside its GDS, netlist, SPEF and SDC from the final stage.
-HANDOFF_VIEWS ?= $(TILE_BUILD)/handoff
+# Hand-off views of the tile for the chip: LEF and Liberty, one corner a
+# session, the netlists, SPEF, GDS with the partitions, and both modes' SDC.
+HANDOFF ?= $(PROJECT)/build/handoff
 
 tsu_tile-handoff:
-	mkdir -p $(HANDOFF_VIEWS)
+	mkdir -p $(HANDOFF)/tsu_tile
 	for corner in slow typical fast; do \
-	  $(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/handoff_views.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/handoff.tcl RUN_LOG_NAME_STEM=handoff_$$corner \
 	    CORNERS=$$corner TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(SRAM_LIB) $(PORT_VIEWS)/tsu_port_typical.lib' \
-	    HANDOFF_VIEWS=$(HANDOFF_VIEWS) || exit 1; \
+	    HANDOFF_DIR=$(HANDOFF)/tsu_tile HANDOFF_SDC=$(PROJECT)/constraints/tsu_tile.func.sdc || exit 1; \
 	done
-	cp $(TILE_BUILD)/results/6_final.gds $(TILE_BUILD)/results/6_final.v $(TILE_BUILD)/results/6_final.spef \
-	  $(TILE_BUILD)/results/6_final.sdc $(HANDOFF_VIEWS)/
+	$(TILE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/physical_netlist.tcl RUN_LOG_NAME_STEM=handoff_netlist \
+	  HANDOFF_DIR=$(HANDOFF)/tsu_tile
+	cp $(TILE_BUILD)/results/6_final.gds $(HANDOFF)/tsu_tile/tsu_tile.gds
+	cp $(TILE_BUILD)/results/6_final.v $(HANDOFF)/tsu_tile/tsu_tile.v
+	cp $(TILE_BUILD)/results/6_final.spef $(HANDOFF)/tsu_tile/tsu_tile.spef
+	for mode in func shift; do cp $(PROJECT)/constraints/tsu_tile.$$mode.sdc $(HANDOFF)/tsu_tile/; done
 
 # ------------------------------------------------------------------------------
 # Reports

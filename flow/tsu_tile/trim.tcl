@@ -125,61 +125,98 @@ foreach load [load_iterms $core_net] {
 }
 utl::info FLW 980 "trim: [llength $sinks] core clock sinks"
 
-# Earliest early and latest late arrival over the sinks, with the sink of each
+# Earliest early and latest late arrival over the sinks, with the sinks
+# within 2 ps of each
 proc spread {} {
+  set times {}
   set earliest 1e30
   set latest -1e30
   foreach entry $::sinks {
-    lassign $entry sink driver
-    lassign [sink_times $sink] early late
-    if {$early < $earliest} { set earliest $early; set early_entry $entry }
-    if {$late > $latest} { set latest $late; set late_entry $entry }
+    lassign [sink_times [lindex $entry 0]] early late
+    lappend times [list $entry $early $late]
+    if {$early < $earliest} { set earliest $early; set early_first $entry }
+    if {$late > $latest} { set latest $late; set late_first $entry }
   }
-  return [list [expr {$latest - $earliest}] $earliest $latest $early_entry $late_entry]
+  set early_entries [list $early_first]
+  set late_entries [list $late_first]
+  foreach time $times {
+    lassign $time entry early late
+    if {$early < $earliest + 2.0 && $entry ne $early_first} { lappend early_entries $entry }
+    if {$late > $latest - 2.0 && $entry ne $late_first} { lappend late_entries $entry }
+  }
+  return [list [expr {$latest - $earliest}] $earliest $latest $early_entries $late_entries]
+}
+
+# The nearest buffer at or above a sink's driver that can take the next
+# flavour in a direction and has not been tried in it
+proc swappable {entry step} {
+  set inst [lindex $entry 1]
+  while {$inst ne ""} {
+    if {[next_flavour $inst $step] ne "" && ![dict exists $::tried [$inst getName],$step]} {
+      return $inst
+    }
+    set inst [clock_parent $inst]
+  }
+  return ""
+}
+
+# Swaps a set of buffers together and keeps them where the spread narrows
+proc try_swaps {insts step} {
+  set old {}
+  foreach inst $insts {
+    dict set ::tried [$inst getName],$step 1
+    lappend old [$inst getMaster]
+    $inst swapMaster [next_flavour $inst $step]
+  }
+  set now [lindex [spread] 0]
+  set keep [expr {$now < $::current - 0.1}]
+  foreach inst $insts master $old {
+    set new [$inst getMaster]
+    $inst swapMaster $master
+    if {$keep} {
+      swap_cell $inst $new [format "clock spread %.1f -> %.1f ps" $::current $now]
+    }
+  }
+  if {$keep} { set ::current $now }
+  return $keep
 }
 
 # ============================================================================
 # Clock skew
 # ============================================================================
 
-# The latest sink's buffer takes a faster flavour and the earliest sink's a
-# slower one, one at a time, where that lowers the spread of the arrivals;
-# a swap that doesn't is taken back. Where a buffer has no further flavour,
-# the buffer that feeds it is tried.
+# The buffer of the latest sink takes a faster flavour and that of the
+# earliest a slower one, where that narrows the spread of the arrivals; a
+# swap that doesn't is taken back. Where a buffer has no further flavour,
+# the buffer that feeds it is tried. Where no single swap helps, the buffers
+# of all sinks within 2 ps of the latest, or of the earliest, are swapped
+# together.
 set limit [trim_env TRIM_SWAPS]
-lassign [spread] before earliest latest
-utl::info FLW 981 [format "trim: core clock arrivals %.1f to %.1f ps, spread %.1f ps" $earliest $latest $before]
 set tried {}
+lassign [spread] before earliest latest
 set current $before
-set trials 0
-while {[llength $swaps] < $limit && $trials < 4 * $limit} {
-  lassign [spread] current earliest latest early_entry late_entry
+utl::info FLW 981 [format "trim: core clock arrivals %.1f to %.1f ps, spread %.1f ps" $earliest $latest $before]
+set rounds 0
+while {[llength $swaps] < $limit && $rounds < 4 * $limit} {
+  incr rounds
+  lassign [spread] current earliest latest early_entries late_entries
   set moved 0
-  foreach {entry step} [list $late_entry 1 $early_entry -1] {
-    set inst [lindex $entry 1]
-    while {$inst ne ""} {
-      set master [next_flavour $inst $step]
-      if {$master ne "" && ![dict exists $tried [$inst getName],$step]} break
-      set inst [clock_parent $inst]
+  foreach {entries step} [list $late_entries 1 $early_entries -1] {
+    set inst [swappable [lindex $entries 0] $step]
+    if {$inst ne "" && [try_swaps [list $inst] $step]} { set moved 1 }
+  }
+  if {$moved} continue
+  foreach {entries step} [list $late_entries 1 $early_entries -1] {
+    set insts {}
+    foreach entry $entries {
+      set inst [swappable $entry $step]
+      if {$inst ne "" && $inst ni $insts} { lappend insts $inst }
     }
-    if {$inst eq ""} continue
-    incr trials
-    dict set tried [$inst getName],$step 1
-    set old [$inst getMaster]
-    $inst swapMaster $master
-    set now [lindex [spread] 0]
-    if {$now < $current - 0.1} {
-      $inst swapMaster $old
-      swap_cell $inst $master [format "clock spread %.1f -> %.1f ps" $current $now]
-      set current $now
-      set moved 1
-    } else {
-      $inst swapMaster $old
-    }
+    if {[llength $insts] > 1 && [try_swaps $insts $step]} { set moved 1 }
   }
   if {!$moved} break
 }
-lassign [spread] after earliest latest early_entry late_entry
+lassign [spread] after earliest latest early_entries late_entries
 set worst_hold [sta::worst_slack -min]
 if {$worst_hold < 0} {
   report_checks -path_delay min -format full_clock_expanded
@@ -187,7 +224,7 @@ if {$worst_hold < 0} {
 }
 utl::info FLW 982 [format "trim: core clock arrivals %.1f to %.1f ps, spread %.1f ps after %d swaps (before %.1f)" \
   $earliest $latest $after [llength $swaps] $before]
-utl::info FLW 983 "trim: earliest [iterm_name [lindex $early_entry 0]], latest [iterm_name [lindex $late_entry 0]]"
+utl::info FLW 983 "trim: earliest [iterm_name [lindex $early_entries 0 0]], latest [iterm_name [lindex $late_entries 0 0]]"
 
 # ============================================================================
 # Slew
