@@ -28,7 +28,7 @@ PYTHON_EXE ?= /opt/eda/bin/python
 
 .PHONY: tsu_port-synth tsu_port-outline tsu_port-floorplan tsu_port-place \
         tsu_port-cts tsu_port-grt tsu_port-route tsu_port-finish tsu_port-eco \
-        tsu_port-views tsu_port-handoff tsu_port-ci-place tsu_port-early tsu_port-timing \
+        tsu_port-handoff tsu_port-ci-place tsu_port-early tsu_port-timing \
         tsu_port-report tsu_port-picture tsu_port-clean
 
 # ------------------------------------------------------------------------------
@@ -67,20 +67,6 @@ tsu_port-eco:
 	cp $(BUILD)/results/5_route.odb $(BUILD)/results/5_route_before_eco.odb
 	cp $(BUILD)/results/5_4_eco.odb $(BUILD)/results/5_route.odb
 	$(ORFS) do-finish do-gds
-
-# ------------------------------------------------------------------------------
-# Views for the tile
-# ------------------------------------------------------------------------------
-# One openroad session a corner: with several corners loaded, every view gets
-# the slow corner's clock-to-output.
-VIEWS ?= $(BUILD)/views
-
-tsu_port-views:
-	mkdir -p $(VIEWS)
-	for corner in slow typical fast; do \
-	  $(ORFS) run RUN_SCRIPT=$(PORT_FLOW)/views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner PORT_VIEWS=$(VIEWS) || exit 1; \
-	done
 
 # Hand-off views of the partition: the views that the tile was built and
 # signed off with (tsu_tile-views), the netlists, SPEF, GDS and both modes'
