@@ -80,44 +80,50 @@ tsu_tile-stamp:
 # ------------------------------------------------------------------------------
 # Sign-off of both levels
 # ------------------------------------------------------------------------------
-# Every level from its sources to GDS, the partition's views for the tile,
-# the hand-off views of both levels, then sign-off of both levels, with the project's own checks and the reset
-# simulation beside them, each into its own log under build/signoff (printed
-# at the end). The tile's sign-off reads the partition's report
-# (build/signoff/tsu_port/report.json: power, ir, levels), so it follows the
-# partition's run. Each part runs even when another fails, and the target
-# fails if any did.
+# Every level from its sources to GDS, the partition's views for the tile and
+# the hand-off views of both levels, with sign-off of both levels, the
+# project's own checks and the reset simulation, each into its own log under
+# build/signoff (printed at the end). The partition's sign-off runs beside
+# the tile's flow, once the partition's views are written. The tile's
+# sign-off reads the partition's report (build/signoff/tsu_port/report.json:
+# power, ir, levels), so it waits for it. Each part runs even when another
+# fails, and the target fails if any did.
 SIGNOFF_JOBS ?= 10
-SIGNOFF_PORT_JOBS ?= 8
+SIGNOFF_PORT_JOBS ?= 3
 CHECK_JOBS ?= 4
 # --record writes the run's figures to runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
 # Each stage's start and end go to build/signoff/stages.log.
-SIGNOFF_STAGES = tsu_port-synth tsu_port-floorplan tsu_port-place tsu_port-cts tsu_port-grt \
-                 tsu_port-route tsu_port-finish tsu_tile-views tsu_tile-synth tsu_tile-floorplan \
-                 tsu_tile-place tsu_tile-cts tsu_tile-grt tsu_tile-route tsu_tile-finish handoff
+PORT_STAGES = tsu_port-synth tsu_port-floorplan tsu_port-place tsu_port-cts tsu_port-grt \
+              tsu_port-route tsu_port-finish tsu_tile-views
+TILE_STAGES = tsu_tile-synth tsu_tile-floorplan tsu_tile-place tsu_tile-cts tsu_tile-grt \
+              tsu_tile-route tsu_tile-finish handoff
 
 signoff:
 	mkdir -p build/signoff
-	for stage in $(SIGNOFF_STAGES); do \
-	  echo "$$(date -u '+%F %T') start $$stage" >> build/signoff/stages.log; \
-	  $(MAKE) $$stage PORT_STAGE=6_final || exit 1; \
-	  echo "$$(date -u '+%F %T') end $$stage" >> build/signoff/stages.log; \
-	done
-	echo "$$(date -u '+%F %T') start sign-off" >> build/signoff/stages.log
+	rm -f build/signoff/stages.log
+	stage() { \
+	  echo "$$(date -u '+%F %T') start $$1" >> build/signoff/stages.log; \
+	  "$${@:2}" > build/signoff/stage_$$1.log 2>&1; rc=$$?; \
+	  echo "$$(date -u '+%F %T') end $$1 (exit $$rc)" >> build/signoff/stages.log; \
+	  return $$rc; \
+	}; \
+	for name in $(PORT_STAGES); do stage $$name $(MAKE) $$name PORT_STAGE=6_final || exit 1; done; \
 	status=0; \
-	scripts/reset_xcheck.sh > build/signoff/reset_xcheck.log 2>&1 & xcheck=$$!; \
-	$(MAKE) -k -j $(CHECK_JOBS) check-floorplan-port check-floorplan-tile check-slvt check-scan-shift \
-	  check-trunk check-flat-timing check-handoff > build/signoff/checks.log 2>&1 & checks=$$!; \
-	signoff run signoff/tsu_port.toml -j $(SIGNOFF_PORT_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tsu_port \
-	  > build/signoff/tsu_port.log 2>&1 || status=1; \
-	signoff run signoff/tsu_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/tsu_tile \
-	  > build/signoff/tsu_tile.log 2>&1 || status=1; \
+	stage sign-off-tsu_port signoff run signoff/tsu_port.toml -j $(SIGNOFF_PORT_JOBS) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/tsu_port & port=$$!; \
+	for name in $(TILE_STAGES); do stage $$name $(MAKE) $$name PORT_STAGE=6_final || { wait $$port; exit 1; }; done; \
+	stage reset-simulation scripts/reset_xcheck.sh & xcheck=$$!; \
+	stage own-checks $(MAKE) -k -j $(CHECK_JOBS) check-floorplan-port check-floorplan-tile check-slvt \
+	  check-scan-shift check-trunk check-flat-timing check-handoff & checks=$$!; \
+	wait $$port || status=1; \
+	stage sign-off-tsu_tile signoff run signoff/tsu_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
+	  --out build/signoff/tsu_tile || status=1; \
 	wait $$xcheck || status=1; \
 	wait $$checks || status=1; \
-	echo "$$(date -u '+%F %T') end sign-off" >> build/signoff/stages.log; \
-	for log in tsu_port tsu_tile reset_xcheck checks stages; do \
-	  echo "==== build/signoff/$$log.log"; cat build/signoff/$$log.log; \
+	for log in sign-off-tsu_port sign-off-tsu_tile reset-simulation own-checks; do \
+	  echo "==== build/signoff/stage_$$log.log"; cat build/signoff/stage_$$log.log; \
 	done; \
+	echo "==== build/signoff/stages.log"; cat build/signoff/stages.log; \
 	exit $$status

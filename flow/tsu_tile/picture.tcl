@@ -27,4 +27,14 @@ gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
 gui::set_display_controls "Shape Types/Routing/*" visible false
 save_image -area $area -width 2400 $::env(REPORTS_DIR)/${stage}_cells.png
+
+# Placed cells without filler and taps, with the core clock trunk, its taps
+# and the five regional gates highlighted
+gui::set_display_controls "Instances/Physical/*" visible false
+gui::set_display_controls "Misc/Instances/Pins" visible false
+select -type Inst -name core_clk_*trunk* -highlight 0
+select -type Inst -name core_clk_tap_* -highlight 0
+select -type Inst -name u_gate_* -highlight 1
+select -type Net -name core_clk_*trunk* -highlight 0
+save_image -area $area -width 2400 $::env(REPORTS_DIR)/${stage}_design.png
 exit
