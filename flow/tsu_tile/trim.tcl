@@ -161,6 +161,7 @@ proc swappable {entry step} {
 }
 
 # Swaps a set of buffers together and keeps them where the spread narrows
+# and neither setup nor hold slack falls below its floor
 proc try_swaps {insts step} {
   set old {}
   foreach inst $insts {
@@ -169,7 +170,8 @@ proc try_swaps {insts step} {
     $inst swapMaster [next_flavour $inst $step]
   }
   set now [lindex [spread] 0]
-  set keep [expr {$now < $::current - 0.1}]
+  set keep [expr {$now < $::current - 0.1 && [sta::worst_slack -max] >= $::setup_floor
+                  && [sta::worst_slack -min] >= $::hold_floor}]
   foreach inst $insts master $old {
     set new [$inst getMaster]
     $inst swapMaster $master
@@ -186,13 +188,19 @@ proc try_swaps {insts step} {
 # ============================================================================
 
 # The buffer of the latest sink takes a faster flavour and that of the
-# earliest a slower one, where that narrows the spread of the arrivals; a
-# swap that doesn't is taken back. Where a buffer has no further flavour,
-# the buffer that feeds it is tried. Where no single swap helps, the buffers
-# of all sinks within 2 ps of the latest, or of the earliest, are swapped
-# together.
+# earliest a slower one, where that narrows the spread of the arrivals and
+# keeps setup and hold above their floors; any other swap is taken back.
+# Where a buffer has no further flavour, the buffer that feeds it is tried.
+# Where no single swap helps, the buffers of all sinks within 2 ps of the
+# latest, or of the earliest, are swapped together.
 set limit [trim_env TRIM_SWAPS]
 set tried {}
+
+# A faster capture clock takes setup slack and a slower one hold slack, so
+# no swap may take either below 5 ps, or below where it stood before.
+set setup_floor [expr {min([sta::worst_slack -max], 5.0)}]
+set hold_floor [expr {min([sta::worst_slack -min], 5.0)}]
+utl::info FLW 986 [format "trim: setup floor %.1f ps, hold floor %.1f ps" $setup_floor $hold_floor]
 lassign [spread] before earliest latest
 set current $before
 utl::info FLW 981 [format "trim: core clock arrivals %.1f to %.1f ps, spread %.1f ps" $earliest $latest $before]
