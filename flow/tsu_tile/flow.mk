@@ -119,6 +119,8 @@ tsu_tile-grt-run:
 tsu_tile-route: tsu_tile-grt
 	$(TILE_ORFS) route
 	if [ ! -f $(TILE_BUILD)/results/5_5_trim.odb ]; then \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/trim.tcl RUN_LOG_NAME_STEM=5_5_trim_extract $(TILE_TRIM) \
+	    TRIM_EXTRACT=1 || exit 1; \
 	  $(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/trim.tcl RUN_LOG_NAME_STEM=5_5_trim $(TILE_TRIM) || exit 1; \
 	fi
 	cmp -s $(TILE_BUILD)/results/5_5_trim.odb $(TILE_BUILD)/results/5_route.odb || \

@@ -10,8 +10,10 @@
 #   TRIM_SWAPS   at most this many clock buffer swaps
 #   TRIM_SLEW    ps; a driver with a pin over it at the slow corner takes a
 #                faster flavour of its cell
+#   TRIM_EXTRACT 1: extract the parasitics into the SPEF that the next run
+#                reads, and write no database
 #
-# The routed database is read with extracted parasitics. A cell only takes
+# The routed database is read with parasitics extracted in a session before. A cell only takes
 # another threshold-voltage flavour of itself, which has the same size and
 # the same pin shapes on every layer, so no wire changes and the database
 # needs no placement or routing step. Any other swap stops the run.
@@ -34,10 +36,16 @@ set ::clock_tree_built 1
 read_sdc [trim_env TRIM_SDC]
 set_propagated_clock [all_clocks]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# extract_parasitics drops the wires' patches (minimum area) from the
+# database, so the parasitics are extracted in a session of its own, which
+# writes no database (TRIM_EXTRACT 1), and read here from its SPEF.
 set spef $::env(OBJECTS_DIR)/trim.spef
-write_spef $spef
+if {[info exists ::env(TRIM_EXTRACT)] && $::env(TRIM_EXTRACT)} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  exit
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $spef
 }
