@@ -22,6 +22,10 @@ hardened once and placed four times. The top ``tsu_tile`` holds the four
 partitions, four SRAM macros, the master time of day, the transmit timestamp
 FIFOs, the register block and the core clock trunk.
 
+The RTL is frozen at commit ea4225d. It replaced the RTL of commit 4dcb51f
+after the freeze for review row S6, the core reset through a stopped port
+clock (section 1.3).
+
 
 1 Clocks, Modes and Resets
 ==========================
@@ -100,19 +104,19 @@ take effect.
 =======
 
 The design is written one module per file. The following table lists the
-units with their level and function. Cell counts are planning estimates.
+units with their level and function. Section 2.1 gives their size as built.
 
 ====================  ==============  ========================================================================
 Unit                  Level           Function
 ====================  ==============  ========================================================================
-``tsu_port``          partition       one port, both directions, about 24,000 cells (estimate)
+``tsu_port``          partition       one port, both directions
 ``tsu_tap``           partition, x2   tap input register, /S/ and /T/ detection per column
 ``tsu_tod_counter``   partition, x2   port time of day, stepped by the period and reloaded from the top
 ``tsu_capture``       partition, x2   time of day latch and timestamp sum
 ``tsu_parser``        partition, x2   header window alignment and layered parser
 ``tsu_result``        partition, x2   rx tag or tx record assembly
 ``tsu_cdc_fifo``      partition, x2   8-entry Gray-pointer FIFO into the core clock, with gate wake-up
-``tsu_tile``          top             about 13,000 cells of its own logic (estimate)
+``tsu_tile``          top             partitions, SRAMs, trunk and the top's own logic
 ``tsu_tod_master``    top             master time of day, rate adjust, west load, bus set, reload issue
 ``tsu_txfifo``        top, x4         transmit timestamp FIFO on one SRAM, sequenceId match, ageing
 ``tsu_regs``          top             AHB-Lite slave, bus to core bridge, configuration and status registers
@@ -121,6 +125,70 @@ Unit                  Level           Function
 ``tsu_sync``          both            data synchronizer, two or three stages
 ``tsu_reset_sync``    both            reset synchronizer, two stages
 ====================  ==============  ========================================================================
+
+2.1 Size as Built
+-----------------
+
+The plan estimated about 24,000 cells for the partition and 13,000 for the
+top's own logic, about 109,000 placed cells in all. The following table gives
+the synthesized cells of each unit, from a synthesis with the flow's settings
+that keeps the hierarchy (``SYNTH_HIERARCHICAL = 1``), made for this count
+only. The flow synthesizes each level flat, which merges logic across units:
+41,595 cells for the partition and 26,821 for the top, without its macros.
+
+====================  ======  ==========  ===========  ==========================================================
+Unit                  Count   Cells       Area (um2)   Main cause of the size
+====================  ======  ==========  ===========  ==========================================================
+``tsu_parser``        2       13,343      1,739.7      96-byte header window with its layer selects
+``tsu_cdc_fifo``      2       12,390      1,607.4      2,048 storage flops, each behind a hold multiplexer, and
+                                                       the 8-to-1 read multiplexer
+``tsu_tod_counter``   2       8,352       989.9        96-bit counter with three sums, phase error and reload
+``tsu_capture``       2       6,672       871.1        latched time of day and timestamp sum per start slot
+``tsu_tap``           2       2,133       318.5        tap input register and per-column detection
+``tsu_result``        2       856         103.4        two-entry queue and assembly
+synchronizers         22      202         39.2         ``tsu_sync`` and ``tsu_reset_sync``
+``tsu_port`` (own)    1       23          1.9
+partition, total              43,971      5,671.1
+``tsu_regs``          1       17,789      2,200.9      configuration and status registers of four ports, each
+                                                       behind a hold multiplexer, and the read multiplexer
+``tsu_txfifo``        4       6,424       779.7        search, ageing and pointers around each SRAM
+``tsu_tod_master``    1       3,911       534.9        96-bit master time, rate adjust and load
+other top units       14      67          10.1         synchronizers, clock gates and the top's own cells
+top's own logic               28,191      3,525.6
+====================  ======  ==========  ===========  ==========================================================
+
+The flip-flops without an enable pin (SDFHx1, the scan flop) take a
+multiplexer each to hold their value, which roughly doubles the cells of
+every register file: the partition's final netlist holds 7,277 scan flops
+and 112 unscanned flops with asynchronous clear. Placement, the clock trees
+and repair add cells at both levels. The following table gives the final
+netlists by kind of cell, counted by instance name and cell type, without
+filler and tap cells.
+
+=================================  ==========  ==========  ==========================================================
+Kind of cell                       Partition   Top         Note
+=================================  ==========  ==========  ==========================================================
+logic from synthesis               31,462      17,674      the hold multiplexers among it
+flip-flops, latches, clock gates   7,393       4,656       7,277 scan flops in the partition
+tap hold delay cells (HB4)         --          4,503       two or three in front of every tap pin of a partition
+hold buffers                       3,681       3,736       repair at the fast corner, both modes
+port buffers                       1,134       2,870       every port of the level; the top's include the
+                                                           buffers at the partitions' pins
+repair buffers                     889         2,412       slew, capacitance and setup; the top's mostly
+                                                           between the south strip and the partitions
+clock tree                         772         429         tree builder's buffers below the taps
+trunk, taps, branch roots          --          33          core clock trunk
+balance cells                      --          132         delay chains of the tap balancing
+other                              32          --          scan ports' buffers
+total                              45,363      36,445
+=================================  ==========  ==========  ==========================================================
+
+With four partitions, the tile holds 4 x 45,363 + 36,445 = 217,897 placed
+cells (``runs/rebuild.rst``), against the plan's estimate of about 109,000.
+No cell was added to reach a size and no function was cut: the difference
+comes from the hold multiplexers in front of every register with an enable,
+the tap delay cells, the hold buffers of the fast corner and the repeaters
+between the strip and the partitions.
 
 
 3 Data Path

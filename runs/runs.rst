@@ -31,4 +31,7 @@ second ECO, final    tsu_tile    GDS               +9.2        0           +11.5
 sign-off OPEN        tsu_tile    GDS               +9.2        0           +24.7        0           0      53,036        tile_eco2.rst
 third ECO, final     tsu_tile    GDS               +6.3        0           +11.3        0           0      53,037        tile_eco3.rst
 sign-off PASS        tsu_tile    GDS               +6.3        0           +27.1        0           0      53,037        tile_eco3.rst
+S6 rebuild, PASS     tsu_port    GDS               +20.0       0           +7.8         0           0      6,354         rebuild.rst
+S6 rebuild, final    tsu_tile    GDS               +0.0        0           +5.1         0           0      53,046        rebuild.rst
+S6 rebuild, FAIL     tsu_tile    GDS               +0.0        0           --           0           0      53,046        rebuild.rst
 ===================  ==========  ================  ==========  ==========  ===========  ==========  =====  ============  ==========================

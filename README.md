@@ -9,113 +9,134 @@ passes a 128-bit result into the core clock. The top (`tsu_tile`) holds the
 partitions, one 256 x 128 SRAM per port for transmit records, the master time
 of day, the register block and the core clock trunk.
 
-![Routed tile after the third ECO: the four port partitions in a row under the north edge, the SRAMs in the strip below, filler in the strip](runs/tile_eco3.png)
+![Routed tile: the four port partitions (blue) in a row under the north edge, the SRAMs (green) and the top's placed cells in the strip below, the core clock trunk along the top of the strip](runs/rebuild.png)
 
 ## Status
 
-The partition and the tile both give **SIGNOFF PASS** at their own levels
-(`runs/port_final.rst`; `runs/tile_eco3.rst`, a whole `signoff run` of the
-tile after its third ECO on the routed database): `func` and `shift`
-timing at SS, TT and FF, slew and capacitance, clock pin slew, static drop,
-DRC and LVS among them. The project's own checks all pass on the final
-databases, the trunk report's core_clk skew among them (97.9 ps against
-100 ps). The design is not yet handed off as closed: one review row stays
-open in the RTL (below).
+Both levels were rebuilt from an empty build folder with the RTL that fixes
+review row S6 and a tile flow that rebuilds itself (`runs/rebuild.rst`,
+commits ea4225d to a459f5e, sign-off configuration of 2f28bd8). The former
+ECO's repair runs now sit between global and detailed routing, the tile is
+detail-routed once, and the core clock is trimmed on the routed database by
+a computed stage that names no instance in any committed file. The run went
+stage by stage, as `make signoff` runs them, not yet as the one command.
+Scan shift passed through all chains of both levels (99 checks).
 
-The RTL is frozen at commit 4dcb51f. Later RTL changes need a reason from a
-report, a review row or a failing test.
+The partition gives **SIGNOFF PASS** on the rebuild (27 checks, its third
+run; the second failed `mutants` on the same draw, below). The tile does
+**not** pass: its sign-off failed `routing` and `lvs`, because the trim
+stage wrote its database after `extract_parasitics`, which drops the wires'
+patches (26,936 minimum-area and 4,074 corner-spacing faults on M2 to M7, and
+7 M2 shapes of the database missing from the GDS). Every other check of the
+tile that finished passed, timing of both modes at SS, TT and FF, slew,
+capacitance, clocks, crossings, power, IR drop, gate-level runs and mutants
+among them. Commit 04187f7 extracts in a session of its own and reads the
+SPEF in the trim session; that fix has not yet been run through sign-off.
+The own checks found two misses (core_clk skew 105.3 ps against 100 ps,
+shift hold -0.9 ps at TT in flat timing), both in `signoff/pending`.
 
 Closed:
-- specification, interface specification, design review table and
-  integration notes (`doc/`);
-- RTL of every unit, with HEADER_BYTES = 96 chosen from the trial synthesis
-  (`runs/port_trial_synthesis.rst`);
-- the tile testbench and reference model: all twelve runs pass; at the tile,
-  coverage is 99.6% of lines and 99.5% of branches, and mutants are 30 of 30
-  and 20 of 20 in control logic; at the partition, 27 of 30 (3 proved
-  equivalent) and 19 of 20;
-- the partition to GDS with its views, and SIGNOFF PASS on it, with setup
-  +32.3 ps, hold +10.2 ps, static drop 0.34% and 0 DRC and LVS faults;
-- the tile to GDS: core clock trunk on M6 and M7 with five regional gates,
-  tap hold delay cells, the ECO on the routed database (clock leaf split,
-  named core clock balance steps, slew repair, load split of nets near the
-  slew limit, setup and hold in `func`, hold in `shift` at FF and at SS,
-  whole detailed route again, then cell swaps that change no wire), 0
-  router violations, and its hand-off views (`make tsu_tile-handoff`);
-- tile timing in both modes at every corner, by sign-off and by flat timing
-  across the hierarchy; clock pin slew and every other slew;
-- the clock targets on the routed tile: core_clk insertion 549.6 ps and
-  skew 97.9 ps, 86.1% of core clock flops gated, every gate enable met,
-  rx_clk within 191 ps and 36 ps and tx_clk within 340 ps and 33 ps in every
-  partition;
-- constraints for both modes at both levels;
-- `make signoff` as one command (`runs/tile_eco3.rst`): both levels from the
-  build cache to GDS (the tile's ECO runs, cell swaps and final stage were
-  rebuilt), the partition's views, both sign-off runs and the project's own
-  checks side by side;
-- the project's own checks, all from that run: floorplan check (both levels
-  pass), four-state reset simulation (86 passed), and on the final
-  databases the scan shift simulation through all 96 chains of both levels
-  (99 passed), the SLVT share, flat timing in both modes at SS, TT and FF
-  (126 of 126 pass), and the trunk report (29 of 29 pass);
-- CI (`.ci/run`): function checks with coverage and mutants, the partition
-  flow through global placement, early sign-off at both levels and the
-  floorplan check: 9 passed, 0 failed in 31 minutes in a fresh clone of
-  commit b994c73 with an empty HOME, on a machine loaded with the sign-off
-  runs (22 minutes on an idle machine at commit 0d94f95).
+- specification, interface specification, design review table (review rows
+  S6, S8, S9 and P1 to P4 added) and integration notes (`doc/`);
+- review row S6: a core reset while a port clock is stopped now discards the
+  entries written before it, through a done-and-acknowledge handshake in each
+  crossing FIFO; the bench cases (in `reset_rx`, `reset_tx`, `reset_bus`)
+  fail on the RTL of 4dcb51f and pass on the RTL of ea4225d
+  (`runs/bench_stopped_clock.rst`), and the partition's final netlist passes
+  them in sign-off's gate-level runs;
+- the tile testbench and reference model: all twelve runs pass; coverage at
+  the tile 99.6% of lines and 99.5% of branches; mutants at the tile 30 of
+  30 drawn and 19 of 20 in control logic (survivor: the read side's
+  `!rd_blocked` term of the load enable, which the load's priority behind
+  the clear makes unobservable by reasoning, not proved);
+- the tile flow without named steps: thread counts pinned per level (12 for
+  every stage, 4 for the partition's views), stage stamps that keep an
+  unchanged level's final report and GDS merge, slew repaired 30% clear of
+  the limit, and stage times in `build/signoff/stages.log`;
+- `make handoff` and its read-back (`scripts/handoff_check.sh`, in `make
+  signoff`), seen to fail on a damaged copy of the views;
+- `make check-handoff` on the rebuild: LEF, Liberty and GDS pins agree at
+  both levels, and each netlist links with its SPEF and both modes' SDC;
+- own checks on the rebuild: floorplan check at both levels, SLVT share,
+  scan shift through every chain of both levels, the four-state reset
+  simulation (86 passed), flat timing 124 of 126 and the trunk report apart
+  from the skew (insertion, gated share, every gate enable, rx and tx per
+  partition);
+- CI (`.ci/run`): 9 passed, 0 failed in 26.3 minutes in a fresh clone of
+  commit 2f28bd8 with an empty HOME, on a machine loaded with the tile's
+  sign-off (20.6 minutes at commit bbe71c1). Later commits change the trim
+  stage, which CI does not run, and documents.
 
 Open:
-- a core reset while a port clock is stopped lets stale but complete tags
-  through after the reset (review table, row S6; it stands in
-  `signoff/pending` under a key of the project's own, so sign-off does not
-  judge it). It needs an RTL change, and with it every stage again;
-- the core_clk skew passes with 2.1 ps to spare (97.9 ps against 100 ps):
-  the SRAM 1 clock, the latest sink, comes out about 9 ps later than the
-  balance steps were computed to give, and each whole-tile reroute moves it;
-- the slowest driver outputs on the long nets from the south strip to the
-  partition inputs read 295 to 314 ps of slew at SS against 320 ps
-  (sign-off, and `openroad` on the final database); each
-  whole-tile reroute moves them by a few ps, so any later ECO that reroutes
-  the tile must be read again for slew;
-- `make signoff` now runs the tile's sign-off after the partition's, whose
-  report it reads; in that order it has been run as its parts, not yet as
-  one command;
-- `make signoff` reruns the partition's final report and GDS merge each
-  time (about 4 minutes): their report files lie outside the results that
-  the stage stamps keep current;
-- the partition is about 41,600 cells against the plan's 24,000, and the
-  tile about 495 x 197 um against the plan's 448 x 186 um.
+- the core_clk skew over the top and all partitions reads 105.3 ps against
+  100 ps in the trunk report of the rebuild (`make check-trunk`, flat, SS;
+  late a register inside partition 2, early a configuration flop at the
+  port 2 stop). It stands in `signoff/pending` under a key of the project's
+  own. The trim stage balances against the partitions' views, which read
+  their registers up to 15 ps early against flat timing; it needs the flat
+  arrivals (`runs/rebuild.rst`);
+- the tile's own setup slack on the routed database is 0.0 ps
+  (`u_regs.cfg_reload_interval[13]`): the repair met +10 ps on the estimates
+  of the global routes, and the extracted routes took it. A setup step of
+  VT swaps in the trim stage (`repair_timing -sequence vt_swap`) crashed
+  OpenROAD in `grt::GlobalRouter::addDirtyNet` and was taken out;
+- `make signoff` has not yet been run as one command from an empty build.
+  Its stages were run one after another (`runs/rebuild.rst`), and from their
+  times one command would take about 4 h 50 min (231 min to the hand-off
+  views, then the tile's sign-off of about 55 min);
+- the partition's mutant check gave two verdicts on one draw (26 of 30 with
+  3 proved equivalent, 25 of 30 with 2, then a pass): mutant 1
+  (`rtl/tsu_tap.sv:64`, block type 0x99 not matched) needs a bench frame that
+  ends in a 0x99 block inside the header window. Two survivors sit in the
+  new handshake logic (the acknowledge synchronizer without reset at the
+  partition, the load enable's `!rd_blocked` term at the tile); both are
+  unobservable by reasoning, which no proof has checked;
+- the review table's row P3: the configuration stops share about 90 ps of
+  clock path with the port regions, which costs about half of the skew
+  target in derate; a gate per tap would share the trunk;
+- the trim stage's settings (`TILE_TRIM`) sit in `flow/tsu_tile/eco.mk`,
+  whose stamp group starts at global routing: a change to them reruns
+  global and detailed routing;
+- the README picture shows the trunk faintly;
+- hand-off of release 1.0 (trunk report excerpt of a release run, release
+  section) waits for one `make signoff` with SIGNOFF PASS and every own
+  check passing;
+- the partition is 45,363 cells against the plan's 24,000 and the tile
+  217,897 placed cells against the requirements' estimate of about 109,000
+  (specification, section 2.1, with the causes).
+
+The RTL was frozen at commit 4dcb51f. Commit ea4225d replaces it as the
+frozen RTL, for review row S6: a core reset while a port clock was stopped
+let entries written before the reset out as stale tags and records
+(`runs/bench_stopped_clock.rst`). Later RTL changes need a reason from a
+report, a review row or a failing test.
 
 ## Targets and results
 
 The table gives each target of the requirements against the latest
-measured figure, with the run behind it.
+measured figure, with the run behind it. Figures come from the rebuild of
+`runs/rebuild.rst` (RTL of ea4225d, flow of a459f5e, thread counts as
+pinned), unless the source says otherwise.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| rx tags delivered at line rate | 100% | 100% | bench `+test=workload`, sign-off runs |
-| tx records stored | 100% | 100% | bench `+test=workload`, sign-off runs |
-| rx tag latency | at most 13.665 ns | 10.765 ns | bench `+test=workload`, sign-off runs |
-| core_clk insertion, skew | 595 ps, 100 ps | 549.6 ps, 97.9 ps | trunk report, tile after the third ECO |
-| Gated share of core_clk flops | at least 85% | 86.1% | trunk report, tile after the third ECO |
-| Gate enable setup | met | port gates +406.6 ps, configuration gate +42.4 ps | trunk report, tile after the third ECO |
-| rx_clk, tx_clk insertion, skew | 350 ps, 80 ps | rx 190.9 ps, 35.9 ps; tx 339.2 ps, 32.3 ps | trunk report, tile after the third ECO |
-| Partition outline | about 1.2:1, 58% | 112.752 x 93.960 um, 1.20:1, 59% | `runs/port_final.rst` |
+| rx tags delivered at line rate | 100% | 100% | bench `+test=workload`, sign-off runs of the rebuild |
+| tx records stored | 100% | 100% | bench `+test=workload`, sign-off runs of the rebuild |
+| rx tag latency | at most 13.665 ns | 10.765 ns | bench `+test=workload`, sign-off runs of the rebuild |
+| core_clk insertion, skew | 595 ps, 100 ps | 541.7 ps, **105.3 ps (missed)** | trunk report of the rebuild |
+| Gated share of core_clk flops | at least 85% | 85.5% | trunk report of the rebuild |
+| Gate enable setup | met | port gates +402.7 ps or more, configuration gate +140.9 ps | trunk report of the rebuild |
+| rx_clk, tx_clk insertion, skew | 350 ps, 80 ps | rx 187.4 to 188.8 ps, 32.5 ps; tx 286.2 to 314.8 ps, 32.4 to 32.5 ps | trunk report of the rebuild |
+| Partition outline, die area | about 1.2:1, 58%; at most 10,595 um2 | 112.752 x 93.960 um, 10,594 um2 | partition sign-off of the rebuild |
+| Tile die area | at most 97,500 um2 | 494.64 x 197.10 um, 97,494 um2 | tile floorplan of the rebuild |
 | Partition layers | M1 to M6 | M1 to M6 | partition sign-off run |
 | Top layers, channels | M1 to M7, at most 12 um | M1 to M7, 11.664 um | tile floorplan |
-| SLVT share | at most 32% | partition 4.9% (2,231 of 45,363 cells), tile 3.3% (1,201 of 36,820) | `make check-slvt` on the final netlists |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.34%; tile 1.01% VDD, 1.28% VSS (bump sources) | sign-off runs |
-| Setup and hold, every mode and corner | 0 | partition +32.3 ps, +10.2 ps; tile +6.3 ps (func SS), +11.3 ps (FF, both modes) | sign-off runs |
-| DRC and LVS | clean | both levels clean, 0 router violations | sign-off runs |
-| Clock pin slew, other slew | 60 ps (TT), 320 ps | 24.7 ps at TT; 314.0 ps at SS, 258.0 ps at FF | tile sign-off run |
-
-The tile's figures come from commit b994c73 (flow, ECO settings and steps,
-cell swaps, constraints and sign-off configuration; `runs/tile_eco3.rst`):
-the own checks from its `make signoff`, the sign-off figures from the whole
-tile run that followed on the same databases. The partition's figures are
-from its sign-off run of `runs/port_final.rst`, whose inputs have not
-changed since; the partition's run within that `make signoff` gave the
-same figures.
+| SLVT share | at most 32% | partition 5.3% (2,407 of 45,363 cells), tile 3.4% (1,232 of 36,445) | `make check-slvt` of the rebuild |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.32%; tile within 2.5% (both rails, sign-off `ir` passes) | sign-off runs of the rebuild |
+| Setup and hold, every mode and corner | 0 | partition +20.0 ps, +7.8 ps; tile 48 of 48 slack items pass, setup 0.0 ps at SS (`u_regs.cfg_reload_interval[13]`); flat timing **-0.9 ps** (shift hold at TT, `gclk_cfg`) | sign-off runs and `make check-flat-timing` of the rebuild |
+| DRC and LVS | clean | partition clean; tile **fails** routing and LVS (patches lost in the trim stage, fixed in 04187f7, not yet rerun) | sign-off runs of the rebuild |
+| Clock pin slew, other slew | 60 ps (TT), 320 ps | tile sign-off `electrical` 13 of 13 and `clocks` 31 of 31 pass | tile sign-off of the rebuild |
+| Power at the workload | reported | partition 12.21 mW; tile sign-off `power` 9 of 9 pass | sign-off runs of the rebuild |
 
 ## Tools
 
@@ -131,10 +152,11 @@ that `.ci/run` installs when missing.
 | `bash .ci/run` | the test command: `make ci` (lock, design and bench at both levels, the partition flow through global placement, `signoff --early` at both levels, the floorplan check) |
 | `make tsu_port-finish`, `make tsu_tile-finish` | one level to its final database and GDS (earlier stages: `-place`, `-cts`, `-grt`, `-route`) |
 | `make tsu_tile-views PORT_STAGE=6_final` | the partition's LEF and Liberty for the tile, one corner a session |
-| `make tsu_tile-handoff` | the tile's LEF and Liberty for the chip, beside its GDS, netlist, SPEF and SDC |
-| `make tsu_tile-eco` | the ECO on the routed tile (`flow/tsu_tile/eco.mk`): clock leaf split, slew, setup and hold in `func`, hold in `shift`, then a detailed route of the whole tile; `make tsu_tile-finish` runs it first |
-| `make check-trunk check-flat-timing check-slvt check-scan-shift` | the project's own checks on the final databases of both levels |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` at both levels and the project's own checks |
+| `make tsu_tile-grt` | global route, then the repair runs on the global routes (`flow/tsu_tile/eco.mk`): clock leaf split and load splits, `func` repair, `shift` hold at FF and at SS |
+| `make tsu_tile-route` | the one detailed route, then the computed cell swaps of `flow/tsu_tile/trim.tcl` on the routed database |
+| `make handoff`, `make check-handoff` | the hand-off views of both levels under `build/handoff` with a manifest, and their read-back |
+| `make check-trunk check-flat-timing check-slvt check-scan-shift check-handoff` | the project's own checks on the final databases of both levels |
+| `make signoff` | every level from a clean checkout to GDS and the hand-off views, `signoff run` at both levels and the project's own checks; stage times in `build/signoff/stages.log` |
 | `python3 model/gen_cases.py` | regenerates the vectors in `tests/cases/` |
 
 `build/` may be a link to a cache folder. A flow stage reruns when the content
