@@ -55,7 +55,7 @@ tile, detailed route and trim       98.7 min    one detailed route, 0 violations
 tile, final stage                   9.7 min
 hand-off views                      2.5 min
 partition sign-off                  23.5 min    third run, ``-j 10``
-tile sign-off                       50+ min     ``-j 12``; DRC had not ended at 20:38
+tile sign-off                       54.3 min    ``-j 12``
 ==================================  ==========  =================================================
 
 From an empty build to the hand-off views the stages take 231 minutes. With
@@ -163,8 +163,8 @@ give the trim stage the flat arrivals (both netlists with their extracted
 parasitics, as the trunk report reads them), and with them to slow the
 configuration stop at port 2 by about 8 ps.
 
-Tile sign-off (``signoff run signoff/tsu_tile.toml -j 12 --record``), its
-lines until DRC:
+Tile sign-off (``signoff run signoff/tsu_tile.toml -j 12 --record``), 54.3
+min, its main lines:
 
 .. code-block:: text
 
@@ -182,6 +182,16 @@ lines until DRC:
    FAIL  routing      5 of 21 items passed, 2423 s
            fail rules/Min_Area/M2: 26936 in .../routing/violations.txt ...
            note: no wire has a patch: extract_parasitics drops them, so write the database and the DEF before it
+   SIGNOFF FAIL tsu_tile (not signed off): 26 passed; failed: routing, drc, lvs; not applicable: frozen, antenna, rebuilt, faults, record
+
+DRC failed on the same cause (23,878 of V1.M2.EN.2, 358 of M2.S.6, 2,283 of
+M3.S.6 and a few others). The other figures: setup +0.012 ps (func SS) and
+hold +16.5 / +13.2 / +5.1 ps (func SS / TT / FF), +1.8 / +4.8 / +2.9 ps
+(shift, all at ``scan_in[68]`` to ``u_regs.g_port[0].match_key_q[24]/SI``);
+slew worst 266.7 ps at SS, 256.6 ps at TT, 261.5 ps at FF (limit 320 ps),
+where the former flow read 314.0 ps at SS; clock pin slew 29.6 ps at TT;
+port skew of core_clk 14.9 ps at SS; static drop 1.02% VDD and 1.28% VSS;
+power 79.34 mW at SS.
 
 The trim stage read the routed database, extracted its parasitics in the
 same session and then wrote the database. The extraction drops the wires'

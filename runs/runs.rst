@@ -33,5 +33,5 @@ third ECO, final     tsu_tile    GDS               +6.3        0           +11.3
 sign-off PASS        tsu_tile    GDS               +6.3        0           +27.1        0           0      53,037        tile_eco3.rst
 S6 rebuild, PASS     tsu_port    GDS               +20.0       0           +7.8         0           0      6,354         rebuild.rst
 S6 rebuild, final    tsu_tile    GDS               +0.0        0           +5.1         0           0      53,046        rebuild.rst
-S6 rebuild, FAIL     tsu_tile    GDS               +0.0        0           --           0           0      53,046        rebuild.rst
+S6 rebuild, FAIL     tsu_tile    GDS               +0.0        0           +1.8         0           fail   53,046        rebuild.rst
 ===================  ==========  ================  ==========  ==========  ===========  ==========  =====  ============  ==========================

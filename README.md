@@ -24,7 +24,7 @@ Scan shift passed through all chains of both levels (99 checks).
 
 The partition gives **SIGNOFF PASS** on the rebuild (27 checks, its third
 run; the second failed `mutants` on the same draw, below). The tile does
-**not** pass: its sign-off failed `routing` and `lvs`, because the trim
+**not** pass: its sign-off failed `routing`, `drc` and `lvs` (26 checks passed), because the trim
 stage wrote its database after `extract_parasitics`, which drops the wires'
 patches (26,936 minimum-area and 4,074 corner-spacing faults on M2 to M7, and
 7 M2 shapes of the database missing from the GDS). Every other check of the
@@ -42,8 +42,8 @@ Closed:
   entries written before it, through a done-and-acknowledge handshake in each
   crossing FIFO; the bench cases (in `reset_rx`, `reset_tx`, `reset_bus`)
   fail on the RTL of 4dcb51f and pass on the RTL of ea4225d
-  (`runs/bench_stopped_clock.rst`), and the partition's final netlist passes
-  them in sign-off's gate-level runs;
+  (`runs/bench_stopped_clock.rst`), and the gate-level runs of sign-off
+  pass them at both levels;
 - the tile testbench and reference model: all twelve runs pass; coverage at
   the tile 99.6% of lines and 99.5% of branches; mutants at the tile 30 of
   30 drawn and 19 of 20 in control logic (survivor: the read side's
@@ -83,7 +83,7 @@ Open:
 - `make signoff` has not yet been run as one command from an empty build.
   Its stages were run one after another (`runs/rebuild.rst`), and from their
   times one command would take about 4 h 50 min (231 min to the hand-off
-  views, then the tile's sign-off of about 55 min);
+  views, then the tile's sign-off of 54 min);
 - the partition's mutant check gave two verdicts on one draw (26 of 30 with
   3 proved equivalent, 25 of 30 with 2, then a pass): mutant 1
   (`rtl/tsu_tap.sv:64`, block type 0x99 not matched) needs a bench frame that
@@ -132,11 +132,11 @@ pinned), unless the source says otherwise.
 | Partition layers | M1 to M6 | M1 to M6 | partition sign-off run |
 | Top layers, channels | M1 to M7, at most 12 um | M1 to M7, 11.664 um | tile floorplan |
 | SLVT share | at most 32% | partition 5.3% (2,407 of 45,363 cells), tile 3.4% (1,232 of 36,445) | `make check-slvt` of the rebuild |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.32%; tile within 2.5% (both rails, sign-off `ir` passes) | sign-off runs of the rebuild |
-| Setup and hold, every mode and corner | 0 | partition +20.0 ps, +7.8 ps; tile 48 of 48 slack items pass, setup 0.0 ps at SS (`u_regs.cfg_reload_interval[13]`); flat timing **-0.9 ps** (shift hold at TT, `gclk_cfg`) | sign-off runs and `make check-flat-timing` of the rebuild |
-| DRC and LVS | clean | partition clean; tile **fails** routing and LVS (patches lost in the trim stage, fixed in 04187f7, not yet rerun) | sign-off runs of the rebuild |
-| Clock pin slew, other slew | 60 ps (TT), 320 ps | tile sign-off `electrical` 13 of 13 and `clocks` 31 of 31 pass | tile sign-off of the rebuild |
-| Power at the workload | reported | partition 12.21 mW; tile sign-off `power` 9 of 9 pass | sign-off runs of the rebuild |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.32%; tile 1.02% VDD, 1.28% VSS (bump sources) | sign-off runs of the rebuild |
+| Setup and hold, every mode and corner | 0 | partition +20.0 ps, +7.8 ps; tile setup +0.012 ps (func SS, `u_regs.cfg_reload_interval[13]`), hold +5.1 ps (func FF), +1.8 ps (shift SS); flat timing **-0.9 ps** (shift hold at TT, `gclk_cfg`) | sign-off runs and `make check-flat-timing` of the rebuild |
+| DRC and LVS | clean | partition clean; tile **fails** routing, DRC and LVS (patches lost in the trim stage: 23,878 V1 enclosure, 2,641 corner spacing faults and 7 shapes missing from the GDS; fixed in 04187f7, not yet rerun) | sign-off runs of the rebuild |
+| Clock pin slew, other slew | 60 ps (TT), 320 ps | 29.6 ps at TT; 266.7 ps at SS, 256.6 ps at TT, 261.5 ps at FF | tile sign-off of the rebuild |
+| Power at the workload | reported | partition 12.21 mW; tile 79.34 mW (SS) | sign-off runs of the rebuild |
 
 ## Tools
 
