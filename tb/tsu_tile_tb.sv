@@ -828,8 +828,16 @@ module tsu_tile_tb;
                  && !near_step(frame_time[lane][serial])) begin
       realtime sample = frame_time[lane][serial] + real'(lane_period_fs(lane)) * 1.0e-6;
       logic [127:0] reference = master_units(sample) + 128'(capture_offset(lane, column, am_hit));
-      longint error_units = longint'(tod_units(stamp) - reference);
+      logic [127:0] difference = tod_units(stamp) - reference;
+      longint error_units = longint'(difference);
       real error_ns = units_ns(error_units);
+      logic [95:0] expected = units_tod(reference);
+      // Report an error beyond 64 bits of 2^-16 ns in seconds, because the
+      // truncated difference could alias to a small one.
+      if (difference[127:63] != '0 && difference[127:63] != '1) begin
+        fail($sformatf("%s: timestamp at %0d s, master time at %0d s", what, stamp[95:48], expected[95:48]));
+        return;
+      end
       if (absolute_count == 0 || error_ns > absolute_worst_ns)
         absolute_worst_ns = error_ns;
       if (absolute_count == 0 || error_ns < absolute_best_ns)
@@ -2037,6 +2045,7 @@ module tsu_tile_tb;
     reg_write(A_AGE_TICK, 32'd0);
     tod_fast_counters();
     tod_settled_lag();
+    tod_unseen_step();
   endtask
 
   // Counters three times faster than the master, corrected in full every
@@ -2138,6 +2147,74 @@ module tsu_tile_tb;
       if (mean_ns > expected_ns + 3.0 || mean_ns < expected_ns - 3.0)
         fail($sformatf("rx port 0: mean port time error %0.3f ns, expected %0.3f ns", mean_ns, expected_ns));
     end
+  endtask
+
+  // A master step of 2^36 s plus 160 ns that rx port 0 never sees, because
+  // its clock stops through both step reloads and their toggle changes
+  // cancel. The next periodic reload comes after the master's second boundary
+  // and before the counter's, so the seconds differ by 2^36 + 1 while the
+  // nanoseconds alone lie within the phase bound. The counter must be
+  // overwritten, not corrected.
+  localparam longint UNSEEN_OFFSET_NS = 160;
+  localparam longint UNSEEN_RESTART_NS = 40;
+  localparam int UNSEEN_INTERVAL = 2000;
+
+  task automatic tod_unseen_step();
+    logic [127:0] frozen;
+    logic [95:0] frozen_tod;
+    logic [95:0] ahead;
+    realtime restart;
+    realtime boundary;
+    real master_rate = real'(TOD_PERIOD_BENCH) / 16777216.0 / 0.941;
+    real rate;
+    real drift_ns;
+    wait_lanes();
+    drain(40);
+
+    // port 0 at its reset period, no periodic reloads, the widest bound
+    lane_period[0] = PORT_PERIOD;
+    reg_write(A_RELOAD_INTERVAL, 32'd0);
+    reg_write(A_RELOAD_CTRL, 32'h0002_FFFF);
+    program_port(0, 1'b1, 1'b0);
+    west_load({48'h0000_0001_2345, 32'd999_999_400, 16'h0});
+    drain(100);
+
+    // two step reloads while rx_clk_0 is stopped
+    stop_rx_clock(0);
+    frozen = master_units($realtime);
+    frozen_tod = units_tod(frozen);
+    ahead = units_tod(frozen + (128'd1 << 36) * 128'd1000000000 * 128'd65536
+                      + 128'((UNSEEN_OFFSET_NS - UNSEEN_RESTART_NS) * 65536));
+    west_load(ahead);
+    drain(40);
+    west_load(ahead);
+    #(origin_time[origin_time.size() - 1] + real'(UNSEEN_RESTART_NS) - $realtime);
+    rx_run[0] = 1'b1;
+    restart = $realtime;
+    boundary = restart + real'(1000000000 - longint'(frozen_tod[47:16]));
+
+    // periodic reload about 80 ns before the counter's second boundary
+    #(boundary - 100.0 - $realtime);
+    reg_write(A_RELOAD_INTERVAL, 32'(UNSEEN_INTERVAL));
+    #(boundary + 60.0 - $realtime);
+
+    // accuracy bound for shift 2 over one interval
+    rate = real'(lane_period[0]) / 65536.0 / (real'(rx_period_fs[0]) * 1.0e-6);
+    drift_ns = (rate > master_rate ? rate - master_rate : master_rate - rate) * real'(UNSEEN_INTERVAL) * 0.941;
+    tolerance_ns = 1.28 + 4.0 * drift_ns + 0.005;
+
+    // stamps against the master before the next reload
+    lane_ts_mode[0] = 2;
+    lane_tsv_mode[0] = 1;
+    absolute_count = 0;
+    play_frames(0, S_FILL, 0, 8);
+    wait_lanes();
+    drain(60);
+    check_all_tagged(0);
+    if (absolute_count < 8)
+      fail($sformatf("rx port 0: %0d stamps checked after the unseen step", absolute_count));
+    note($sformatf("unseen step: error %0.3f to %0.3f ns over %0d stamps", absolute_best_ns, absolute_worst_ns,
+                   absolute_count));
   endtask
 
   // ==========================================================================
