@@ -21,7 +21,7 @@ TILE = "flow/tsu_tile/"
 TILE_REPORTS = {"bumps.tcl", "picture.tcl", "report_timing.tcl", "port_views.tcl", "flow.mk"}
 TILE_FINAL = ["final_report.tcl", "final_timing.tcl"]
 TILE_ECO = ["eco.mk"]
-TILE_TRIM = ["trim.tcl"]
+TILE_TRIM = ["trim.tcl", "trim.mk", "trim_flat.tcl"]
 TILE_EARLY = ["plan.tcl", "macros.tcl", "pins.tcl", "pdn.tcl", "tapcell.tcl", "clock_sites.tcl",
               "post_floorplan.tcl", "post_global_place.tcl"]
 
@@ -41,7 +41,7 @@ GROUPS = {
         ("place", [TILE + "post_global_place.tcl", "flow/common/place_gate*.tcl"], 3),
         ("cts", [TILE + "*"], 4),
         ("eco", ["flow/common/eco.tcl", "flow/common/open_gates.tcl"] + [TILE + name for name in TILE_ECO], 5.1),
-        ("trim", [TILE + name for name in TILE_TRIM], 5.5),
+        ("trim", [TILE + name for name in TILE_TRIM] + ["scripts/flat_timing.tcl"], 5.5),
         ("finish", [TILE + name for name in TILE_FINAL], 6),
     ],
 }

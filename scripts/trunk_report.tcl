@@ -54,37 +54,6 @@ proc check_tree {clock pins} {
   }
 }
 
-# Clock path of a pin, from the pin up to the clock port: the cells that
-# drive it, nearest first, each as {cell output_pin}. The path follows the
-# buffer input A and a clock gate's CLK.
-proc clock_path {pin} {
-  set path {}
-  for {set depth 0} {$depth < 100} {incr depth} {
-    set driver ""
-    set iterator [$pin connected_pin_iterator]
-    while {[$iterator has_next]} {
-      set other [$iterator next]
-      if {[$other is_driver] && ([$other is_leaf] || [$other is_top_level_port])} {
-        set driver $other
-        break
-      }
-    }
-    $iterator finish
-    if {$driver eq "" || [$driver is_top_level_port]} { return $path }
-    set cell [$driver instance]
-    lappend path [list $cell $driver]
-    set inputs [get_pins -of_objects $cell -filter "direction == input"]
-    if {[llength $inputs] != 1} {
-      set inputs [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
-    }
-    if {[llength $inputs] != 1} {
-      error "clock path of [get_full_name $pin] passes [get_full_name $cell], which is no buffer or clock gate"
-    }
-    set pin [lindex $inputs 0]
-  }
-  error "clock path of [get_full_name $pin] is deeper than 100 cells"
-}
-
 # Output pin of the deepest cell that two clock pins share, or {} when they
 # share only the clock port. Each pin's path is kept once it is traced.
 proc cached_path {name} {

@@ -46,19 +46,7 @@ proc eco_env {name default} {
 # the gated registers no clock edge while the test enable is held at 1.
 if {[eco_env ECO_OPEN_GATES 0]} {
   source [file join [file dirname [file normalize [info script]]] open_gates.tcl]
-  set removed 0
-  foreach corner $::env(CORNERS) {
-    set key "[string toupper $corner]_LIB_FILES"
-    set views {}
-    foreach view $::env($key) {
-      if {[string match *_SEQ_* [file tail $view]]} {
-        lassign [open_gate_view $view $::env(OBJECTS_DIR)/eco_liberty] view count
-        incr removed $count
-      }
-      lappend views $view
-    }
-    set ::env($key) $views
-  }
+  set removed [open_gate_corners $::env(OBJECTS_DIR)/eco_liberty]
   if {!$removed} { utl::error FLW 949 "ECO: no sequential view with clock gate conditions among the corners' views" }
   utl::info FLW 950 "ECO: $removed clock gate arc conditions left out of the sequential views read"
 }

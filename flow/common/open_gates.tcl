@@ -38,3 +38,23 @@ proc open_gate_view {view folder} {
   close $channel
   return [list $copy $removed]
 }
+
+# open_gate_corners FOLDER: points each corner's *_LIB_FILES at copies of its
+# sequential views, before read_liberty.tcl, and returns the conditions left
+# out.
+proc open_gate_corners {folder} {
+  set removed 0
+  foreach corner $::env(CORNERS) {
+    set key "[string toupper $corner]_LIB_FILES"
+    set views {}
+    foreach view $::env($key) {
+      if {[string match *_SEQ_* [file tail $view]]} {
+        lassign [open_gate_view $view $folder] view count
+        incr removed $count
+      }
+      lappend views $view
+    }
+    set ::env($key) $views
+  }
+  return $removed
+}

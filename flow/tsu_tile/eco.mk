@@ -41,9 +41,3 @@ TILE_GRT_SHIFT_FAST = $(TILE_GRT_COMMON) CORNERS=fast ECO_INPUT=5_1_3_eco_func.o
 
 TILE_GRT_SHIFT = $(TILE_GRT_COMMON) CORNERS=slow ECO_INPUT=5_1_4_eco_shift_fast.odb ECO_OUTPUT=5_1_5_eco.odb \
                  ECO_SDC=$(PROJECT)/constraints/tsu_tile.shift.sdc ECO_HOLD_ONLY=1
-
-# Cell swaps on the routed database (trim.tcl): the core clock's latest and
-# earliest sinks' buffers take other threshold-voltage flavours, at most 40,
-# and drivers with a pin over 300 ps of slew at the slow corner a faster one.
-TILE_TRIM = TRIM_INPUT=5_3_fillcell.odb TRIM_OUTPUT=5_5_trim.odb \
-            TRIM_SDC=$(PROJECT)/constraints/tsu_tile.func.sdc TRIM_SWAPS=40 TRIM_SLEW=300

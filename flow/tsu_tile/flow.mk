@@ -114,19 +114,38 @@ tsu_tile-grt: $(PORT_VIEWS)/tsu_port.lef
 tsu_tile-grt-run:
 	$(TILE_ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$(GRT_STEM) $($(GRT_RUN))
 
-# Detailed route and filler cells, then the cell swaps of trim.tcl, which
-# change no wire. Their result replaces 5_route.odb.
+# Detailed route and filler cells, then the cell swaps of the trim stage
+# (trim.mk), which change no wire. Their result replaces 5_route.odb. The
+# trim reads the partition's final database for its flat latencies.
+include $(TILE_FLOW)/trim.mk
+
 tsu_tile-route: tsu_tile-grt
 	$(TILE_ORFS) route
 	if [ ! -f $(TILE_BUILD)/results/5_5_trim.odb ]; then \
-	  $(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/trim.tcl RUN_LOG_NAME_STEM=5_5_trim_extract $(TILE_TRIM) \
-	    TRIM_EXTRACT=1 || exit 1; \
-	  $(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/trim.tcl RUN_LOG_NAME_STEM=5_5_trim $(TILE_TRIM) || exit 1; \
+	  [ $(PORT_STAGE) = 6_final ] || { echo "trim: the partition's final database is needed (PORT_STAGE=6_final)"; exit 1; }; \
+	  $(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/trim.tcl RUN_LOG_NAME_STEM=5_5_trim_extract $(TILE_TRIM_EXTRACT) || exit 1; \
+	  echo 'read_db $(PORT_BUILD)/results/6_final.odb; write_verilog $(TILE_BUILD)/objects/trim_port.v' \
+	    > $(TILE_BUILD)/objects/trim_port.tcl; \
+	  openroad -no_init -no_splash -threads 1 -exit $(TILE_BUILD)/objects/trim_port.tcl \
+	    > $(TILE_BUILD)/logs/5_5_trim_port_netlist.log 2>&1 || exit 1; \
+	  rm -f $(TILE_TRIM_CALIBRATION); \
+	  $(TILE_TRIM_FLAT) timeout 3600 sta -no_init -no_splash -exit $(TILE_FLOW)/trim_flat.tcl \
+	    > $(TILE_BUILD)/logs/5_5_trim_flat.log 2>&1; \
+	  grep -v '^Warning' $(TILE_BUILD)/logs/5_5_trim_flat.log | grep -E '^(trim flat|Error)'; \
+	  [ -s $(TILE_TRIM_CALIBRATION) ] || { echo "trim: no flat latencies (logs/5_5_trim_flat.log)"; exit 1; }; \
+	  for run in 5_5_1_trim_skew:TILE_TRIM_SKEW 5_5_2_trim_func_fast:TILE_TRIM_FUNC_FAST \
+	             5_5_3_trim_shift_slow:TILE_TRIM_SHIFT_SLOW 5_5_trim:TILE_TRIM_SHIFT_FAST; do \
+	    $(MAKE) --no-print-directory -f $(TILE_FLOW)/flow.mk tsu_tile-trim-run \
+	      TRIM_RUN=$${run#*:} TRIM_STEM=$${run%%:*} || exit 1; \
+	  done; \
 	fi
 	cmp -s $(TILE_BUILD)/results/5_5_trim.odb $(TILE_BUILD)/results/5_route.odb || \
 	  cp $(TILE_BUILD)/results/5_5_trim.odb $(TILE_BUILD)/results/5_route.odb
 	cp $(TILE_BUILD)/results/5_route.odb $(TILE_BUILD)/routed.odb
 	cp $(TILE_BUILD)/results/5_route.sdc $(TILE_BUILD)/routed.sdc
+
+tsu_tile-trim-run:
+	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/trim.tcl RUN_LOG_NAME_STEM=$(TRIM_STEM) $($(TRIM_RUN))
 
 # Final database, extraction, timing per corner, DEF, netlist and GDS
 tsu_tile-finish: $(PORT_VIEWS)/tsu_port.lef tsu_tile-route
@@ -162,8 +181,16 @@ tsu_tile-timing:
 tsu_tile-bumps:
 	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/bumps.tcl
 
+# Layout picture, 900 pixels wide for the README and 2400 at full size
+TILE_PICTURE_DB ?= 6_final.odb
+
 tsu_tile-picture:
-	$(TILE_ORFS) run RUN_SCRIPT=$(TILE_FLOW)/picture.tcl OPENROAD_CMD='openroad -gui -no_init'
+	PICTURE_DB=$(TILE_BUILD)/results/$(TILE_PICTURE_DB) PICTURE_BOXES=$(TILE_BUILD)/reports/picture.boxes \
+	  openroad -no_init -no_splash -threads 1 -exit $(TILE_FLOW)/picture.tcl
+	$(PYTHON_EXE) $(TILE_FLOW)/picture.py $(TILE_BUILD)/reports/picture.boxes \
+	  $(TILE_BUILD)/reports/$(basename $(TILE_PICTURE_DB)).png 900
+	$(PYTHON_EXE) $(TILE_FLOW)/picture.py $(TILE_BUILD)/reports/picture.boxes \
+	  $(TILE_BUILD)/reports/$(basename $(TILE_PICTURE_DB))_full.png 2400
 
 tsu_tile-clean:
 	rm -rf $(TILE_BUILD)/results $(TILE_BUILD)/logs $(TILE_BUILD)/reports $(TILE_BUILD)/objects

@@ -1,40 +1,62 @@
 # ============================================================================
 # picture.tcl
-# Layout pictures of the latest tile database
+# Macro, cell, clock trunk and gate boxes of the tile
 # ============================================================================
 
-# Run under openroad -gui; the flow renders offscreen (QT_QPA_PLATFORM).
-set stage [expr {[info exists ::env(PICTURE_STAGE)] ? $::env(PICTURE_STAGE) : "3_place"}]
-read_db $::env(RESULTS_DIR)/$stage.odb
+read_db $::env(PICTURE_DB)
 
-set die [[ord::get_db_block] getDieArea]
-set area [list 0 0 [ord::dbu_to_microns [$die xMax]] [ord::dbu_to_microns [$die yMax]]]
+set block [ord::get_db_block]
+set out [open $::env(PICTURE_BOXES) w]
 
-gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Misc/Instances/Pins" visible true
-gui::set_display_controls "Misc/Instances/Blockages" visible true
-gui::set_display_controls "Misc/Scale bar" visible true
+proc box_line {kind box} {
+  format "%s %d %d %d %d" $kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+}
 
-# With the power grid
-save_image -area $area -width 2400 $::env(REPORTS_DIR)/${stage}_grid.png
+puts $out [format "dbu %d" [[[ord::get_db] getTech] getDbUnitsPerMicron]]
+puts $out [box_line die [$block getDieArea]]
+puts $out [box_line core [$block getCoreArea]]
 
-# Cells, macros and pins only
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Shape Types/Routing/*" visible false
-save_image -area $area -width 2400 $::env(REPORTS_DIR)/${stage}_cells.png
+# Instances by kind
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set name [$inst getName]
+  if {[$master isBlock]} {
+    set kind [$master getName]
+  } elseif {[$master isFiller] || [$master getType] eq "CORE_WELLTAP"} {
+    continue
+  } elseif {[string match u_gate_* $name]} {
+    set kind gate
+  } elseif {[string match core_clk_tap_* $name] || [string match core_clk_config_tap_* $name]} {
+    set kind tap
+  } else {
+    set kind cell
+  }
+  puts $out [box_line $kind [$inst getBBox]]
+}
 
-# Placed cells without filler and taps, with the core clock trunk, its taps
-# and the five regional gates highlighted
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/Pins" visible false
-select -type Inst -name core_clk_*trunk* -highlight 0
-select -type Inst -name core_clk_tap_* -highlight 0
-select -type Inst -name u_gate_* -highlight 1
-select -type Net -name core_clk_*trunk* -highlight 0
-save_image -area $area -width 2400 $::env(REPORTS_DIR)/${stage}_design.png
-exit
+# Trunk wires as centre lines
+# Each pair of successive points within a decoded path is one segment. A via
+# changes the layer but not the point, so it is skipped.
+set path_starts [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+                      $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]
+set points [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+  if {![string match core_clk_*trunk* [$net getName]] || [$net getWire] eq "NULL"} continue
+  $decoder begin [$net getWire]
+  set last {}
+  while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$op in $path_starts} {
+      set last {}
+    } elseif {$op in $points} {
+      lassign [$decoder getPoint] x y
+      if {$last ne {}} {
+        lassign $last x0 y0
+        puts $out [format "trunk %d %d %d %d" [expr {min($x0, $x)}] [expr {min($y0, $y)}] \
+                     [expr {max($x0, $x)}] [expr {max($y0, $y)}]]
+      }
+      set last [list $x $y]
+    }
+  }
+}
+close $out
