@@ -144,6 +144,33 @@ the test or run that covers it.
        offset by half a pitch, modelled as 16 um sources on M9, and each SRAM
        lies under a bump pair (specification, section 7.3).
      - signoff ir
+   * - P5
+     - medium
+     - The trim stage narrowed the spread of late arrivals, with the
+       partitions' registers from their timing views. The trunk report
+       measures the latest late arrival against the earliest early one, and
+       the views read the partitions' registers up to 15 ps early against
+       flat timing, so the trim reported 32.4 ps while the trunk report read
+       105.3 ps of skew.
+     - The trim measures the skew as the trunk report does, less the
+       shared-path credit, with the latency inside each partition read from
+       flat timing of the routed tile in a session before it
+       (``flow/tsu_tile/trim_flat.tcl``). Its figure before the swaps was
+       129.0 ps against 128.2 ps from flat timing.
+     - Trunk report (core_clk skew)
+   * - P6
+     - medium
+     - The trim stage sped up the port 0 region's tap and delay chain. The
+       scan inputs' budgets refer to the core clock's mean arrival, so the
+       swaps moved the launch of the scan inputs against the configuration
+       flops at the end of their chains, and shift hold read -0.9 ps at the
+       typical corner in flat timing. The trim checked the functional mode
+       only.
+     - The trim leaves the trunk, the regions' taps and everything above
+       them alone. After the skew session, one session at each of the other
+       corners and in shift mode takes back every swap on a path whose setup
+       or hold falls below 5 ps, or below where it stood before the trim.
+     - Flat timing (shift hold at SS, TT and FF)
    * - R12
      - note
      - Back-to-back 64-byte tx event frames arrive every 3.36 ns, faster
@@ -243,8 +270,8 @@ the test or run that covers it.
        upstream change renames them, so the steps would fail or, worse,
        leave the tree unbalanced.
      - The flow balances the taps on global routes (as after the tree), and
-       on the routed database it gives the buffers of the latest and the
-       earliest core clock sinks other threshold-voltage flavours, from the
+       the trim stage swaps threshold-voltage flavours of the core clock's
+       buffers and gates below the taps on the routed database, from the
        extracted arrivals. No committed file names a generated instance.
      - ``make signoff``, trunk report (core_clk skew)
    * - P2
@@ -258,14 +285,15 @@ the test or run that covers it.
    * - P3
      - medium
      - The configuration stops' clock leaves the trunk at the west tap, so a
-       configuration flop shares only about 90 ps of path with a port
-       region's sinks. With about 550 ps of insertion, the 5% derate on the
-       unshared path takes about half of the 100 ps skew target, and the
-       worst pair (SRAM 1 clock against a configuration flop at the port 1
-       stop) read 97.9 ps.
+       configuration flop shares only about 45 ps of path with a port
+       region's sinks. At about 545 ps of insertion, a sink's early arrival
+       lies about 70 ps below its late one (5% derate each way, and faster
+       early slews), so the late arrivals may spread by only about 30 ps
+       within the 100 ps skew target.
      - Open for the structure, which would need a configuration gate at
-       each tap. The cell swaps on the routed database narrow the spread of
-       the arrivals instead.
+       each tap. The trim stage slows the configuration stops' trees and
+       delay chains and speeds the partitions' feeds and port gates, against
+       the skew as the trunk report measures it (section P5).
      - Trunk report (worst pair and its shared-path credit)
    * - P4
      - medium
