@@ -18,7 +18,7 @@ PORT_RTL = [f"rtl/{module}.sv" for module in (
     "tsu_cdc_fifo", "tsu_sync", "tsu_reset_sync")]
 PORT = "flow/tsu_port/"
 TILE = "flow/tsu_tile/"
-TILE_REPORTS = {"bumps.tcl", "picture.tcl", "report_timing.tcl", "port_views.tcl", "flow.mk"}
+TILE_REPORTS = {"bumps.tcl", "picture.tcl", "picture.py", "report_timing.tcl", "port_views.tcl", "flow.mk"}
 TILE_FINAL = ["final_report.tcl", "final_timing.tcl"]
 TILE_ECO = ["eco.mk"]
 TILE_TRIM = ["trim.tcl", "trim.mk", "trim_flat.tcl"]

@@ -12,6 +12,9 @@
 #   150), then drivers with a pin over 300 ps of slew faster ones
 # - checks at the other corners and in shift mode: a swap goes back where
 #   hold or setup falls below 5 ps, or below where it stood before the trim
+# TRIM_FLOOR is the setup and hold floor in ps, TRIM_SWAP_LIST the swaps so
+# far (instance, old and new master, kind, reason), which each session reads
+# and writes again.
 TILE_TRIM_COMMON = TRIM_FLOOR=5 TRIM_SWAP_LIST=$(TILE_BUILD)/objects/trim_swaps.txt
 
 TILE_TRIM_EXTRACT = $(TILE_TRIM_COMMON) TRIM_STEP=extract TRIM_INPUT=5_3_fillcell.odb \

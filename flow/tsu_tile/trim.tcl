@@ -2,39 +2,11 @@
 # trim.tcl
 # Clock skew, setup and slew trimmed by cell swaps on the routed tile
 # ============================================================================
-#
+
 # A cell only takes another threshold-voltage flavour of itself, which has
 # the same size and the same pin shapes on every layer, so no wire changes
 # and the database needs no placement or routing step. Any other swap stops
-# the run. The stage runs in sessions of its own (flow.mk, trim.mk):
-#
-#   extract  the routed database's parasitics into OBJECTS_DIR/trim.spef and
-#            its netlist into OBJECTS_DIR/trim.v; no database is written,
-#            since extract_parasitics drops the wires' patches (minimum
-#            area) from the database it has run on
-#   skew     slow corner, functional constraints: setup, then the core
-#            clock's skew as the trunk report measures it (the latest late
-#            arrival less the earliest early one, with the latency inside the
-#            partitions from flat timing, trim_flat.tcl), then slew
-#   check    one mode and one corner: every swap of the runs before is taken
-#            back where hold or setup would otherwise fall below its floor
-#
-# Settings (environment):
-#   TRIM_STEP         extract, skew or check
-#   TRIM_INPUT        database read, in RESULTS_DIR
-#   TRIM_OUTPUT       database written, in RESULTS_DIR
-#   TRIM_SDC          constraints of the mode
-#   TRIM_SWAPS        skew: at most this many clock cell swaps
-#   TRIM_SETUP        skew: ps; data path cells of the worst setup paths
-#                     take faster flavours while setup is below it
-#   TRIM_SETUP_SWAPS  skew: at most this many of those
-#   TRIM_SLEW         skew: ps; a driver with a pin over it takes a faster
-#                     flavour of its cell
-#   TRIM_FLOOR        ps; no swap takes worst setup or hold below this, or
-#                     below where it stood before the trim
-#   TRIM_CALIBRATION  skew: latencies inside the partitions (trim_flat.tcl)
-#   TRIM_SWAP_LIST    the swaps so far, one Tcl list a line:
-#                     instance old_master new_master kind reason
+# the run. The sessions and their settings are in trim.mk.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -65,6 +37,9 @@ set ::clock_tree_built 1
 read_sdc [trim_env TRIM_SDC]
 set_propagated_clock [all_clocks]
 
+# extract_parasitics drops the wires' patches (minimum area) from the
+# database it runs on, so it has a session of its own that writes no
+# database, and the other sessions read its SPEF.
 set spef $::env(OBJECTS_DIR)/trim.spef
 if {$step eq "extract"} {
   define_process_corner -ext_model_index 0 X
