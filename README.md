@@ -53,15 +53,19 @@ Closed:
   the four-state reset simulation (86 passed), which the swaps do not
   affect and which were not run again;
 - `signoff/pending` holds no row;
-- CI (`.ci/run`): 9 passed, 0 failed in 26.3 minutes in a fresh clone of
-  commit 2f28bd8 with an empty HOME, on a machine loaded with the tile's
-  sign-off. Later commits change the trim stage, which CI does not run, the
-  bench (whose twelve runs pass at both levels), and documents.
+- CI (`.ci/run`): 9 passed, 0 failed in 21.3 minutes in a fresh clone of
+  commit 7369936 with an empty HOME, on a machine loaded with a detailed
+  route. Later commits change comments of the trim stage, the stage stamps'
+  list of report scripts, and documents.
 
 Open:
-- `make signoff` has not yet been run as one command from an empty build
-  with the trim stage of 24c3537. From the rebuild's stage times and the
-  trim stage's 9 minutes it takes about 4 h 50 min;
+- `make signoff` has not yet run to its end as one command from an empty
+  build. A run of commit befb8f5 (the former trim stage) went through the
+  partition's flow and sign-off (SIGNOFF PASS, 27 checks) and the tile's
+  stages to global routing in 166 minutes, and was stopped during the
+  tile's detailed route by a kill meant for another build
+  (`runs/signoff_rehearsal.rst`). From the stage times, one command takes
+  about 4 h 50 min;
 - the core_clk skew passes with 2.4 ps to spare. Its late end is the
   partition's ungated registers at port 0 and its early end the
   configuration stop at port 0, whose slowing the shift hold check limits
