@@ -39,7 +39,7 @@ tile, floorplan                 3.8 min
 tile, placement                 12.4 min
 tile, clock tree                6.4 min
 tile, global route and runs     32.1 min
-tile, detailed route            --          stopped after 35 min
+tile, detailed route            98 min      the router alone, after the makes stopped
 partition sign-off              65.3 min    beside the tile's stages, ``-j 3``
 ==============================  ==========  ===========================================
 
@@ -55,5 +55,17 @@ tree (``c03bb813``) match the databases built in the working folder, the
 clock tree by a run made for this comparison. The tile's global route
 differs (``02c6d983`` here, ``5d7ec8a1`` in the working folder, twice),
 while the four repair runs on it read the same worst setup and hold slack
-in both builds (for example 5.26 ps and 15.01 ps after the first). Whether
-the two global routes differ in any wire was not checked.
+in both builds (for example 5.26 ps and 15.01 ps after the first). The kill
+stopped the makes but not the detailed router itself, which went on and
+wrote its database after 98 minutes: its hash (``e07d5ab0``) and its
+violation counts (12,221 at the first iteration, 0 at the end) equal the
+rebuild's detailed route. So a fresh clone of the same flow reproduces the
+routed tile, and the difference at global routing does not reach the wires.
+
+The clone was then brought to commit 0593e6c (the trim stage of 24c3537
+with comments changed in 3de1df7), its stamps taken over, and the tile's
+route stage run on that detailed route. The trim stage took 7 minutes and
+kept the same 163 swaps, line for line, as the trim run of ``trim.rst``.
+After the final stage, the trunk report passed 29 of 29 with the same
+core_clk skew of 97.6 ps and the same worst pair, and flat timing passed 126
+of 126.

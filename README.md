@@ -64,8 +64,10 @@ Open:
   partition's flow and sign-off (SIGNOFF PASS, 27 checks) and the tile's
   stages to global routing in 166 minutes, and was stopped during the
   tile's detailed route by a kill meant for another build
-  (`runs/signoff_rehearsal.rst`). From the stage times, one command takes
-  about 4 h 50 min;
+  (`runs/signoff_rehearsal.rst`). Its detailed router went on alone and
+  gave the same database as the rebuild's route, on which the trim stage of
+  the landing commit kept the same swaps and the trunk report read the same
+  97.6 ps. From the stage times, one command takes about 4 h 50 min;
 - the core_clk skew passes with 2.4 ps to spare. Its late end is the
   partition's ungated registers at port 0 and its early end the
   configuration stop at port 0, whose slowing the shift hold check limits
