@@ -68,4 +68,7 @@ route stage run on that detailed route. The trim stage took 7 minutes and
 kept the same 163 swaps, line for line, as the trim run of ``trim.rst``.
 After the final stage, the trunk report passed 29 of 29 with the same
 core_clk skew of 97.6 ps and the same worst pair, and flat timing passed 126
-of 126.
+of 126. The tile's sign-off of that database (``-j 12``, 60 minutes) gave
+SIGNOFF PASS with 29 checks (``lock`` not applicable in the clone), setup
++13.8 ps and hold +5.1 ps, as in ``trim.rst``. The hand-off views were not
+written in the clone.
