@@ -87,15 +87,17 @@ The tile has seven clocks, each asynchronous to the others. The chip drives
 each from a pin of the tile, and every crossing inside the tile is bounded
 and synchronized, so the chip needs no relation between them. The chip must
 plan for the insertion delay from each pin to the registers, which the
-following table gives at SS from the trunk report of the release run.
+following table gives at SS from the trunk report of the release run
+(``runs/release.rst``).
 
 ========  ========  ==================================================================================
 Clock     Period    Insertion and skew at SS
 ========  ========  ==================================================================================
-core_clk  0.941 ns  see the README's targets table: at most 595 ps to every register and SRAM of the
-                    top and the partitions, skew at most 100 ps
-rx_clk_N  1.280 ns  about 190 ps from the tile pin to the partition's registers, 36 ps of skew
-tx_clk    1.280 ns  290 to 340 ps, depending on the partition, 32 ps of skew in each
+core_clk  0.941 ns  543.3 ps to the latest register or SRAM of the top and the partitions, 436.3 ps
+                    earliest (early arrival), skew 97.6 ps (limits 595 ps and 100 ps)
+rx_clk_N  1.280 ns  187.4 to 188.8 ps from the tile pin to the partition's registers, 32.5 ps of skew
+tx_clk    1.280 ns  286.2 to 314.8 ps, depending on the partition (ports 1 and 2 lowest), 32.4 to
+                    32.5 ps of skew in each
 hclk      4.000 ns  the bus side of the register block only
 ========  ========  ==================================================================================
 

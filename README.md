@@ -13,78 +13,87 @@ of day, the register block and the core clock trunk.
 
 ## Status
 
-Both levels give **SIGNOFF PASS**, and every own check passes, on
-databases of the committed flow, but not yet from one `make signoff` of an
-empty build. The partition passed on the rebuild from an empty build
-(`runs/rebuild.rst`, 27 checks). The tile passed (30 checks) with the trim
-stage of commit 24c3537, run on the rebuild's detailed route
-(`runs/trim.rst`): the trim now measures the core_clk skew as the trunk
-report does, with the latency inside the partitions from flat timing, and
-checks every swap at the fast corner and in shift mode. On that database the
-trunk report reads 97.6 ps of core_clk skew (limit 100), flat timing passes
-126 of 126, and the tile's worst setup is +13.8 ps. The earlier stages were
-taken over from the rebuild, since the change moved only the trim settings
-out of `flow/tsu_tile/eco.mk`.
+**Release 1.0 is signed off.** One `make signoff` of commit 69fc346, in a
+fresh clone with `build/` linked to an empty folder, gave **SIGNOFF PASS**
+at both levels, and every own check passed (`runs/release.rst`). All
+figures in this README come from that run unless a row says otherwise.
 
-Closed:
-- specification, interface specification, design review table (rows S6,
-  S8, S9 and P1 to P6) and integration notes (`doc/`);
-- review row S6: a core reset while a port clock is stopped now discards the
-  entries written before it (`runs/bench_stopped_clock.rst`), and the
-  gate-level runs of sign-off pass the bench cases at both levels;
-- the tile testbench and reference model: all twelve runs pass at both
-  levels; coverage at the tile 99.6% of lines and 99.5% of branches;
-  mutants at the tile 30 of 30 and 19 of 20 in control logic; at the
-  partition, after the time-of-day case of commit 14d65eb, 27 of 30 with 3
-  proved equivalent and 19 of 20 in control logic (`signoff run
-  signoff/tsu_port.toml --only lock,design,bench,mutants`);
-- the tile flow without named steps: thread counts pinned per level (12 for
-  every stage, 4 for the partition's views), one detailed route, stage
-  stamps by content, and a trim stage that names no instance;
-- the tile's sign-off with the trim stage of 24c3537 (`runs/trim.rst`):
-  routing, DRC and LVS pass, so the fix of commit 04187f7 (extraction in a
-  session of its own) holds;
-- `make handoff` and its read-back (`make check-handoff`): LEF, Liberty and
-  GDS pins agree at both levels, and each netlist links with its SPEF and
-  both modes' SDC;
-- own checks on the trim run: trunk report 29 of 29, flat timing 126 of 126,
-  SLVT share, hand-off read-back; on the rebuild: floorplan check at both
-  levels, scan shift through every chain of both levels (99 checks), and
-  the four-state reset simulation (86 passed), which the swaps do not
-  affect and which were not run again;
+### Release 1.0
+
+- Release commit: **69fc346**. Commits after it change documents only.
+- Sign-off run: `make signoff` as one command on 2026-12-22, 02:55 to
+  08:00 UTC, **305.7 minutes** (5 h 05.6 min) from an empty build, exit
+  status 0, at the thread counts pinned in the flow makefiles (12 for every
+  flow stage of both levels, 4 for the partition's views; `signoff run` at
+  `-j 3` for the partition beside the tile's flow and `-j 10` for the tile;
+  own checks at `-j 4`).
+- `signoff run signoff/tsu_port.toml`: SIGNOFF PASS, 28 passed (not
+  applicable: frozen, macros, antenna, rebuilt, levels, faults); also
+  SIGNOFF PASS with `--release` on the same databases.
+- `signoff run signoff/tsu_tile.toml`: SIGNOFF PASS, 30 passed (not
+  applicable: frozen, antenna, rebuilt, faults). Not run with `--release`.
+- Own checks: trunk report 29 of 29, flat timing 126 of 126 (both modes at
+  SS, TT and FF), scan shift 99 of 99 (every chain of both levels),
+  four-state reset simulation 86 of 86, floorplan 29 of 29 and 24 of 24,
+  SLVT share, hand-off read-back with no problem.
+- Hand-off views (`make handoff`, under `build/handoff/LEVEL/` with a
+  manifest; not committed), sizes from the release run:
+
+| View | `tsu_port` | `tsu_tile` |
+|---|---|---|
+| GDS | 57.7 MB | 133.1 MB, partitions merged |
+| LEF abstract | 187.1 kB | 501.8 kB |
+| Liberty SS, TT, FF (one session each) | 765.7, 765.8, 765.9 kB | 2.1, 2.0, 2.0 MB |
+| Verilog, with physical cells | 5.1 MB, 9.5 MB | 4.5 MB, 15.3 MB |
+| SPEF | 69.4 MB | 64.4 MB |
+| SDC, `func` and `shift` | 7.9 kB, 6.4 kB | 9.3 kB, 8.9 kB |
+
+The tile's Liberty, power and every figure that rests on the SRAM's
+typical-only model are estimates (integration notes, section 1).
+
+### Closed
+
+- specification, interface specification, design review table and
+  integration notes (`doc/`);
+- review row S6: a core reset while a port clock is stopped discards the
+  entries written before it (`runs/bench_stopped_clock.rst`); the
+  gate-level runs of sign-off pass these bench cases at both levels;
+- the tile testbench and reference model: all runs pass at both levels;
+  coverage at the tile 99.57% of lines and 99.52% of branches;
+- the closure flow rebuilds itself: thread counts pinned per stage, one
+  detailed route of the tile, stage stamps by content, and a trim stage
+  that reads the arrivals of the level as built and names no instance;
+- both levels' sign-off, every own check and the hand-off views from one
+  `make signoff` of an empty build, in 305.7 minutes;
 - `signoff/pending` holds no row;
-- CI (`.ci/run`): 9 passed, 0 failed in 21.3 minutes in a fresh clone of
-  commit 7369936 with an empty HOME, on a machine loaded with a detailed
-  route. Later commits change comments of the trim stage, the stage stamps'
-  list of report scripts, and documents.
+- CI (`.ci/run`): 9 passed, 0 failed in 27.5 minutes in a fresh clone of
+  commit 69fc346 with an empty HOME, run beside the release run's tile
+  placement, clock tree and global route (21.3 minutes for commit 7369936
+  beside a detailed route).
 
-Open:
-- `make signoff` has not yet run to its end as one command from an empty
-  build. A run of commit befb8f5 (the former trim stage) went through the
-  partition's flow and sign-off (SIGNOFF PASS, 27 checks) and the tile's
-  stages to global routing in 166 minutes, and was stopped during the
-  tile's detailed route by a kill meant for another build
-  (`runs/signoff_rehearsal.rst`). Its detailed router went on alone and
-  gave the same database as the rebuild's route, on which the trim stage of
-  the landing commit kept the same swaps and the trunk report read the same
-  97.6 ps. From the stage times, one command takes about 4 h 50 min;
-- the core_clk skew passes with 2.4 ps to spare. Its late end is the
-  partition's ungated registers at port 0 and its early end the
-  configuration stop at port 0, whose slowing the shift hold check limits
-  (review row P3: the configuration stops share only the trunk's root and
-  corner with the port regions);
-- mutant survivors that the bench cannot reach from the tile's ports, each
-  by reasoning and not by proof: at the partition, the transmit FIFO's
-  acknowledge synchronizer without reset, the core gate enable's reset term
-  inverted (the tile holds the gate open during reset), the receive
-  time-of-day toggle synchronizer's last stage inverted (the edge detector
-  sees both of its inputs inverted) and, in control logic, the transmit
-  parser's `open_q` term of the word counter; at the tile, the receive
-  FIFO's `!rd_blocked` term of the load enable;
-- hand-off of release 1.0 (trunk report excerpt of a release run, release
-  section) waits for one `make signoff` with SIGNOFF PASS and every own
-  check passing;
-- the partition is 45,363 cells against the plan's 24,000 and the tile
+### Open
+
+- The core_clk skew passes with 2.4 ps to spare (97.6 ps against 100 ps).
+  Its late end is the partition's ungated registers at port 0, its early
+  end the configuration stop at port 0, whose slowing the shift hold check
+  limits (review row P3: the configuration stops share only the trunk's
+  root and corner with the port regions). A reroute of the tile may move
+  it; the trim stage measures it on every build and fails the build above
+  the limit.
+- Mutant survivors that the bench cannot reach from the tile's ports, each
+  settled by reasoning and not by proof: at the partition, the transmit
+  FIFO's acknowledge synchronizer without reset, the core gate enable's
+  reset term inverted (the tile holds the gate open during reset), the
+  receive time-of-day toggle synchronizer's last stage inverted (the edge
+  detector sees both of its inputs inverted) and, in control logic, the
+  transmit parser's `open_q` term of the word counter; at the tile, the
+  receive FIFO's `!rd_blocked` term of the load enable.
+- The trunk report prints the SRAMs' clock latency inside the port
+  regions' rows and in the insertion, with no row of its own.
+- The tile's sign-off was not run with `--release`.
+- CI took 27.5 minutes beside the release run; it has not been timed on
+  an idle machine since commit 7369936.
+- The partition is 45,363 cells against the plan's 24,000, and the tile
   217,897 placed cells against the requirements' estimate of about 109,000
   (specification, section 2.1, with the causes).
 
@@ -96,32 +105,28 @@ report, a review row or a failing test.
 
 ## Targets and results
 
-The table gives each target of the requirements against the latest
-measured figure, with the run behind it. The partition's figures come from
-the rebuild of `runs/rebuild.rst` (RTL of ea4225d, flow of a459f5e), the
-tile's from the trim run of `runs/trim.rst` (trim stage of 24c3537 on the
-rebuild's detailed route), thread counts as pinned, unless the source says
-otherwise.
+The table gives each target of the requirements against the figure of the
+release run, `make signoff` of commit 69fc346 (`runs/release.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| rx tags delivered at line rate | 100% | 100% | bench `+test=workload`, sign-off runs of the rebuild |
-| tx records stored | 100% | 100% | bench `+test=workload`, sign-off runs of the rebuild |
-| rx tag latency | at most 13.665 ns | 10.765 ns | bench `+test=workload`, sign-off runs of the rebuild |
-| core_clk insertion, skew | 595 ps, 100 ps | 543.3 ps, 97.6 ps | trunk report of the trim run |
-| Gated share of core_clk flops | at least 85% | 85.5% | trunk report of the trim run |
-| Gate enable setup | met | port gates +402.6 ps or more, configuration gate +132.0 ps | trunk report of the trim run |
-| rx_clk, tx_clk insertion, skew | 350 ps, 80 ps | rx 187.4 to 188.8 ps, 32.5 ps; tx 286.2 to 314.8 ps, 32.4 to 32.5 ps | trunk report of the trim run |
-| Partition outline, die area | about 1.2:1, 58%; at most 10,595 um2 | 112.752 x 93.960 um, 10,594 um2 | partition sign-off of the rebuild |
-| Tile die area | at most 97,500 um2 | 494.64 x 197.10 um, 97,494 um2 | tile floorplan of the rebuild |
-| Partition layers | M1 to M6 | M1 to M6 | partition sign-off run |
-| Top layers, channels | M1 to M7, at most 12 um | M1 to M7, 11.664 um | tile floorplan |
-| SLVT share | at most 32% | partition 5.3% (2,407 of 45,363 cells), tile 3.4% (1,227 of 36,445) | `make check-slvt` of the trim run |
-| Static IR drop | 0.5% partition, 2.5% top | partition 0.32%; tile 1.02% VDD, 1.28% VSS (bump sources) | partition sign-off of the rebuild, tile sign-off of the trim run |
-| Setup and hold, every mode and corner | 0 | partition +20.0 ps, +7.8 ps; tile setup +13.8 ps (func SS), hold +7.1 ps (func FF), +5.1 ps (shift FF, `scan_in[68]`); flat timing setup +6.8 ps (func SS), hold +7.8 ps (FF) | partition sign-off of the rebuild; tile sign-off and `make check-flat-timing` of the trim run |
-| DRC and LVS | clean | clean at both levels | partition sign-off of the rebuild, tile sign-off of the trim run |
-| Clock pin slew, other slew | 60 ps (TT), 320 ps | 29.6 ps at TT; 266.7 ps at SS, 256.6 ps at TT, 261.5 ps at FF | tile sign-off of the trim run |
-| Power at the workload | reported | partition 12.21 mW; tile 79.21 mW (SS, an estimate: the SRAM has a typical view only) | partition sign-off of the rebuild, tile sign-off of the trim run |
+| rx tags delivered at line rate | 100% | 100% | bench `+test=workload`, gate-level runs of sign-off |
+| tx records stored | 100% | 100% | bench `+test=workload`, gate-level runs of sign-off |
+| rx tag latency | at most 13.665 ns | 10.765 ns | bench `+test=workload`, gate-level runs of sign-off |
+| core_clk insertion, skew | 595 ps, 100 ps | 543.3 ps, 97.6 ps | trunk report |
+| Gated share of core_clk flops | at least 85% | 85.5% (4,968 of 5,809) | trunk report |
+| Gate enable setup | met | port gates +402.6 ps or more, configuration gate +132.0 ps | trunk report |
+| rx_clk, tx_clk insertion, skew | 350 ps, 80 ps | rx 187.4 to 188.8 ps, 32.5 ps; tx 286.2 to 314.8 ps, 32.4 to 32.5 ps | trunk report |
+| Partition outline, die area | about 1.2:1, 58%; at most 10,595 um2 | 112.752 x 93.960 um, 10,594 um2 | partition sign-off |
+| Tile die area | at most 97,500 um2 | 494.64 x 197.10 um, 97,494 um2 | tile sign-off |
+| Partition layers | M1 to M6 | M1 to M6 | partition sign-off |
+| Top layers, channels | M1 to M7, at most 12 um | M1 to M7, 11.664 um | tile floorplan check |
+| SLVT share | at most 32% | partition 5.3% (2,407 of 45,363 cells), tile 3.4% (1,227 of 36,445) | `make check-slvt` |
+| Static IR drop | 0.5% partition, 2.5% top | partition 0.32%; tile 1.02% VDD, 1.28% VSS (bump sources) | tile sign-off; partition sign-off of the rebuild (`runs/rebuild.rst`), whose detailed route has the release run's database hash |
+| Setup and hold, every mode and corner | 0 | partition +20.0 ps, +7.8 ps; tile setup +13.8 ps (func SS), hold +7.1 ps (func FF), +5.1 ps (shift FF, `scan_in[68]`); flat timing setup +6.8 ps (func SS), hold +7.8 ps (func FF) | sign-off at each level, `make check-flat-timing` |
+| DRC and LVS | clean | clean at both levels | sign-off at each level |
+| Clock pin slew, other slew | 60 ps (TT), 320 ps | 29.6 ps at TT; 266.7 ps at SS, 256.6 ps at TT, 261.5 ps at FF | tile sign-off |
+| Power at the workload | reported | partition 12.21 mW; tile 79.21 mW (SS, an estimate: the SRAM has a typical view only) | sign-off at each level |
 
 ## Tools
 
