@@ -66,10 +66,10 @@ typical-only model are estimates (integration notes, section 1).
 - both levels' sign-off, every own check and the hand-off views from one
   `make signoff` of an empty build, in 305.7 minutes;
 - `signoff/pending` holds no row;
-- CI (`.ci/run`): 9 passed, 0 failed in 27.5 minutes in a fresh clone of
-  commit 69fc346 with an empty HOME, run beside the release run's tile
-  placement, clock tree and global route (21.3 minutes for commit 7369936
-  beside a detailed route).
+- CI (`.ci/run`, fresh clone, empty HOME): commit 69fc346 passed in 19.3
+  minutes (1,155 s) in the CI run after it landed; in a clone of the same
+  commit beside the release run's tile placement, clock tree and global
+  route, 9 passed, 0 failed in 27.5 minutes.
 
 ### Open
 
@@ -78,8 +78,8 @@ typical-only model are estimates (integration notes, section 1).
   end the configuration stop at port 0, whose slowing the shift hold check
   limits (review row P3: the configuration stops share only the trunk's
   root and corner with the port regions). A reroute of the tile may move
-  it; the trim stage measures it on every build and fails the build above
-  the limit.
+  it; the trunk report (`make check-trunk`, part of `make signoff`)
+  measures it on every build and fails above the limit.
 - Mutant survivors that the bench cannot reach from the tile's ports, each
   settled by reasoning and not by proof: at the partition, the transmit
   FIFO's acknowledge synchronizer without reset, the core gate enable's
@@ -91,8 +91,6 @@ typical-only model are estimates (integration notes, section 1).
 - The trunk report prints the SRAMs' clock latency inside the port
   regions' rows and in the insertion, with no row of its own.
 - The tile's sign-off was not run with `--release`.
-- CI took 27.5 minutes beside the release run; it has not been timed on
-  an idle machine since commit 7369936.
 - The partition is 45,363 cells against the plan's 24,000, and the tile
   217,897 placed cells against the requirements' estimate of about 109,000
   (specification, section 2.1, with the causes).
