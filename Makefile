@@ -91,8 +91,9 @@ tsu_tile-stamp:
 SIGNOFF_JOBS ?= 10
 SIGNOFF_PORT_JOBS ?= 3
 CHECK_JOBS ?= 4
-# --record writes the run's figures to runs/signoff.csv
-SIGNOFF_FLAGS ?=
+# --release applies the release bars (nothing may be open) at both levels;
+# --record would write the run's figures to runs/signoff.csv
+SIGNOFF_FLAGS ?= --release
 
 # Each stage's start and end go to build/signoff/stages.log.
 PORT_STAGES = tsu_port-synth tsu_port-floorplan tsu_port-place tsu_port-cts tsu_port-grt \

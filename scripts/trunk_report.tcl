@@ -247,6 +247,13 @@ if {[catch {
     set names [lsearch -all -inline -regexp [dict keys $core] [expr {$level eq "top" ? {^[^/]*$} : "^$level/"}]]
     if {[llength $names]} { figures_row "level $level" [group_figures [subset $core $names]] }
   }
+  # The four SRAMs together, then each alone (its clock pin's arrival)
+  if {[llength $srams] != 4} { error "[llength $srams] SRAM clock pins on core_clk, not 4" }
+  figures_row "SRAMs" [group_figures [subset $core $srams]]
+  foreach name [lsort $srams] {
+    regexp {^([^/.]+)} $name -> sram
+    figures_row "SRAM $sram" [group_figures [subset $core [list $name]]]
+  }
   set all_core [group_figures $core]
   figures_row "all core_clk sinks" $all_core
   puts [format "skew pair: late %s, early %s, shared-path credit %.1f ps" \
