@@ -94,7 +94,8 @@ following table gives at SS from the trunk report of the release run
 Clock     Period    Insertion and skew at SS
 ========  ========  ==================================================================================
 core_clk  0.941 ns  543.3 ps to the latest register or SRAM of the top and the partitions, 436.3 ps
-                    earliest (early arrival), skew 97.6 ps (limits 595 ps and 100 ps)
+                    earliest (early arrival), skew 97.6 ps (limits 595 ps and 100 ps); the SRAMs'
+                    clock pins 521.5 to 523.8 ps (late arrival)
 rx_clk_N  1.280 ns  187.4 to 188.8 ps from the tile pin to the partition's registers, 32.5 ps of skew
 tx_clk    1.280 ns  286.2 to 314.8 ps, depending on the partition (ports 1 and 2 lowest), 32.4 to
                     32.5 ps of skew in each
@@ -107,8 +108,8 @@ clock gate at each tap feeds the gated branches of its region, and the
 configuration registers take their clock from a gate at the west tap. The
 port budgets below refer to the mean arrival of the clock at the registers
 of each interface. The trunk report (``make check-trunk``) gives the
-latency per region, the worst pair and its shared path, the gated share and
-each gate enable's slack.
+latency per region, per partition and of the SRAMs, the worst pair and its
+shared path, the gated share and each gate enable's slack.
 
 
 4 Resets

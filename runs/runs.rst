@@ -37,6 +37,8 @@ S6 rebuild, FAIL     tsu_tile    GDS               +0.0        0           +1.8 
 trim, sign-off PASS  tsu_tile    GDS               +13.8       0           +5.1         0           0      53,046        trim.rst
 one command, PASS    tsu_port    GDS               +20.0       0           +7.8         0           0      6,354         signoff_rehearsal.rst
 one command, halted  tsu_tile    global route      --          --          --           --          --     --            signoff_rehearsal.rst
+candidate, PASS      tsu_port    GDS               +20.0       0           +7.8         0           0      6,354         release_candidate.rst
+candidate, PASS      tsu_tile    GDS               +13.8       0           +5.1         0           0      53,046        release_candidate.rst
 release, PASS        tsu_port    GDS               +20.0       0           +7.8         0           0      6,354         release.rst
 release, PASS        tsu_tile    GDS               +13.8       0           +5.1         0           0      53,046        release.rst
 ===================  ==========  ================  ==========  ==========  ===========  ==========  =====  ============  ==========================

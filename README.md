@@ -13,31 +13,37 @@ of day, the register block and the core clock trunk.
 
 ## Status
 
-**Release 1.0 is signed off.** One `make signoff` of commit 69fc346, in a
+**Release 1.0 is signed off.** One `make signoff` of commit 09b10ca, in a
 fresh clone with `build/` linked to an empty folder, gave **SIGNOFF PASS**
-at both levels, and every own check passed (`runs/release.rst`). All
-figures in this README come from that run unless a row says otherwise.
+with `--release` at both levels, and every own check passed
+(`runs/release.rst`). All figures in this README come from that run unless
+a row says otherwise.
 
 ### Release 1.0
 
-- Release commit: **69fc346**. Commits after it change documents only.
-- Sign-off run: `make signoff` as one command on 2026-12-22, 02:55 to
-  08:00 UTC, **305.7 minutes** (5 h 05.6 min) from an empty build, exit
-  status 0, at the thread counts pinned in the flow makefiles (12 for every
-  flow stage of both levels, 4 for the partition's views; `signoff run` at
-  `-j 3` for the partition beside the tile's flow and `-j 10` for the tile;
-  own checks at `-j 4`).
-- `signoff run signoff/tsu_port.toml`: SIGNOFF PASS, 28 passed (not
-  applicable: frozen, macros, antenna, rebuilt, levels, faults); also
-  SIGNOFF PASS with `--release` on the same databases.
-- `signoff run signoff/tsu_tile.toml`: SIGNOFF PASS, 30 passed (not
-  applicable: frozen, antenna, rebuilt, faults). Not run with `--release`.
+- Release commit: **09b10ca**. Commits after it change documents only.
+- Sign-off run: `make signoff` as one command on 2026-12-22, 19:49 to
+  22:10 UTC, **140.2 minutes** (2 h 20.2 min) from an empty build, exit
+  status 0, at the thread counts pinned in the committed makefiles (12 for
+  every flow stage of both levels, 4 for the partition's views; `signoff
+  run` at `-j 3` for the partition beside the tile's flow and `-j 10` for
+  the tile; own checks at `-j 4`). The same command of commit 69fc346, the
+  release candidate, took 305.7 minutes on a machine about half as fast,
+  with the same database hashes (`runs/release_candidate.rst`); commit
+  09b10ca adds the SRAM rows of the trunk report and `--release` to
+  `make signoff`.
+- `signoff run signoff/tsu_port.toml -j 3 --release`: SIGNOFF PASS, 28
+  passed (not applicable: frozen, macros, antenna, rebuilt, levels,
+  faults).
+- `signoff run signoff/tsu_tile.toml -j 10 --release`: SIGNOFF PASS, 30
+  passed (not applicable: frozen, antenna, rebuilt, faults).
 - Own checks: trunk report 29 of 29, flat timing 126 of 126 (both modes at
   SS, TT and FF), scan shift 99 of 99 (every chain of both levels),
   four-state reset simulation 86 of 86, floorplan 29 of 29 and 24 of 24,
   SLVT share, hand-off read-back with no problem.
 - Hand-off views (`make handoff`, under `build/handoff/LEVEL/` with a
-  manifest; not committed), sizes from the release run:
+  manifest; not committed), sizes from the release run (the same in the
+  release candidate run):
 
 | View | `tsu_port` | `tsu_tile` |
 |---|---|---|
@@ -63,13 +69,17 @@ typical-only model are estimates (integration notes, section 1).
 - the closure flow rebuilds itself: thread counts pinned per stage, one
   detailed route of the tile, stage stamps by content, and a trim stage
   that reads the arrivals of the level as built and names no instance;
-- both levels' sign-off, every own check and the hand-off views from one
-  `make signoff` of an empty build, in 305.7 minutes;
+- both levels' sign-off with `--release`, every own check and the
+  hand-off views from one `make signoff` of an empty build, in 140.2
+  minutes;
+- the trunk report gives the core clock latency of the west region, each
+  port region, each partition and the SRAMs (all four and each), with
+  minimum, mean and maximum;
 - `signoff/pending` holds no row;
-- CI (`.ci/run`, fresh clone, empty HOME): commit 69fc346 passed in 19.3
-  minutes (1,155 s) in the CI run after it landed; in a clone of the same
-  commit beside the release run's tile placement, clock tree and global
-  route, 9 passed, 0 failed in 27.5 minutes.
+- CI (`.ci/run`, fresh clone, empty HOME): commit 09b10ca, 9 passed,
+  0 failed in 11.2 minutes (672 s) beside the release run's partition
+  route; commit 69fc346 passed in 19.3 minutes (1,155 s) in the CI run
+  after it landed.
 
 ### Open
 
@@ -83,14 +93,12 @@ typical-only model are estimates (integration notes, section 1).
 - Mutant survivors that the bench cannot reach from the tile's ports, each
   settled by reasoning and not by proof: at the partition, the transmit
   FIFO's acknowledge synchronizer without reset, the core gate enable's
-  reset term inverted (the tile holds the gate open during reset), the
-  receive time-of-day toggle synchronizer's last stage inverted (the edge
-  detector sees both of its inputs inverted) and, in control logic, the
-  transmit parser's `open_q` term of the word counter; at the tile, the
-  receive FIFO's `!rd_blocked` term of the load enable.
-- The trunk report prints the SRAMs' clock latency inside the port
-  regions' rows and in the insertion, with no row of its own.
-- The tile's sign-off was not run with `--release`.
+  reset term inverted (the tile holds the gate open during reset) and, in
+  control logic, the transmit parser's `open_q` term of the word counter;
+  at the tile, the receive FIFO's `!rd_blocked` term of the load enable.
+  In the release run the sign-off command proved a fourth, the receive
+  time-of-day toggle synchronizer's last stage inverted, equivalent; in
+  earlier runs it survived, and it stays listed here.
 - The partition is 45,363 cells against the plan's 24,000, and the tile
   217,897 placed cells against the requirements' estimate of about 109,000
   (specification, section 2.1, with the causes).
@@ -104,7 +112,7 @@ report, a review row or a failing test.
 ## Targets and results
 
 The table gives each target of the requirements against the figure of the
-release run, `make signoff` of commit 69fc346 (`runs/release.rst`).
+release run, `make signoff` of commit 09b10ca (`runs/release.rst`).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
