@@ -117,7 +117,7 @@ signoff:
 	for name in $(TILE_STAGES); do stage $$name $(MAKE) $$name PORT_STAGE=6_final || { wait $$port; exit 1; }; done; \
 	stage reset-simulation scripts/reset_xcheck.sh & xcheck=$$!; \
 	stage own-checks $(MAKE) -k -j $(CHECK_JOBS) check-floorplan-port check-floorplan-tile check-slvt \
-	  check-scan-shift check-trunk check-flat-timing check-handoff & checks=$$!; \
+	  check-scan-shift check-trunk check-flat-timing check-clocked check-handoff & checks=$$!; \
 	wait $$port || status=1; \
 	stage sign-off-tsu_tile signoff run signoff/tsu_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) \
 	  --out build/signoff/tsu_tile || status=1; \

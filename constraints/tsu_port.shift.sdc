@@ -14,6 +14,9 @@ create_clock -name tx_clk    -period $shift_period [get_ports tx_clk]
 create_clock -name core_clk  -period $shift_period [get_ports core_clk]
 create_clock -name core_gclk -period $shift_period [get_ports core_gclk]
 
+# Generated clocks behind the clock gates (a gate's test enable is held at 1)
+source [file join [file dirname [info script]] clock_gates.tcl]
+
 set_clock_uncertainty -setup 150.0 [all_clocks]
 set_clock_uncertainty -hold  8.0   [all_clocks]
 

@@ -18,15 +18,8 @@ foreach clock_port $clock_ports {
   create_clock -name $clock_port -period 5000 [get_ports $clock_port]
 }
 
-# OpenSTA passes no clock edge through an ICG cell whose test enable is held
-# at 1, which would leave every register behind the five regional gates
-# untimed in this mode. Each gate output gets a generated clock of core_clk,
-# which the open gate passes unchanged.
-foreach gate_output [get_pins -of_objects [get_cells * -filter "ref_name =~ ICG*"] -filter "direction == output"] {
-  set gate_name [get_name [get_cells -of_objects $gate_output]]
-  create_generated_clock -name [string map {. _ u_gate_ gclk_} [file rootname $gate_name]] \
-    -source [get_ports core_clk] -combinational $gate_output
-}
+# Generated clocks behind the clock gates (a gate's test enable is held at 1)
+source [file join [file dirname [info script]] clock_gates.tcl]
 
 set_clock_uncertainty -setup 150 [all_clocks]
 

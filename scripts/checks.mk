@@ -38,7 +38,7 @@ FLAT_MODES   ?= func shift
 FLAT_ENV = TILE_NETLIST=$(CHECK_TILE_NETLIST) PORT_NETLIST=$(CHECK_PORT_NETLIST) \
            TILE_SPEF='$(CHECK_TILE_SPEF)' PORT_SPEF='$(CHECK_PORT_SPEF)' FLOW_HOME=$(FLOW_HOME)
 
-.PHONY: check-netlists check-trunk check-flat-timing check-slvt check-scan-shift check-estimate
+.PHONY: check-netlists check-trunk check-flat-timing check-slvt check-scan-shift check-estimate check-clocked
 
 # ------------------------------------------------------------------------------
 # Netlists from the databases
@@ -115,6 +115,32 @@ flat-timing-%: check-netlists
 	mkdir -p $(CHECK_BUILD)
 	-$(FLAT_ENV) FLAT_CORNER=$(word 1,$(subst -, ,$*)) FLAT_MODE=$(word 2,$(subst -, ,$*)) \
 	  $(CHECK_STA) $(CHECKS_DIR)/flat_timing.tcl > $(CHECK_BUILD)/flat_timing_$*.log 2>&1
+
+# ------------------------------------------------------------------------------
+# A clock arrival at every register, per level and mode
+# ------------------------------------------------------------------------------
+check-clocked: check-netlists
+	mkdir -p $(CHECK_BUILD)
+	passed=0; failed=0; \
+	for level in tsu_port tsu_tile; do \
+	  for mode in $(FLAT_MODES); do \
+	    log=$(CHECK_BUILD)/clocked_$${level}_$$mode.log; \
+	    if [ $$level = tsu_port ]; then netlist=$(CHECK_PORT_NETLIST); else netlist=$(CHECK_TILE_NETLIST); fi; \
+	    CLOCKED_LEVEL=$$level CLOCKED_MODE=$$mode CLOCKED_NETLIST=$$netlist \
+	      CLOCKED_SDC=$(CHECK_PROJECT)/constraints/$$level.$$mode.sdc CLOCKED_PORT_VIEW=$(CHECK_PORT_VIEW) \
+	      FLOW_HOME=$(FLOW_HOME) $(CHECK_STA) $(CHECKS_DIR)/clocked_registers.tcl > $$log 2>&1; \
+	    grep -E '^(PASS|FAIL) ' $$log; \
+	    summary=$$(grep -E '^clocked registers: [0-9]+ passed, [0-9]+ failed$$' $$log); \
+	    if [ -z "$$summary" ]; then \
+	      echo "FAIL  $$level $$mode: no verdict in $$log"; failed=$$((failed + 1)); \
+	    else \
+	      passed=$$((passed + $$(echo $$summary | cut -d' ' -f3))); \
+	      failed=$$((failed + $$(echo $$summary | cut -d' ' -f5))); \
+	    fi; \
+	  done; \
+	done; \
+	echo "clocked registers: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 # ------------------------------------------------------------------------------
 # SLVT share per level

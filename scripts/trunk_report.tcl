@@ -11,6 +11,7 @@ set core_skew_limit      100.0
 set port_insertion_limit 350.0
 set port_skew_limit       80.0
 set gated_share_limit     85.0
+set skew_spare_limit       5.0
 set gates {u_gate_port0 u_gate_port1 u_gate_port2 u_gate_port3 u_gate_cfg}
 set regions {west port0 port1 port2 port3}
 
@@ -202,7 +203,10 @@ if {[catch {
   set srams {}
   set tap_of {}
   set gate_of {}
+  set bank_of {}
+  set double_gated {}
   set config_stop_of {}
+  set regional_pattern "^([join $gates |])\[./\]"
   foreach pin $core_pins {
     set name [get_full_name $pin]
     if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -220,11 +224,17 @@ if {[catch {
     if {[llength $taps] != 1} {
       error "$name lies below [llength $taps] trunk taps, not 1"
     }
-    if {[llength $icgs] > 1} {
-      error "$name lies below [llength $icgs] clock gates"
+    # The path runs from the pin upwards, so a regional gate comes last. A
+    # bank gate may sit below it or on the free clock, never two of them.
+    set regional [lsearch -all -inline -regexp $icgs $regional_pattern]
+    set banks [lsearch -all -inline -not -regexp $icgs $regional_pattern]
+    if {[llength $regional] > 1 || [llength $banks] > 1} {
+      error "$name lies below [llength $icgs] clock gates: [join $icgs {, }]"
     }
     dict lappend tap_of [lindex $taps 0] $name
-    if {[llength $icgs]} { dict lappend gate_of [lindex $icgs 0] $name }
+    if {[llength $regional]} { dict lappend gate_of [lindex $regional 0] $name }
+    if {[llength $banks]} { dict lappend bank_of [lindex $banks 0] $name }
+    if {[llength $icgs] == 2} { lappend double_gated $name }
   }
 
   puts ""
@@ -262,8 +272,15 @@ if {[catch {
   flat_item [expr {[dict get $all_core late_max] <= $core_insertion_limit}] \
     [format "core_clk insertion %.1f ps (max late, %d flops and %d SRAMs; limit %.0f)" \
       [dict get $all_core late_max] [expr {[dict size $core] - [llength $srams]}] [llength $srams] $core_insertion_limit]
+  if {[llength $double_gated]} {
+    figures_row "behind two gates" [group_figures [subset $core $double_gated]]
+  }
   flat_item [expr {[dict get $all_core skew] <= $core_skew_limit}] \
     [format "core_clk skew %.1f ps over the top and all partitions (limit %.0f)" [dict get $all_core skew] $core_skew_limit]
+  # A reroute of the tile moves the skew by a few picoseconds.
+  set spare [expr {$core_skew_limit - [dict get $all_core skew]}]
+  flat_item [expr {$spare >= $skew_spare_limit}] \
+    [format "core_clk skew spare %.1f ps (at least %.0f)" $spare $skew_spare_limit]
 
   # ----------------------------------------------------------------------------
   # Gates
@@ -282,7 +299,7 @@ if {[catch {
     dict set gate_cells $gate [lindex $found 0]
   }
   dict for {cell names} $gate_of {
-    if {$cell ni [dict values $gate_cells]} { error "core_clk sinks behind $cell, which is no regional gate" }
+    if {$cell ni [dict values $gate_cells]} { error "core_clk sinks behind $cell, an unknown regional gate" }
   }
 
   set flops [expr {[dict size $core] - [llength $srams]}]
@@ -352,6 +369,17 @@ if {[catch {
     if {![llength $pins]} { error "no register is clocked by $clock" }
     check_tree $clock $pins
     set group [arrivals $pins]
+    foreach pin $pins {
+      set icgs {}
+      foreach step [clock_path $pin] {
+        set cell [lindex $step 0]
+        if {[string match ICG* [get_property $cell ref_name]]} { lappend icgs [get_full_name $cell] }
+      }
+      if {[llength $icgs] > 1} {
+        error "[get_full_name $pin] lies below [llength $icgs] clock gates: [join $icgs {, }]"
+      }
+      if {[llength $icgs]} { dict lappend bank_of [lindex $icgs 0] [get_full_name $pin] }
+    }
     set by_level {}
     dict for {name times} $group { dict lappend by_level [level_of $name] $name }
     foreach level [lsort [dict keys $by_level]] {
@@ -363,6 +391,64 @@ if {[catch {
         [format "%s skew in %s %.1f ps (limit %.0f)" $clock $level [dict get $figures skew] $port_skew_limit]
     }
   }
+
+  # ----------------------------------------------------------------------------
+  # Bank gates by class
+  # ----------------------------------------------------------------------------
+  # Every other ICG cell gates one bank of registers. A class is the gate's
+  # instance path with the partition and the indices left out.
+  set class_of {}
+  foreach cell [get_cells -hierarchical * -filter "ref_name =~ ICG*"] {
+    set cell_name [get_full_name $cell]
+    if {[regexp $regional_pattern $cell_name]} continue
+    regsub {^u_port[0-3]/} $cell_name {u_port*/} class
+    regsub -all {\[[0-9]+\]} $class {[*]} class
+    regsub {\.u_icg$} $class {} class
+    dict lappend class_of $class $cell_name
+  }
+  puts ""
+  puts "Bank gates by class (enable setup at the gate, against its own clock arrival, ps)"
+  puts [format "%-52s %5s %6s %9s %9s %9s" class gates flops "clock min" "clock max" "enable"]
+  set bank_gates 0
+  foreach class [lsort [dict keys $class_of]] {
+    set flops 0
+    set empty 0
+    set untimed 0
+    set worst 1e30
+    set worst_from ""
+    set clock_min 1e30
+    set clock_max -1e30
+    foreach cell_name [dict get $class_of $class] {
+      set cell [get_cells $cell_name]
+      if {[dict exists $bank_of $cell_name]} {
+        incr flops [llength [dict get $bank_of $cell_name]]
+      } else {
+        incr empty
+      }
+      set clock_pin [get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+      set arrival [get_property $clock_pin arrival_max_rise]
+      set clock_min [expr {min($clock_min, $arrival)}]
+      set clock_max [expr {max($clock_max, $arrival)}]
+      set enable [get_pins -of_objects $cell -filter "lib_pin_name == ENA"]
+      set paths [find_timing_paths -path_delay max -to $enable -group_path_count 1]
+      if {![llength $paths]} {
+        incr untimed
+        continue
+      }
+      set slack [get_property [lindex $paths 0] slack]
+      if {$slack < $worst} {
+        set worst $slack
+        set worst_from [get_full_name [get_property [lindex $paths 0] startpoint]]
+      }
+    }
+    set count [llength [dict get $class_of $class]]
+    incr bank_gates $count
+    puts [format "%-52s %5d %6d %9.1f %9.1f %9.1f" $class $count $flops $clock_min $clock_max $worst]
+    flat_item [expr {$empty == 0 && $untimed == 0 && $worst >= 0}] \
+      [format "%s: %d gates, %d flops, worst enable setup slack %.1f ps from %s (%d gates without flops, %d untimed)" \
+        $class $count $flops $worst $worst_from $empty $untimed]
+  }
+  puts "bank gates: $bank_gates in [dict size $class_of] classes"
 } error]} {
   flat_item 0 "trunk report could not run: $error"
 }

@@ -21,7 +21,9 @@ a row says otherwise.
 
 ### Release 1.0
 
-- Release commit: **09b10ca**. Commits after it change documents only.
+- Release commit: **09b10ca**. To rebuild release 1.0, clone the
+  repository, `git checkout 09b10ca`, link `build/` to an empty folder and
+  run `make signoff`; that commit holds every input of the run.
 - Sign-off run: `make signoff` as one command on 2026-12-22, 19:49 to
   22:10 UTC, **140.2 minutes** (2 h 20.2 min) from an empty build, exit
   status 0, at the thread counts pinned in the committed makefiles (12 for
