@@ -3,6 +3,7 @@
   "files": [
     "rtl/tsu_sync.sv",
     "rtl/tsu_reset_sync.sv",
+    "rtl/tsu_clock_gate.sv",
     "rtl/tsu_cdc_fifo.sv",
     "rtl/tsu_tap.sv",
     "rtl/tsu_tod_counter.sv",
@@ -27,7 +28,6 @@
     "top": "tsu_tile_tb",
     "instance": "dut.u_port0",
     "files": [
-      "rtl/tsu_clock_gate.sv",
       "rtl/tsu_sram_256x128.sv",
       "rtl/tsu_tod_master.sv",
       "rtl/tsu_txfifo.sv",

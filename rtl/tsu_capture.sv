@@ -16,7 +16,8 @@ module tsu_capture (
   input  logic [31:0]      cfg_latency,
   input  logic [31:0]      cfg_am_correction,
   output logic [1:0][95:0] stamp,
-  output logic [1:0]       stamp_ok
+  output logic [1:0]       stamp_ok,
+  input  logic             scan_en
 );
 
   // One second in 2^-16 ns
@@ -74,13 +75,20 @@ module tsu_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      latch_tod_q    <= tod;
-      latch_ok_q     <= tod_ok;
-      latch_last_q   <= (start_col == 2'd3);
-      latch_offset_q <= column_offset;
-    end
+  logic latch_clk;
+
+  tsu_clock_gate u_gate_latch (
+    .clk         (clk),
+    .enable      (start),
+    .test_enable (scan_en),
+    .gclk        (latch_clk)
+  );
+
+  always_ff @(posedge latch_clk) begin
+    latch_tod_q    <= tod;
+    latch_ok_q     <= tod_ok;
+    latch_last_q   <= (start_col == 2'd3);
+    latch_offset_q <= column_offset;
   end
 
   // ==========================================================================
@@ -113,12 +121,19 @@ module tsu_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      sum_q         <= save_sum + save_carry;
-      sum_seconds_q <= latch_tod_q[95:48];
-      sum_ok_q      <= latch_ok_q;
-    end
+  logic sum_clk;
+
+  tsu_clock_gate u_gate_sum (
+    .clk         (clk),
+    .enable      (advance),
+    .test_enable (scan_en),
+    .gclk        (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum_q         <= save_sum + save_carry;
+    sum_seconds_q <= latch_tod_q[95:48];
+    sum_ok_q      <= latch_ok_q;
   end
 
   // ==========================================================================
@@ -158,10 +173,22 @@ module tsu_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sum_valid_q) begin
-      stamp[slot_q]    <= stamp_next;
-      stamp_ok[slot_q] <= sum_ok_q;
+  for (genvar slot = 0; slot < 2; slot++) begin : g_slot
+    logic write;
+    logic stamp_clk;
+
+    assign write = sum_valid_q && (slot_q == 1'(slot));
+
+    tsu_clock_gate u_gate_stamp (
+      .clk         (clk),
+      .enable      (write),
+      .test_enable (scan_en),
+      .gclk        (stamp_clk)
+    );
+
+    always_ff @(posedge stamp_clk) begin
+      stamp[slot]    <= stamp_next;
+      stamp_ok[slot] <= sum_ok_q;
     end
   end
 

@@ -21,7 +21,8 @@ module tsu_cdc_fifo #(
   output logic             rd_valid,
   output logic [WIDTH-1:0] rd_data,
   input  logic             rd_ready,
-  output logic             rd_wake
+  output logic             rd_wake,
+  input  logic             scan_en
 );
 
   localparam int ADDR_BITS = $clog2(DEPTH);
@@ -126,10 +127,22 @@ module tsu_cdc_fifo #(
     end
   end
 
-  // Storage
-  always_ff @(posedge wr_clk) begin
-    if (wr_take) begin
-      storage[wr_ptr[ADDR_BITS-1:0]] <= wr_data;
+  // Storage, one clock gate per entry
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic write;
+    logic entry_clk;
+
+    assign write = wr_take && (wr_ptr[ADDR_BITS-1:0] == ADDR_BITS'(entry));
+
+    tsu_clock_gate u_gate_entry (
+      .clk         (wr_clk),
+      .enable      (write),
+      .test_enable (scan_en),
+      .gclk        (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      storage[entry] <= wr_data;
     end
   end
 
@@ -203,7 +216,8 @@ module tsu_cdc_fifo #(
     end
   end
 
-  // Read data
+  // Read data. The register keeps its hold multiplexer, because a gate of its
+  // own behind the tile's port gate would add latency on the worst setup path.
   always_ff @(posedge rd_clk) begin
     if (rd_load) begin
       rd_data <= storage[rd_ptr[ADDR_BITS-1:0]];

@@ -20,7 +20,8 @@ module tsu_parser #(
   output logic [3:0]   result_message_type,
   output logic [7:0]   result_domain,
   output logic [15:0]  result_sequence_id,
-  output logic         short_valid
+  output logic         short_valid,
+  input  logic         scan_en
 );
 
   // Raw window coordinates count bytes from the first byte of the word that
@@ -149,10 +150,17 @@ module tsu_parser #(
     assign head_write[lane][1] = word_valid && open_q && (lane_q == lane) && (word_index_q == 3'd1);
 
     for (genvar word = 0; word < 2; word++) begin : g_word
-      always_ff @(posedge clk) begin
-        if (head_write[lane][word]) begin
-          head_q[lane][256*word +: 256] <= frame_data;
-        end
+      logic head_clk;
+
+      tsu_clock_gate u_gate_head (
+        .clk         (clk),
+        .enable      (head_write[lane][word]),
+        .test_enable (scan_en),
+        .gclk        (head_clk)
+      );
+
+      always_ff @(posedge head_clk) begin
+        head_q[lane][256*word +: 256] <= frame_data;
       end
     end
   end
@@ -160,12 +168,19 @@ module tsu_parser #(
   for (genvar word = 0; word < TAIL_WORDS; word++) begin : g_tail
     localparam int WIDTH = (TAIL_BYTES * 8 - 256 * word < 256) ? (TAIL_BYTES * 8 - 256 * word) : 256;
 
+    logic tail_clk;
+
     assign tail_write[word] = word_valid && open_q && (word_index_q == 3'(word + 2));
 
-    always_ff @(posedge clk) begin
-      if (tail_write[word]) begin
-        tail_q[256*word +: WIDTH] <= frame_data[WIDTH-1:0];
-      end
+    tsu_clock_gate u_gate_tail (
+      .clk         (clk),
+      .enable      (tail_write[word]),
+      .test_enable (scan_en),
+      .gclk        (tail_clk)
+    );
+
+    always_ff @(posedge tail_clk) begin
+      tail_q[256*word +: WIDTH] <= frame_data[WIDTH-1:0];
     end
   end
 

@@ -50,9 +50,9 @@ module tsu_port #(
   input  logic         tod_step,
   input  logic         tod_toggle,
 
-  // The flow stitches the scan chains, so the RTL reads neither scan input.
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic         scan_en,
+  // The flow stitches the scan chains, so the RTL leaves scan_in open.
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [15:0]  scan_out
@@ -175,7 +175,8 @@ module tsu_port #(
     .cfg_phase_bound (cfg_phase_bound),
     .cfg_phase_shift (cfg_phase_shift),
     .tod             (rx_tod),
-    .tod_ok          (rx_tod_ok)
+    .tod_ok          (rx_tod_ok),
+    .scan_en         (scan_en)
   );
 
   tsu_capture u_rx_capture (
@@ -191,7 +192,8 @@ module tsu_port #(
     .cfg_latency       (cfg_rx_latency),
     .cfg_am_correction (cfg_rx_am_correction),
     .stamp             (rx_stamp),
-    .stamp_ok          (rx_stamp_ok)
+    .stamp_ok          (rx_stamp_ok),
+    .scan_en           (scan_en)
   );
 
   tsu_parser #(
@@ -211,7 +213,8 @@ module tsu_port #(
     .result_message_type (rx_main_message_type),
     .result_domain       (rx_main_domain),
     .result_sequence_id  (rx_main_sequence_id),
-    .short_valid         (rx_short_valid)
+    .short_valid         (rx_short_valid),
+    .scan_en             (scan_en)
   );
 
   tsu_result #(
@@ -250,7 +253,8 @@ module tsu_port #(
     .rd_valid      (rx_tag_valid),
     .rd_data       (rx_tag_data),
     .rd_ready      (rx_tag_ready),
-    .rd_wake       (rx_wake)
+    .rd_wake       (rx_wake),
+    .scan_en       (scan_en)
   );
 
   // ==========================================================================
@@ -310,7 +314,8 @@ module tsu_port #(
     .cfg_phase_bound (cfg_phase_bound),
     .cfg_phase_shift (cfg_phase_shift),
     .tod             (tx_tod),
-    .tod_ok          (tx_tod_ok)
+    .tod_ok          (tx_tod_ok),
+    .scan_en         (scan_en)
   );
 
   tsu_capture u_tx_capture (
@@ -326,7 +331,8 @@ module tsu_port #(
     .cfg_latency       (cfg_tx_latency),
     .cfg_am_correction (cfg_tx_am_correction),
     .stamp             (tx_stamp),
-    .stamp_ok          (tx_stamp_ok)
+    .stamp_ok          (tx_stamp_ok),
+    .scan_en           (scan_en)
   );
 
   tsu_parser #(
@@ -346,7 +352,8 @@ module tsu_port #(
     .result_message_type (tx_main_message_type),
     .result_domain       (tx_main_domain),
     .result_sequence_id  (tx_main_sequence_id),
-    .short_valid         (tx_short_valid)
+    .short_valid         (tx_short_valid),
+    .scan_en             (scan_en)
   );
 
   tsu_result #(
@@ -385,7 +392,8 @@ module tsu_port #(
     .rd_valid      (tx_rec_valid),
     .rd_data       (tx_rec_data),
     .rd_ready      (tx_rec_ready),
-    .rd_wake       (tx_wake)
+    .rd_wake       (tx_wake),
+    .scan_en       (scan_en)
   );
 
   // ==========================================================================

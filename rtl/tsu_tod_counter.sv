@@ -15,7 +15,8 @@ module tsu_tod_counter (
   input  logic [15:0] cfg_phase_bound,
   input  logic [3:0]  cfg_phase_shift,
   output logic [95:0] tod,
-  output logic        tod_ok
+  output logic        tod_ok,
+  input  logic        scan_en
 );
 
   // One second in 2^-16 ns
@@ -93,13 +94,20 @@ module tsu_tod_counter (
   logic        reference_ok_q;
   logic        reference_step_q;
 
-  always_ff @(posedge clk) begin
-    if (detect) begin
-      reference_seconds_q <= tod_value[95:48];
-      reference_nanos_q   <= tod_value[47:0];
-      reference_ok_q      <= tod_valid;
-      reference_step_q    <= tod_step;
-    end
+  logic reference_clk;
+
+  tsu_clock_gate u_gate_reference (
+    .clk         (clk),
+    .enable      (detect),
+    .test_enable (scan_en),
+    .gclk        (reference_clk)
+  );
+
+  always_ff @(posedge reference_clk) begin
+    reference_seconds_q <= tod_value[95:48];
+    reference_nanos_q   <= tod_value[47:0];
+    reference_ok_q      <= tod_valid;
+    reference_step_q    <= tod_step;
   end
 
   // Phase error against the free-running counter (edge 4). The reference for

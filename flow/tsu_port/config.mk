@@ -14,7 +14,7 @@ export PLATFORM    = asap7
 # ------------------------------------------------------------------------------
 PORT_RTL_DIR ?= $(PROJECT)/rtl
 PORT_MODULES ?= tsu_port tsu_tap tsu_tod_counter tsu_capture tsu_parser tsu_result \
-                tsu_cdc_fifo tsu_sync tsu_reset_sync
+                tsu_cdc_fifo tsu_sync tsu_reset_sync tsu_clock_gate
 HEADER_BYTES ?= 96
 
 export PORT_FUNC_SDC ?= $(PROJECT)/constraints/tsu_port.func.sdc
