@@ -24,6 +24,7 @@ module tsu_regs (
   input  logic              core_cfg_gclk,
   input  logic              core_rst_n_raw,
   input  logic              core_rst_n,
+  input  logic              scan_en,
   output logic              cfg_gate_en,
   output logic [3:0]        cfg_rx_enable,
   output logic [3:0]        cfg_tx_enable,
@@ -357,6 +358,10 @@ module tsu_regs (
   logic        core_refused;
   logic        core_write_now;
   logic [31:0] load_data;
+  logic        command_gclk;
+  logic        decode_gclk;
+  logic        read_gclk;
+  logic        response_gclk;
 
   tsu_sync #(
     .WIDTH  (1),
@@ -429,29 +434,47 @@ module tsu_regs (
   assign cfg_gate_en = core_gate_q;
 
   // Command
-  always_ff @(posedge core_cfg_gclk) begin
-    if (core_start) begin
-      core_addr_q  <= hold_addr_q;
-      core_write_q <= hold_write_q;
-      core_wdata_q <= hold_wdata_q;
-    end
+  tsu_clock_gate u_gate_command (
+    .clk         (core_cfg_gclk),
+    .enable      (core_start),
+    .test_enable (scan_en),
+    .gclk        (command_gclk)
+  );
+
+  always_ff @(posedge command_gclk) begin
+    core_addr_q  <= hold_addr_q;
+    core_write_q <= hold_write_q;
+    core_wdata_q <= hold_wdata_q;
   end
 
   // One-hot selects, registered to keep the decode out of the wide muxes
-  always_ff @(posedge core_cfg_gclk) begin
-    if (core_stage1_q) begin
-      for (int word = 0; word < 25; word++) begin
-        word_hot_q[word] <= (core_addr_q[5:0] == 6'(word));
-      end
-      global_hot_q <= (core_addr_q[9:6] == 4'd0);
-      for (int port = 0; port < 4; port++) begin
-        port_hot_q[port] <= (core_addr_q[9:6] == 4'(port + 1));
-      end
+  tsu_clock_gate u_gate_decode (
+    .clk         (core_cfg_gclk),
+    .enable      (core_stage1_q),
+    .test_enable (scan_en),
+    .gclk        (decode_gclk)
+  );
+
+  always_ff @(posedge decode_gclk) begin
+    for (int word = 0; word < 25; word++) begin
+      word_hot_q[word] <= (core_addr_q[5:0] == 6'(word));
+    end
+    global_hot_q <= (core_addr_q[9:6] == 4'd0);
+    for (int port = 0; port < 4; port++) begin
+      port_hot_q[port] <= (core_addr_q[9:6] == 4'(port + 1));
     end
   end
 
   assign core_read      = core_stage2_q & ~core_write_q;
   assign core_read_next = core_stage2_next & ~core_write_q;
+
+  // Read words of the first read stage
+  tsu_clock_gate u_gate_read (
+    .clk         (core_cfg_gclk),
+    .enable      (core_read),
+    .test_enable (scan_en),
+    .gclk        (read_gclk)
+  );
 
   // MATCH while that port searches is refused
   assign core_refused   = core_write_q & word_hot_q[WORD_MATCH] & |(port_hot_q & match_busy);
@@ -497,35 +520,119 @@ module tsu_regs (
     end
   end
 
-  always_ff @(posedge core_cfg_gclk) begin
-    if (!core_rst_n | global_write_q[WORD_TOD_PERIOD]) begin
-      tod_period_q <= core_rst_n ? core_wdata_q : TOD_PERIOD_RESET;
-    end
-    if (!core_rst_n | global_write_q[WORD_TOD_RATE_ADJ]) begin
-      tod_rate_adj_q <= load_data;
-    end
-    if (!core_rst_n | global_write_q[WORD_TOD_SET_SEC_HI]) begin
-      set_sec_hi_q <= load_data[15:0];
-    end
-    if (!core_rst_n | global_write_q[WORD_TOD_SET_SEC_LO]) begin
-      set_sec_lo_q <= load_data;
-    end
-    if (!core_rst_n | global_write_q[WORD_TOD_SET_NS]) begin
-      set_ns_q <= load_data;
-    end
-    if (!core_rst_n | global_write_q[WORD_TOD_SET_FRAC]) begin
-      set_frac_q <= load_data[15:0];
-    end
-    if (!core_rst_n | global_write_q[WORD_RELOAD_INTERVAL]) begin
-      reload_interval_q <= core_rst_n ? core_wdata_q[23:0] : RELOAD_INTERVAL_RESET;
-    end
-    if (!core_rst_n | global_write_q[WORD_RELOAD_CTRL]) begin
-      phase_bound_q <= core_rst_n ? core_wdata_q[15:0] : PHASE_BOUND_RESET;
-      phase_shift_q <= core_rst_n ? core_wdata_q[19:16] : PHASE_SHIFT_RESET;
-    end
-    if (!core_rst_n | global_write_q[WORD_AGE_TICK]) begin
-      age_period_q <= load_data;
-    end
+  // Word gates: each opens for a write of its word and through reset
+  logic [22:0] global_load;
+  logic        tod_period_gclk;
+  logic        tod_rate_adj_gclk;
+  logic        set_sec_hi_gclk;
+  logic        set_sec_lo_gclk;
+  logic        set_ns_gclk;
+  logic        set_frac_gclk;
+  logic        reload_interval_gclk;
+  logic        reload_ctrl_gclk;
+  logic        age_period_gclk;
+
+  assign global_load = global_write_q | {23{~core_rst_n}};
+
+  tsu_clock_gate u_gate_tod_period (
+    .clk         (core_cfg_gclk),
+    .enable      (global_load[WORD_TOD_PERIOD]),
+    .test_enable (scan_en),
+    .gclk        (tod_period_gclk)
+  );
+
+  tsu_clock_gate u_gate_tod_rate_adj (
+    .clk         (core_cfg_gclk),
+    .enable      (global_load[WORD_TOD_RATE_ADJ]),
+    .test_enable (scan_en),
+    .gclk        (tod_rate_adj_gclk)
+  );
+
+  tsu_clock_gate u_gate_set_sec_hi (
+    .clk         (core_cfg_gclk),
+    .enable      (global_load[WORD_TOD_SET_SEC_HI]),
+    .test_enable (scan_en),
+    .gclk        (set_sec_hi_gclk)
+  );
+
+  tsu_clock_gate u_gate_set_sec_lo (
+    .clk         (core_cfg_gclk),
+    .enable      (global_load[WORD_TOD_SET_SEC_LO]),
+    .test_enable (scan_en),
+    .gclk        (set_sec_lo_gclk)
+  );
+
+  tsu_clock_gate u_gate_set_ns (
+    .clk         (core_cfg_gclk),
+    .enable      (global_load[WORD_TOD_SET_NS]),
+    .test_enable (scan_en),
+    .gclk        (set_ns_gclk)
+  );
+
+  tsu_clock_gate u_gate_set_frac (
+    .clk         (core_cfg_gclk),
+    .enable      (global_load[WORD_TOD_SET_FRAC]),
+    .test_enable (scan_en),
+    .gclk        (set_frac_gclk)
+  );
+
+  tsu_clock_gate u_gate_reload_interval (
+    .clk         (core_cfg_gclk),
+    .enable      (global_load[WORD_RELOAD_INTERVAL]),
+    .test_enable (scan_en),
+    .gclk        (reload_interval_gclk)
+  );
+
+  tsu_clock_gate u_gate_reload_ctrl (
+    .clk         (core_cfg_gclk),
+    .enable      (global_load[WORD_RELOAD_CTRL]),
+    .test_enable (scan_en),
+    .gclk        (reload_ctrl_gclk)
+  );
+
+  tsu_clock_gate u_gate_age_period (
+    .clk         (core_cfg_gclk),
+    .enable      (global_load[WORD_AGE_TICK]),
+    .test_enable (scan_en),
+    .gclk        (age_period_gclk)
+  );
+
+  // Words
+  always_ff @(posedge tod_period_gclk) begin
+    tod_period_q <= core_rst_n ? core_wdata_q : TOD_PERIOD_RESET;
+  end
+
+  always_ff @(posedge tod_rate_adj_gclk) begin
+    tod_rate_adj_q <= load_data;
+  end
+
+  always_ff @(posedge set_sec_hi_gclk) begin
+    set_sec_hi_q <= load_data[15:0];
+  end
+
+  always_ff @(posedge set_sec_lo_gclk) begin
+    set_sec_lo_q <= load_data;
+  end
+
+  always_ff @(posedge set_ns_gclk) begin
+    set_ns_q <= load_data;
+  end
+
+  always_ff @(posedge set_frac_gclk) begin
+    set_frac_q <= load_data[15:0];
+  end
+
+  always_ff @(posedge reload_interval_gclk) begin
+    reload_interval_q <= core_rst_n ? core_wdata_q[23:0] : RELOAD_INTERVAL_RESET;
+  end
+
+  always_ff @(posedge reload_ctrl_gclk) begin
+    phase_bound_q <= core_rst_n ? core_wdata_q[15:0] : PHASE_BOUND_RESET;
+    phase_shift_q <= core_rst_n ? core_wdata_q[19:16] : PHASE_SHIFT_RESET;
+  end
+
+  always_ff @(posedge age_period_gclk) begin
+    age_period_q <= load_data;
   end
 
   // Master commands
@@ -641,60 +748,160 @@ module tsu_regs (
       end
     end
 
-    // Configuration
-    always_ff @(posedge core_cfg_gclk) begin
-      if (!core_rst_n | write_q[WORD_RX_CFG]) begin
-        rx_cfg_q <= load_data[2:0];
-      end
-      if (!core_rst_n | write_q[WORD_TX_CFG]) begin
-        tx_cfg_q <= load_data[2:0];
-      end
-      if (!core_rst_n | write_q[WORD_RX_PERIOD]) begin
-        rx_period_q <= core_rst_n ? core_wdata_q[23:0] : PERIOD_RESET;
-      end
-      if (!core_rst_n | write_q[WORD_TX_PERIOD]) begin
-        tx_period_q <= core_rst_n ? core_wdata_q[23:0] : PERIOD_RESET;
-      end
-      if (!core_rst_n | write_q[WORD_RX_COLUMN_STEP]) begin
-        rx_column_step_q <= core_rst_n ? core_wdata_q[19:0] : COLUMN_STEP_RESET;
-      end
-      if (!core_rst_n | write_q[WORD_TX_COLUMN_STEP]) begin
-        tx_column_step_q <= core_rst_n ? core_wdata_q[19:0] : COLUMN_STEP_RESET;
-      end
-      if (!core_rst_n | write_q[WORD_RX_AM_CORR]) begin
-        rx_am_correction_q <= load_data;
-      end
-      if (!core_rst_n | write_q[WORD_TX_AM_CORR]) begin
-        tx_am_correction_q <= load_data;
-      end
-      for (int speed = 0; speed < 4; speed++) begin
-        if (!core_rst_n | write_q[WORD_RX_LATENCY + 5'(speed)]) begin
-          rx_latency_q[speed] <= load_data;
-        end
-        if (!core_rst_n | write_q[WORD_TX_LATENCY + 5'(speed)]) begin
-          tx_latency_q[speed] <= load_data;
-        end
-      end
-      if (!core_rst_n | write_q[WORD_MATCH]) begin
-        match_key_q <= load_data[27:0];
-      end
+    // Word gates: each opens for a write of its word and through reset
+    logic [16:0] load;
+    logic        rx_cfg_gclk;
+    logic        tx_cfg_gclk;
+    logic        rx_period_gclk;
+    logic        tx_period_gclk;
+    logic        rx_column_step_gclk;
+    logic        tx_column_step_gclk;
+    logic        rx_am_correction_gclk;
+    logic        tx_am_correction_gclk;
+    logic        match_key_gclk;
+
+    assign load = write_q | {17{~core_rst_n}};
+
+    // Direction CFG and the latency constant in use. The constant is taken
+    // when CFG is written. The speed and the constants change only while the
+    // direction is disabled, and enabling it writes CFG, so the partition pins
+    // are driven straight from flops rather than through the speed select.
+    tsu_clock_gate u_gate_rx_cfg (
+      .clk         (core_cfg_gclk),
+      .enable      (load[WORD_RX_CFG]),
+      .test_enable (scan_en),
+      .gclk        (rx_cfg_gclk)
+    );
+
+    always_ff @(posedge rx_cfg_gclk) begin
+      rx_cfg_q          <= load_data[2:0];
+      rx_latency_used_q <= core_rst_n ? rx_latency_q[load_data[2:1]] : '0;
     end
 
-    // Latency constant in use, taken when the direction's CFG is written. The
-    // speed and the constants change only while the direction is disabled, and
-    // enabling it writes CFG, so the partition pins are driven straight from
-    // flops rather than through the speed select.
-    always_ff @(posedge core_cfg_gclk) begin
-      if (!core_rst_n) begin
-        rx_latency_used_q <= '0;
-      end else if (write_q[WORD_RX_CFG]) begin
-        rx_latency_used_q <= rx_latency_q[load_data[2:1]];
+    tsu_clock_gate u_gate_tx_cfg (
+      .clk         (core_cfg_gclk),
+      .enable      (load[WORD_TX_CFG]),
+      .test_enable (scan_en),
+      .gclk        (tx_cfg_gclk)
+    );
+
+    always_ff @(posedge tx_cfg_gclk) begin
+      tx_cfg_q          <= load_data[2:0];
+      tx_latency_used_q <= core_rst_n ? tx_latency_q[load_data[2:1]] : '0;
+    end
+
+    // Configuration words
+    tsu_clock_gate u_gate_rx_period (
+      .clk         (core_cfg_gclk),
+      .enable      (load[WORD_RX_PERIOD]),
+      .test_enable (scan_en),
+      .gclk        (rx_period_gclk)
+    );
+
+    always_ff @(posedge rx_period_gclk) begin
+      rx_period_q <= core_rst_n ? core_wdata_q[23:0] : PERIOD_RESET;
+    end
+
+    tsu_clock_gate u_gate_tx_period (
+      .clk         (core_cfg_gclk),
+      .enable      (load[WORD_TX_PERIOD]),
+      .test_enable (scan_en),
+      .gclk        (tx_period_gclk)
+    );
+
+    always_ff @(posedge tx_period_gclk) begin
+      tx_period_q <= core_rst_n ? core_wdata_q[23:0] : PERIOD_RESET;
+    end
+
+    tsu_clock_gate u_gate_rx_column_step (
+      .clk         (core_cfg_gclk),
+      .enable      (load[WORD_RX_COLUMN_STEP]),
+      .test_enable (scan_en),
+      .gclk        (rx_column_step_gclk)
+    );
+
+    always_ff @(posedge rx_column_step_gclk) begin
+      rx_column_step_q <= core_rst_n ? core_wdata_q[19:0] : COLUMN_STEP_RESET;
+    end
+
+    tsu_clock_gate u_gate_tx_column_step (
+      .clk         (core_cfg_gclk),
+      .enable      (load[WORD_TX_COLUMN_STEP]),
+      .test_enable (scan_en),
+      .gclk        (tx_column_step_gclk)
+    );
+
+    always_ff @(posedge tx_column_step_gclk) begin
+      tx_column_step_q <= core_rst_n ? core_wdata_q[19:0] : COLUMN_STEP_RESET;
+    end
+
+    tsu_clock_gate u_gate_rx_am_correction (
+      .clk         (core_cfg_gclk),
+      .enable      (load[WORD_RX_AM_CORR]),
+      .test_enable (scan_en),
+      .gclk        (rx_am_correction_gclk)
+    );
+
+    always_ff @(posedge rx_am_correction_gclk) begin
+      rx_am_correction_q <= load_data;
+    end
+
+    tsu_clock_gate u_gate_tx_am_correction (
+      .clk         (core_cfg_gclk),
+      .enable      (load[WORD_TX_AM_CORR]),
+      .test_enable (scan_en),
+      .gclk        (tx_am_correction_gclk)
+    );
+
+    always_ff @(posedge tx_am_correction_gclk) begin
+      tx_am_correction_q <= load_data;
+    end
+
+    // Latency constants, one word per speed
+    for (genvar speed = 0; speed < 4; speed++) begin : g_speed
+
+      logic        rx_latency_gclk;
+      logic        tx_latency_gclk;
+      logic [31:0] rx_constant_q;
+      logic [31:0] tx_constant_q;
+
+      tsu_clock_gate u_gate_rx_latency (
+        .clk         (core_cfg_gclk),
+        .enable      (load[WORD_RX_LATENCY + 5'(speed)]),
+        .test_enable (scan_en),
+        .gclk        (rx_latency_gclk)
+      );
+
+      tsu_clock_gate u_gate_tx_latency (
+        .clk         (core_cfg_gclk),
+        .enable      (load[WORD_TX_LATENCY + 5'(speed)]),
+        .test_enable (scan_en),
+        .gclk        (tx_latency_gclk)
+      );
+
+      always_ff @(posedge rx_latency_gclk) begin
+        rx_constant_q <= load_data;
       end
-      if (!core_rst_n) begin
-        tx_latency_used_q <= '0;
-      end else if (write_q[WORD_TX_CFG]) begin
-        tx_latency_used_q <= tx_latency_q[load_data[2:1]];
+
+      always_ff @(posedge tx_latency_gclk) begin
+        tx_constant_q <= load_data;
       end
+
+      assign rx_latency_q[speed] = rx_constant_q;
+      assign tx_latency_q[speed] = tx_constant_q;
+
+    end
+
+    // Search key
+    tsu_clock_gate u_gate_match_key (
+      .clk         (core_cfg_gclk),
+      .enable      (load[WORD_MATCH]),
+      .test_enable (scan_en),
+      .gclk        (match_key_gclk)
+    );
+
+    always_ff @(posedge match_key_gclk) begin
+      match_key_q <= load_data[27:0];
     end
 
     // Search start, one cycle after the key is written
@@ -730,14 +937,36 @@ module tsu_regs (
       end
     end
 
-    // Status counters: clear-on-read keeps an event of the read cycle
-    always_ff @(posedge core_clk) begin
+    // Status counters: clear-on-read keeps an event of the read cycle. The
+    // transmit counters run on gates of their own on the free clock, opened by
+    // the event, the clear and reset. The receive counter stays on the free
+    // clock, because its event comes from rx_tag_ready through the handshake
+    // and is too late for a gate enable.
+    logic txfifo_lost_gclk;
+    logic tx_lost_gclk;
+
+    tsu_clock_gate u_gate_txfifo_lost (
+      .clk         (core_clk),
+      .enable      (~core_rst_n | clear_txfifo_lost_q | txfifo_lost_pulse[port]),
+      .test_enable (scan_en),
+      .gclk        (txfifo_lost_gclk)
+    );
+
+    tsu_clock_gate u_gate_tx_lost (
+      .clk         (core_clk),
+      .enable      (~core_rst_n | clear_lost_flags_q | tx_lost_pulse[port]),
+      .test_enable (scan_en),
+      .gclk        (tx_lost_gclk)
+    );
+
+    // Saturating count: the carry in drops at all ones
+    always_ff @(posedge txfifo_lost_gclk) begin
       if (!core_rst_n) begin
         txfifo_lost_q <= '0;
       end else if (clear_txfifo_lost_q) begin
         txfifo_lost_q <= {15'd0, txfifo_lost_pulse[port]};
-      end else if (txfifo_lost_pulse[port] & ~&txfifo_lost_q) begin
-        txfifo_lost_q <= txfifo_lost_q + 16'd1;
+      end else begin
+        txfifo_lost_q <= txfifo_lost_q + {15'd0, ~&txfifo_lost_q};
       end
     end
 
@@ -751,13 +980,13 @@ module tsu_regs (
       end
     end
 
-    always_ff @(posedge core_clk) begin
+    always_ff @(posedge tx_lost_gclk) begin
       if (!core_rst_n) begin
         tx_lost_q <= '0;
       end else if (clear_lost_flags_q) begin
         tx_lost_q <= {15'd0, tx_lost_pulse[port]};
-      end else if (tx_lost_pulse[port] & ~&tx_lost_q) begin
-        tx_lost_q <= tx_lost_q + 16'd1;
+      end else begin
+        tx_lost_q <= tx_lost_q + {15'd0, ~&tx_lost_q};
       end
     end
 
@@ -784,10 +1013,8 @@ module tsu_regs (
       end
     end
 
-    always_ff @(posedge core_cfg_gclk) begin
-      if (core_read) begin
-        port_word_q[port] <= word;
-      end
+    always_ff @(posedge read_gclk) begin
+      port_word_q[port] <= word;
     end
 
   end
@@ -819,10 +1046,8 @@ module tsu_regs (
                 | pick(word_hot_q[WORD_AGE_TICK], age_period_q);
   end
 
-  always_ff @(posedge core_cfg_gclk) begin
-    if (core_read) begin
-      global_word_q <= global_word;
-    end
+  always_ff @(posedge read_gclk) begin
+    global_word_q <= global_word;
   end
 
   // Second stage: pick the block
@@ -834,11 +1059,16 @@ module tsu_regs (
   end
 
   // Response, held while the acknowledge is high
-  always_ff @(posedge core_cfg_gclk) begin
-    if (core_stage3_q) begin
-      core_resp_data_q  <= core_write_q ? 32'd0 : read_data;
-      core_resp_error_q <= core_error_q;
-    end
+  tsu_clock_gate u_gate_response (
+    .clk         (core_cfg_gclk),
+    .enable      (core_stage3_q),
+    .test_enable (scan_en),
+    .gclk        (response_gclk)
+  );
+
+  always_ff @(posedge response_gclk) begin
+    core_resp_data_q  <= core_write_q ? 32'd0 : read_data;
+    core_resp_error_q <= core_error_q;
   end
 
 endmodule

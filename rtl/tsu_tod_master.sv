@@ -7,6 +7,7 @@ module tsu_tod_master (
   input  logic        core_clk,
   input  logic        core_cfg_gclk,
   input  logic        core_rst_n,
+  input  logic        scan_en,
   input  logic [95:0] tod_load_value,
   input  logic        tod_load_strobe,
   input  logic [31:0] cfg_period,
@@ -120,8 +121,27 @@ module tsu_tod_master (
   end
 
   // Load data on the gated clock, which busy opens at the edge that samples a
-  // load request and at the edge after it
-  always_ff @(posedge core_cfg_gclk) begin
+  // load request and at the edge after it. The source and load stages are
+  // gated again by the request in each of those edges. Their values are used
+  // only in the cycle after such an edge, so the function is unchanged.
+  logic source_gclk;
+  logic load_gclk;
+
+  tsu_clock_gate u_gate_source (
+    .clk         (core_cfg_gclk),
+    .enable      (load_request),
+    .test_enable (scan_en),
+    .gclk        (source_gclk)
+  );
+
+  tsu_clock_gate u_gate_load (
+    .clk         (core_cfg_gclk),
+    .enable      (source_q),
+    .test_enable (scan_en),
+    .gclk        (load_gclk)
+  );
+
+  always_ff @(posedge source_gclk) begin
     source_sec_q  <= load_source[95:48];
     source_ns_q   <= load_source_ns;
     source_frac_q <= load_source[15:0];
@@ -140,7 +160,7 @@ module tsu_tod_master (
     end
   end
 
-  always_ff @(posedge core_cfg_gclk) begin
+  always_ff @(posedge load_gclk) begin
     load_sec_q       <= source_sec_q;
     load_sec_carry_q <= load_ns_wrapped[30];
     load_ns_q        <= load_ns_wrapped[30] ? load_ns_wrapped[29:0] : load_ns_plain;
@@ -221,12 +241,17 @@ module tsu_tod_master (
   end
 
   // Snapshot of the master time in the strobe cycle
-  always_ff @(posedge core_cfg_gclk) begin
-    if (!core_rst_n) begin
-      snapshot_value <= '0;
-    end else if (snapshot_strobe) begin
-      snapshot_value <= master_q;
-    end
+  logic snapshot_gclk;
+
+  tsu_clock_gate u_gate_snapshot (
+    .clk         (core_cfg_gclk),
+    .enable      (~core_rst_n | snapshot_strobe),
+    .test_enable (scan_en),
+    .gclk        (snapshot_gclk)
+  );
+
+  always_ff @(posedge snapshot_gclk) begin
+    snapshot_value <= core_rst_n ? master_q : '0;
   end
 
   // ==========================================================================
@@ -299,12 +324,17 @@ module tsu_tod_master (
   // Reload outputs
   // ==========================================================================
 
-  always_ff @(posedge core_cfg_gclk) begin
-    if (!core_rst_n) begin
-      tod_value <= '0;
-    end else if (reload_issue) begin
-      tod_value <= master_next;
-    end
+  logic reload_gclk;
+
+  tsu_clock_gate u_gate_reload (
+    .clk         (core_cfg_gclk),
+    .enable      (~core_rst_n | reload_issue_q),
+    .test_enable (scan_en),
+    .gclk        (reload_gclk)
+  );
+
+  always_ff @(posedge reload_gclk) begin
+    tod_value <= core_rst_n ? master_next : '0;
   end
 
   always_ff @(posedge core_clk) begin

@@ -7,6 +7,7 @@ module tsu_txfifo (
   input  logic         core_clk,
   input  logic         core_gclk,
   input  logic         core_rst_n,
+  input  logic         scan_en,
   output logic         busy,
   input  logic [127:0] rec_data,
   input  logic         rec_valid,
@@ -319,24 +320,39 @@ module tsu_txfifo (
   end
 
   // Record data freezes on a hit and stays until the next search
-  always_ff @(posedge core_gclk) begin
-    if (valid_b_q & search_b_q & ~hit_c) begin
-      data_q <= sram_rdata;
-    end
+  logic data_gclk;
+  logic mark_gclk;
+
+  tsu_clock_gate u_gate_data (
+    .clk         (core_gclk),
+    .enable      (valid_b_q & search_b_q & ~hit_c),
+    .test_enable (scan_en),
+    .gclk        (data_gclk)
+  );
+
+  always_ff @(posedge data_gclk) begin
+    data_q <= sram_rdata;
   end
 
   // Match result
+  tsu_clock_gate u_gate_mark (
+    .clk         (core_gclk),
+    .enable      (~core_rst_n | hit_c),
+    .test_enable (scan_en),
+    .gclk        (mark_gclk)
+  );
+
+  always_ff @(posedge mark_gclk) begin
+    mark_addr_q <= core_rst_n ? addr_c_q : '0;
+  end
+
   always_ff @(posedge core_gclk) begin
     if (!core_rst_n) begin
-      mark_q      <= 1'b0;
-      mark_addr_q <= '0;
-      found_q     <= 1'b0;
-      done_q      <= 1'b0;
+      mark_q  <= 1'b0;
+      found_q <= 1'b0;
+      done_q  <= 1'b0;
     end else begin
       mark_q <= mark_d;
-      if (hit_c) begin
-        mark_addr_q <= addr_c_q;
-      end
       if (search_start) begin
         found_q <= 1'b0;
       end else if (hit_c) begin
