@@ -862,8 +862,6 @@ module tsu_regs (
 
       logic        rx_latency_gclk;
       logic        tx_latency_gclk;
-      logic [31:0] rx_constant_q;
-      logic [31:0] tx_constant_q;
 
       tsu_clock_gate u_gate_rx_latency (
         .clk         (core_cfg_gclk),
@@ -880,15 +878,12 @@ module tsu_regs (
       );
 
       always_ff @(posedge rx_latency_gclk) begin
-        rx_constant_q <= load_data;
+        rx_latency_q[speed] <= load_data;
       end
 
       always_ff @(posedge tx_latency_gclk) begin
-        tx_constant_q <= load_data;
+        tx_latency_q[speed] <= load_data;
       end
-
-      assign rx_latency_q[speed] = rx_constant_q;
-      assign tx_latency_q[speed] = tx_constant_q;
 
     end
 
