@@ -121,9 +121,9 @@ module tsu_tod_master (
   end
 
   // Load data on the gated clock, which busy opens at the edge that samples a
-  // load request and at the edge after it. The source and load stages are
-  // gated again by the request in each of those edges. Their values are used
-  // only in the cycle after such an edge, so the function is unchanged.
+  // load request and at the edge after it. Each stage has a second gate,
+  // opened by the request and by source_q, because its value is read only in
+  // the cycle after such an edge.
   logic source_gclk;
   logic load_gclk;
 
