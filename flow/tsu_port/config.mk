@@ -54,8 +54,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 941
 # Floorplan
 # ------------------------------------------------------------------------------
 # Outline from flow/tsu_port/outline.tcl on the synthesized netlist (58% on the scan netlist, 1.2:1).
-PORT_DIE_AREA  ?= 0 0 112.752 93.960
-PORT_CORE_AREA ?= 1.296 1.080 111.456 92.880
+PORT_DIE_AREA  ?= 0 0 103.248 86.400
+PORT_CORE_AREA ?= 1.296 1.080 101.952 85.320
 export DIE_AREA  = $(PORT_DIE_AREA)
 export CORE_AREA = $(PORT_CORE_AREA)
 

@@ -163,7 +163,7 @@ update_parasitics
 # its own trunk (core_clk_config_tap_*) are balanced among themselves first.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match ICG* $master]} {
+  if {[string match ICG* $master] && [regexp {^u_gate_(port[0-3]|cfg)\.} [$inst getName]]} {
     set tap west
     foreach sink [sinks_below [$inst findITerm CLK]] {
       if {[[[$sink getInst] getMaster] getName] eq "tsu_port"} {

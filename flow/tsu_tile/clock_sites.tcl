@@ -57,10 +57,12 @@ proc clear_site {inst} {
 
 # Port gate N drives partition N's core_gclk and stands on the trunk just
 # west of SRAM N. The configuration gate drives no partition and stands at
-# the west end, where the trunk turns east.
+# the west end, where the trunk turns east. Bank gates are placed with the
+# flops they clock.
 set placed_gates 0
 foreach inst [$block getInsts] {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {![regexp {^u_gate_(port[0-3]|cfg)\.} [$inst getName]]} continue
   set gclk_net [[$inst findITerm GCLK] getNet]
   if {[info exists gated_net($gclk_net)]} {
     set x $plan(gate_x,$gated_net($gclk_net))

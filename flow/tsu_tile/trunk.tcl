@@ -147,7 +147,6 @@ if {[array size partition] != 4} {
 set taps {west port0 port1 port2 port3}
 set tap_point(west) [list [expr {$plan(trunk_x1) + 1.0}] $plan(trunk_y0)]
 set free_sinks {}
-set bank_gate_nets {}
 foreach iterm [$core_net getITerms] {
   set inst [$iterm getInst]
   set master [[$inst getMaster] getName]
@@ -158,13 +157,11 @@ foreach iterm [$core_net getITerms] {
         set tap port$index
       }
     }
-    if {$tap eq "" && [string match u_gate_cfg* [$inst getName]]} {
+    if {$tap eq "" && [string match u_gate_cfg.* [$inst getName]]} {
       set config_gate $inst
     } elseif {$tap eq ""} {
-      # A bank gate on the free clock is a sink of its tap like a flop, and
-      # its own net gets a tree.
+      # A bank gate on the free clock is a sink of its tap like a flop.
       lappend free_sinks $iterm
-      lappend bank_gate_nets [[$inst findITerm GCLK] getNet]
     } else {
       set gate($tap) $inst
       lassign [inst_centre $inst] x y
@@ -358,18 +355,16 @@ foreach {name point} $points {
   puts [format "configuration stop %-6s flops %5d" $name [llength [dict get $config_groups $name]]]
 }
 
-# Bank gates below the configuration gate and on the free clock drive nets
-# of their own, which get trees only when listed.
-foreach iterm $config_sinks {
-  set inst [$iterm getInst]
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend bank_gate_nets [[$inst findITerm GCLK] getNet]
-  }
+# Bank gates, below a regional gate or on the free clock, drive nets of
+# their own, which get trees only when listed.
+set bank_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[regexp {^u_gate_(port[0-3]|cfg)\.} [$inst getName]]} continue
+  lappend ::tile_tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  incr bank_gates
 }
-foreach net $bank_gate_nets {
-  lappend ::tile_tree_nets [$net getName]
-}
-puts "bank gate nets: [llength $bank_gate_nets]"
+puts "bank gates: $bank_gates"
 
 # ============================================================================
 # Port clocks
