@@ -149,18 +149,21 @@ module tsu_parser #(
                                                 (start && (start_col != 2'd3) && (new_lane == lane)));
     assign head_write[lane][1] = word_valid && open_q && (lane_q == lane) && (word_index_q == 3'd1);
 
+    // One gate per half word keeps each gated tree to two levels.
     for (genvar word = 0; word < 2; word++) begin : g_word
-      logic head_clk;
+      for (genvar half = 0; half < 2; half++) begin : g_half
+        logic head_clk;
 
-      tsu_clock_gate u_gate_head (
-        .clk         (clk),
-        .enable      (head_write[lane][word]),
-        .test_enable (scan_en),
-        .gclk        (head_clk)
-      );
+        tsu_clock_gate u_gate_head (
+          .clk         (clk),
+          .enable      (head_write[lane][word]),
+          .test_enable (scan_en),
+          .gclk        (head_clk)
+        );
 
-      always_ff @(posedge head_clk) begin
-        head_q[lane][256*word +: 256] <= frame_data;
+        always_ff @(posedge head_clk) begin
+          head_q[lane][256*word+128*half +: 128] <= frame_data[128*half +: 128];
+        end
       end
     end
   end
@@ -168,19 +171,23 @@ module tsu_parser #(
   for (genvar word = 0; word < TAIL_WORDS; word++) begin : g_tail
     localparam int WIDTH = (TAIL_BYTES * 8 - 256 * word < 256) ? (TAIL_BYTES * 8 - 256 * word) : 256;
 
-    logic tail_clk;
-
     assign tail_write[word] = word_valid && open_q && (word_index_q == 3'(word + 2));
 
-    tsu_clock_gate u_gate_tail (
-      .clk         (clk),
-      .enable      (tail_write[word]),
-      .test_enable (scan_en),
-      .gclk        (tail_clk)
-    );
+    for (genvar half = 0; 128 * half < WIDTH; half++) begin : g_half
+      localparam int HALF_WIDTH = (WIDTH - 128 * half < 128) ? (WIDTH - 128 * half) : 128;
 
-    always_ff @(posedge tail_clk) begin
-      tail_q[256*word +: WIDTH] <= frame_data[WIDTH-1:0];
+      logic tail_clk;
+
+      tsu_clock_gate u_gate_tail (
+        .clk         (clk),
+        .enable      (tail_write[word]),
+        .test_enable (scan_en),
+        .gclk        (tail_clk)
+      );
+
+      always_ff @(posedge tail_clk) begin
+        tail_q[256*word+128*half +: HALF_WIDTH] <= frame_data[128*half +: HALF_WIDTH];
+      end
     end
   end
 

@@ -98,6 +98,8 @@ export POST_DETAIL_PLACE_TCL  = $(PORT_FLOW)/post_detail_place.tcl
 # ------------------------------------------------------------------------------
 # Repair waits for POST_CTS_TCL, which reads the SDC again on the built tree.
 export PRE_CTS_TCL            = $(PORT_FLOW)/pre_cts.tcl
+# pre_cts.tcl adds -clk_nets, the port clocks' gate and branch nets.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(PORT_FLOW)/post_cts.tcl
 

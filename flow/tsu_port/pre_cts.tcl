@@ -6,3 +6,6 @@
 # the tree is routed on M4 to M6. M5 is the closer estimate (19 ohm/um) and
 # keeps the builder from stacking buffers against a wire that is not there.
 set_wire_rc -clock -layer M5
+
+# Port clock branches
+source [file join [file dirname [info script]] clock_roots.tcl]
