@@ -16,7 +16,10 @@ PTP event message is stored as a 128-bit record in a 256-entry FIFO of its
 port, where the host finds it by sequenceId over AHB-Lite.
 
 This document states what is seen at the ports and registers of ``tsu_tile``.
-Internal structure is described in the specification.
+Internal structure is described in the specification. The clock gates of the
+tile's register banks (specification, section 6.1) change nothing that is
+seen here, and every port and register behaves in every cycle as in
+release 1.0.
 
 
 1 Clocks
@@ -33,8 +36,9 @@ Clock           Frequency    Period     Ports timed by it
 ``hclk``        250 MHz      4.000 ns   AHB-Lite slave
 ==============  ===========  =========  =============================================
 
-In scan shift mode (``scan_en`` = 1) every clock pin runs at 200 MHz. In the
-functional mode ``scan_en`` is 0.
+In scan shift mode (``scan_en`` = 1) every clock pin runs at 200 MHz, and
+every clock gate in the tile is open, so every scan flop shifts on each edge
+of its clock. In the functional mode ``scan_en`` is 0.
 
 
 2 Ports
@@ -487,6 +491,10 @@ that enables the direction. The phase bound and shift apply to all
 directions and may be changed at any time, and a reload that meets the
 change uses the old or the new value. A new ``RELOAD_INTERVAL`` applies from
 the next periodic reload at the latest.
+
+Each read-write register is held by a clock gate of its own, which opens for
+a write of that register and during a core reset. A register therefore loads
+on such a write or a core reset and at no other time.
 
 A clear-on-read register returns its value before the clear. A counter that
 would increment in the cycle of the clear keeps that increment, so no event

@@ -95,9 +95,10 @@ The two crossing FIFOs of each partition and the bus bridge follow one rule:
   stamped with a time of day from before the core reset gives a result.
 
 Every reset pulse is at least 16 ns long, so that the slowest observing clock
-(``hclk``) samples it on at least three edges. Every core clock gate is open
-while the core reset is asserted, so that the synchronous resets behind it
-take effect.
+(``hclk``) samples it on at least three edges. Every regional core clock gate
+is open while the core reset is asserted, so that the synchronous resets
+behind it take effect. A bank gate opens on a reset only where its flops have
+one (section 6.1).
 
 
 2 Units
@@ -121,7 +122,8 @@ Unit                  Level           Function
 ``tsu_txfifo``        top, x4         transmit timestamp FIFO on one SRAM, sequenceId match, ageing
 ``tsu_regs``          top             AHB-Lite slave, bus to core bridge, configuration and status registers
 ``tsu_sram_256x128``  both            wrapper of ``fakeram_256x128``
-``tsu_clock_gate``    both            wrapper of ``ICGx1_ASAP7_75t_R``
+``tsu_clock_gate``    both            wrapper of the kit's clock gate cell (``ICGx1_ASAP7_75t_R`` in the RTL), for
+                                      the regional and bank gates
 ``tsu_sync``          both            data synchronizer, two or three stages
 ``tsu_reset_sync``    both            reset synchronizer, two stages
 ====================  ==============  ========================================================================
@@ -156,6 +158,14 @@ partition, total              43,971      5,671.1
 other top units       14      67          10.1         synchronizers, clock gates and the top's own cells
 top's own logic               28,191      3,525.6
 ====================  ======  ==========  ===========  ==========================================================
+
+The counts in this section are those of release 1.0. With the bank gates of
+section 6.1, the flow's flat synthesis gives 30,105 cells for the partition
+against 41,595, and 17,546 for the top's own logic against 26,821. The flops
+are the same (7,393 and 4,651), and the clock gates number 38 and 106 against
+0 and 5. The flops that synthesis names as enabled, each behind a hold
+multiplexer, fall from 5,560 to 328 in the partition and from 3,651 to 263 at
+the top.
 
 The flip-flops without an enable pin (SDFHx1, the scan flop) take a
 multiplexer each to hold their value, which roughly doubles the cells of
@@ -377,9 +387,10 @@ the master time of day that change only on an event (the load pipeline after
 the west input register, the snapshot and the held reload value). Only the
 master's accumulator, its west input register and reload control, the
 bridge's core side, the status counters, the age tick counter, the wake-up
-synchronizers and the gate enable flops stay on the free clock. At least 85%
-of core clock flops must sit behind a gate, and the share is measured on the
-netlist by the project's own scripts.
+synchronizers and the gate enable flops stay on the free clock, the transmit
+status counters through bank gates of their own (section 6.1). At least 85%
+of core clock flops must sit behind a regional gate, and the share is
+measured on the netlist by the project's own scripts.
 
 Gate N opens when ``core_gate_en`` of partition N or the busy flop of
 ``tsu_txfifo`` N is high. The busy flop sits beside the gate and is high from
@@ -415,6 +426,153 @@ Separate latencies from 430 ps to 520 ps would cost 1.05 x 520 - 0.95 x 430 =
 65 ps below the 595 ps limit. Registers on port paths must lie within 5% of
 the period of their clock's mean arrival. The rx tag output and ToD load input
 registers are the tightest of these.
+
+6.1 Bank Gates
+--------------
+
+A bank is a group of registers that load together on one enable and hold
+their value otherwise. The kit's scan flop has no enable pin, so release 1.0
+held every such register through a multiplexer and clocked it on every cycle.
+Release 1.1 clocks each bank at both levels through a clock gate of its own
+(``tsu_clock_gate``, test enable on ``scan_en``), which opens in every cycle
+in which the bank loads. Every port sees the same values in every cycle as
+before.
+
+The run record of the 1.0 power breakdown (SS, at the workload) shows why.
+Of the partition's 12.210 mW, the clock network takes 5.555 mW and the
+register clock pins 5.638 mW (estimate), together 91.7%, while the hold
+multiplexers take 0.027 mW (0.2%). The clock pins of the 2,048 FIFO storage
+registers alone take 1.591 mW in each partition. Removing the multiplexers
+therefore saves area but almost no power. The power is saved by the closed
+gate, which stops the clock pins of its bank and the tree below it in every
+idle cycle.
+
+A register clock pin takes about 1.0 fJ per cycle (0.783 uW at 781.25 MHz),
+and the clock pin of ``ICGx1`` 0.27 fJ with its enable low and 0.65 fJ with
+it high (RVT, SS). A gate thus saves power even for a single register whose
+enable is high in fewer than about half of the cycles. In area it pays from
+two registers, since ``ICGx1`` takes 0.262 um\ :sup:`2` against
+0.161 um\ :sup:`2` (partition) to 0.187 um\ :sup:`2` (top) of hold
+multiplexer cells per register. A bank nevertheless holds at least 8 flops,
+one byte. Below that a gate saves little, while every gate adds a root to the
+clock tree, an enable path that must meet setup against the gate's clock
+arrival, and a generated clock in shift mode (section 8).
+
+A flop with a synchronous reset or clear sits behind a bank gate only when
+the gate's enable contains that reset or clear, and the flop then takes its
+reset value through its data input. The other banked flops have no reset.
+
+The partition has 38 bank gates. The following table lists the 19 of one
+direction, which are repeated on ``rx_clk`` in the receive path (``u_rx_*``)
+and on ``tx_clk`` in the transmit path (``u_tx_*``). Flops are counted in the
+flow's flat synthesis, which removes flops that are never read, so some parser
+window words hold fewer flops than their width in the RTL.
+
+===========================  ==============================================  =====  ==============  ======================================================
+Bank                         Gate instance                                   Gates  Flops per gate  Enable
+===========================  ==============================================  =====  ==============  ======================================================
+crossing FIFO entry i        ``u_*_fifo.g_entry[i].u_gate_entry``            8      128             ``wr_take`` and ``wr_ptr[2:0]`` = i
+parser head, lane l, word w  ``u_*_parser.g_head[l].g_word[w].u_gate_head``  4      140 (w = 0),    ``head_write[l][w]``
+                                                                                    256 (w = 1)
+parser tail word w           ``u_*_parser.g_tail[w].u_gate_tail``            2      192 (w = 0),    ``word_valid``, ``open_q`` and ``word_index_q`` = w + 2
+                                                                                    96 (w = 1)
+capture latch                ``u_*_capture.u_gate_latch``                    1      120             ``start``
+capture sum                  ``u_*_capture.u_gate_sum``                      1      100             ``advance``
+stamp slot s                 ``u_*_capture.g_slot[s].u_gate_stamp``          2      97              ``sum_valid_q`` and ``slot_q`` = s
+reference time of day        ``u_*_tod.u_gate_reference``                    1      98              ``detect``
+===========================  ==============================================  =====  ==============  ======================================================
+
+The bank gates of one direction hold 2,616 flops, and about 924 flops of each
+port clock sit behind no gate. The time of day counters change on every cycle
+and are not gated.
+
+The top has 101 bank gates, listed in the following table. Their clock
+inputs are the output of the configuration gate (``core_cfg_gclk``), that of
+port gate N (``core_gclk[N]``) and the free ``core_clk``. Core reset means
+the synchronized ``core_rst_n`` asserted.
+
+=========================  ==================================================  =====  ==============  =================  ==============================================
+Bank                       Gate instance                                       Gates  Flops per gate  Clock input        Enable
+=========================  ==================================================  =====  ==============  =================  ==============================================
+bridge command             ``u_regs.u_gate_command``                           1      43              ``core_cfg_gclk``  ``core_start``
+bridge decode              ``u_regs.u_gate_decode``                            1      30              ``core_cfg_gclk``  ``core_stage1_q``
+bridge read words          ``u_regs.u_gate_read``                              1      160             ``core_cfg_gclk``  ``core_read``
+bridge response            ``u_regs.u_gate_response``                          1      33              ``core_cfg_gclk``  ``core_stage3_q``
+global configuration word  ``u_regs.u_gate_*``                                 9      16 to 32        ``core_cfg_gclk``  core reset or a write of the word
+port configuration word    ``u_regs.g_port[p].u_gate_*``,                      68     20 to 35        ``core_cfg_gclk``  core reset or a write of the word
+                           ``u_regs.g_port[p].g_speed[s].u_gate_*``
+transmit lost counter      ``u_regs.g_port[p].u_gate_txfifo_lost``,            8      16              ``core_clk``       core reset, the counter's clear or its event
+                           ``u_regs.g_port[p].u_gate_tx_lost``
+master load source         ``u_tod_master.u_gate_source``                      1      94              ``core_cfg_gclk``  ``load_request``
+master load value          ``u_tod_master.u_gate_load``                        1      119             ``core_cfg_gclk``  ``source_q``
+snapshot                   ``u_tod_master.u_gate_snapshot``                    1      95              ``core_cfg_gclk``  core reset or ``snapshot_strobe``
+reload value               ``u_tod_master.u_gate_reload``                      1      95              ``core_cfg_gclk``  core reset or ``reload_issue_q``
+FIFO record data           ``u_txfifoN.u_gate_data``                           4      128             ``core_gclk[N]``   ``valid_b_q``, ``search_b_q`` and not ``hit_c``
+FIFO mark address          ``u_txfifoN.u_gate_mark``                           4      8               ``core_gclk[N]``   core reset or ``hit_c``
+=========================  ==================================================  =====  ==============  =================  ==============================================
+
+The configuration words are the read-write registers of the interface
+specification, one gate for each. The global words hold 32 flops
+(``TOD_PERIOD``, ``TOD_RATE_ADJ``, ``TOD_SET_SEC_LO``, ``TOD_SET_NS``,
+``AGE_TICK``), 16 (``TOD_SET_SEC_HI``, ``TOD_SET_FRAC``), 24
+(``RELOAD_INTERVAL``) and 20 (``RELOAD_CTRL``). Each port has a gate for each
+of its 16 read-write words and one for the ``MATCH`` key, and the gates of
+``RX_CFG`` and ``TX_CFG`` also hold the direction's latency constant in use
+(35 flops). The master's load source and load value were clocked on every
+open cycle of the configuration gate in release 1.0. They now load only on a
+load request and in the cycle after it, because their values are read only
+in the cycle after such an edge.
+
+Status flags and counters that take events stay on the free ``core_clk``.
+``set_discarded_q`` is a single flop and keeps its hold multiplexer. The
+receive lost counters ``rx_lost_q`` keep theirs too, because the receive
+event is taken from the ``rx_tag_ready_N`` input through the handshake and
+comes too late for a gate enable. ``txfifo_lost_q`` and ``tx_lost_q`` of each
+port get gates of their own on the free ``core_clk``, each enabled by the
+counter's event, its clear and the core reset, so the counter is clocked in
+every cycle in which it can change.
+
+Of the top's bank gates, 85 sit below the configuration gate and 8 below the
+port gates. Such a gate is a second gate in series with the regional gate
+above it. It is part of the region's tree and not added to it, because the
+tree above it is built shorter by the gate's delay, so the region keeps one
+latency. Its enable must meet setup against its own clock arrival, which
+includes both gates. The trunk report lists the bank gates by class with
+their count, flops, clock arrival and worst enable slack, gives a row for the
+sinks behind two gates, and fails when the core clock skew comes within 5 ps
+of its 100 ps limit.
+
+The following banks keep their hold multiplexers.
+
+=========  ==================================================  =====================  ================================================================
+Level      Bank                                                Flops                  Reason
+=========  ==================================================  =====================  ================================================================
+partition  crossing FIFO read data (``rd_data``)               128 per direction      on ``core_gclk`` behind the port gate already, and a second gate
+                                                                                      would add latency on the partition's worst setup path
+partition  pointers, parser frame tracking, ``slot_q``,        fewer than 8 per bank  below the minimum bank
+           counter flags
+top        bus side holding and read data (``hold_wdata_q``,   32, 32 and 11          on ``hclk``, where the 75 flops take about 18 uW of clock pin
+           ``bus_hrdata_q``, ``hold_addr_q`` with                                     power in the 1.0 breakdown (0.24 uW each at 250 MHz)
+           ``hold_write_q``)
+top        ``rx_lost_q`` of each port                          16 per port            receive event too late for a gate enable
+top        ``scan_q``, ``count_q`` and ``old_count_q`` of      9 each                 behind the port gate already, with deep enables that are high in
+           each ``tsu_txfifo``                                                        most cycles in which the gate is open
+top        single flops and banks under 8 flops                                       below the minimum bank
+=========  ==================================================  =====================  ================================================================
+
+6.2 Port Clock Roots
+--------------------
+
+In the partition each port clock pin drives one root buffer (``BUFx24``),
+placed at the centre of the bank gates and branch buffers that it drives. The
+root drives the 19 bank gates of its direction directly, and the flops behind
+no gate through six branch buffers (``BUFx2``), each for a group of about 160
+flops chosen by location. A branch buffer has about the delay of a gate, so a
+gate stands in place of a buffer stage and gated and ungated flops sit at the
+same depth of tree. The tree builder then grows one tree on the net of each
+gate and each branch buffer only. The flow sizes every bank gate of the
+partition to ``ICGx2``, because the RTL's ``ICGx1`` is about 10 ps slower
+driving its tree.
 
 
 7 Floorplan
@@ -501,9 +659,15 @@ domain and at most 600 flops. The partition has 16 chains, assigned to the
 rx, tx and core domains by flop count, which leaves room for 9,600 flops. The
 tile has 80 chains, 16 for each partition and 16 for the top's own logic.
 Reset and data synchronizer stages are not scanned, and no chain ends on a
-synchronizer. The regional gates and inferred clock gates open on
-``scan_en``. A chain of 600 flops shifts in 3 us at 200 MHz. A scan shift
-simulation flushes every chain.
+synchronizer. The regional gates and every bank gate open on ``scan_en``, so
+every scan flop shifts on each edge of its clock port. A chain of 600 flops
+shifts in 3 us at 200 MHz. A scan shift simulation flushes every chain.
+
+OpenSTA passes no clock edge through a gate whose test enable is held at 1.
+In ``shift`` the constraints of both levels therefore give each gate output a
+generated clock of the clock port that feeds it, traced through buffers and
+any gate above. The project's clocked-register check (``make check-clocked``)
+fails when any register of either level has no clock arrival in a mode.
 
 
 9 Sign-off
