@@ -7,6 +7,8 @@
 namespace eval scan {
   variable swap_from {^DFFHQNx[123]_ASAP7_75t_(L|R|SL)$}
   variable passing   {^(BUF|INV|HB[1-4])x}
+  # Flops in one stripe of a clock net's walk
+  variable stripe_flops 24
 
   proc block {} { ord::get_db_block }
 
@@ -240,22 +242,44 @@ namespace eval scan {
     return $shares
   }
 
-  # Orders one domain's flops into chains: vertical stripes of equal count, each
-  # walked north along its west half and back south along its east half, so that
-  # both ends of every chain lie near the south edge.
+  # Orders one domain's flops into chains. The flops of one clock net (a bank
+  # gate's, or the domain's own before its tree is built) run together, since
+  # flops on different trees can be clocked 60 ps apart and every scan input
+  # that crosses between trees then needs hold repair. The nets follow one
+  # another from west to east, each walked in stripes of the placement, and
+  # the sequence is cut into chains of equal count.
   proc order_domain {flops chains} {
-    set placed [lmap inst $flops { concat [list $inst] [location $inst] }]
-    set placed [lsort -integer -index 1 $placed]
-    set count [llength $placed]
+    variable stripe_flops
+    set by_net {}
+    foreach inst $flops {
+      dict lappend by_net [[[$inst findITerm CLK] getNet] getName] $inst
+    }
+    set groups {}
+    dict for {net members} $by_net {
+      set placed [lmap inst $members { concat [list $inst] [location $inst] }]
+      set sum_x 0
+      foreach entry $placed { incr sum_x [lindex $entry 1] }
+      lappend groups [list [expr {$sum_x / [llength $placed]}] $placed]
+    }
+    set sequence {}
+    foreach group [lsort -integer -index 0 $groups] {
+      set placed [lsort -integer -index 1 [lindex $group 1]]
+      set stripes [expr {max(1, [llength $placed] / $stripe_flops)}]
+      for {set stripe 0} {$stripe < $stripes} {incr stripe} {
+        set first [expr {$stripe * [llength $placed] / $stripes}]
+        set last  [expr {($stripe + 1) * [llength $placed] / $stripes - 1}]
+        set order [expr {$stripe % 2 ? "-decreasing" : "-increasing"}]
+        foreach entry [lsort -integer $order -index 2 [lrange $placed $first $last]] {
+          lappend sequence [lindex $entry 0]
+        }
+      }
+    }
+    set count [llength $sequence]
     set ordered {}
     for {set chain 0} {$chain < $chains} {incr chain} {
       set first [expr {$chain * $count / $chains}]
       set last  [expr {($chain + 1) * $count / $chains - 1}]
-      set stripe [lrange $placed $first $last]
-      set half [expr {[llength $stripe] / 2}]
-      set west [lsort -integer -index 2 [lrange $stripe 0 [expr {$half - 1}]]]
-      set east [lsort -integer -decreasing -index 2 [lrange $stripe $half end]]
-      lappend ordered [lmap entry [concat $west $east] { lindex $entry 0 }]
+      lappend ordered [lrange $sequence $first $last]
     }
     return $ordered
   }

@@ -106,9 +106,11 @@ export POST_CTS_TCL           = $(PORT_FLOW)/post_cts.tcl
 # ------------------------------------------------------------------------------
 # Timing repair
 # ------------------------------------------------------------------------------
-# The hold margin covers routing against the placement estimate and the few
-# picoseconds that flat timing at the tile loses against the partition alone.
-export HOLD_SLACK_MARGIN  = 15
+# The hold margin covers what sign-off's extraction loses against the flow's
+# last estimate before routing (at most 10.0 ps, scan inputs) and what flat
+# timing at the tile loses against the partition alone (at most 2.7 ps, same
+# domain), measured on release 1.0 (runs/hold_margin_1.0.txt).
+export HOLD_SLACK_MARGIN  = 11
 export SETUP_SLACK_MARGIN = 0
 
 # Slew is repaired against estimates, and extraction reads long fanout nets

@@ -160,7 +160,8 @@ update_parasitics
 # partition's free core_clk pin and the root buffer of its free flops
 # (core_clk_free_TAP). A gate belongs to the port whose partition core_gclk
 # pin it drives; the configuration gate sits at the west tap, and the taps of
-# its own trunk (core_clk_config_tap_*) are balanced among themselves first.
+# its own trunk (core_clk_config_tap_*) and its bank gates
+# (below core_clk_config_gates_*) are balanced among themselves first.
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[string match ICG* $master] && [regexp {^u_gate_(port[0-3]|cfg)\.} [$inst getName]]} {
@@ -185,7 +186,7 @@ foreach inst [$block getInsts] {
     lappend roots(port$index) [$inst findITerm core_clk]
   } elseif {[regexp {^core_clk_free_(\w+)$} [$inst getName] -> tap]} {
     lappend roots($tap) [$inst findITerm A]
-  } elseif {[regexp {^core_clk_config_tap_\w+$} [$inst getName]]} {
+  } elseif {[regexp {^core_clk_config_(tap|gates)_\w+$} [$inst getName]]} {
     lappend config_taps [$inst findITerm A]
   }
 }
@@ -234,7 +235,16 @@ proc groups_of {tap} {
     } elseif {[string match port* $tap]} {
       lappend groups {*}[load_iterms [[$inst findITerm GCLK] getNet]]
     } else {
-      lappend groups {*}$config_taps
+      # Each bank gate on a configuration stop is a group of its own, since
+      # gates with trees of different depth share one stop buffer.
+      foreach config_tap $config_taps {
+        set stop [$config_tap getInst]
+        if {[string match core_clk_config_gates_* [$stop getName]]} {
+          lappend groups {*}[load_iterms [[$stop findITerm Y] getNet]]
+        } else {
+          lappend groups $config_tap
+        }
+      }
     }
   }
   return $groups

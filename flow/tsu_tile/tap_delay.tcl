@@ -17,7 +17,10 @@ source $::env(TILE_FLOW)/plan.tcl
 set block [ord::get_db_block]
 set tap_cell    HB4xp67_ASAP7_75t_R
 set tap_step    36.0
-set tap_target  $::env(HOLD_SLACK_MARGIN)
+# Tap paths lost at most 5.1 ps between the flow's estimate and sign-off in
+# release 1.0 (runs/hold_margin_1.0.txt), so the chains are built to 6 ps
+# and not to the repair margin.
+set tap_target  6.0
 set band_y      [expr {$plan(strip_height) + $plan(partition_height) + $plan(tap_band) / 2}]
 
 # Tap pins of the four partitions

@@ -145,6 +145,7 @@ set tap_master       BUFx8_ASAP7_75t_L
 set gate_master      BUFx12f_ASAP7_75t_L
 set partition_master BUFx8_ASAP7_75t_L
 set root_master      BUFx4_ASAP7_75t_L
+set gate_net_master  BUFx16f_ASAP7_75t_L
 
 set column_x [expr {($plan(trunk_x0) + $plan(trunk_x1)) / 2}]
 set band_y   $plan(trunk_y0)
@@ -284,19 +285,44 @@ foreach {name point} $points {
     lappend ::tile_trunk_cells [$buffer getName]
   }
   if {![dict exists $config_groups $name]} continue
-  set buffer [clock_buffer $tap_master core_clk_config_tap_$name $x [expr {$y + $plan(row_height)}] $upstream]
-  move_sinks [dict get $config_groups $name] [[$buffer findITerm Y] getNet]
-  lappend placed_cells [$buffer getName]
-  lappend ::tile_tree_nets [[[$buffer findITerm Y] getNet] getName]
-  puts [format "configuration stop %-6s flops %5d" $name [llength [dict get $config_groups $name]]]
+  set flops {}
+  set gates {}
+  foreach iterm [dict get $config_groups $name] {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      lappend gates $iterm
+    } else {
+      lappend flops $iterm
+    }
+  }
+  if {[llength $flops]} {
+    set buffer [clock_buffer $tap_master core_clk_config_tap_$name $x [expr {$y + $plan(row_height)}] $upstream]
+    move_sinks $flops [[$buffer findITerm Y] getNet]
+    lappend placed_cells [$buffer getName]
+    lappend ::tile_tree_nets [[[$buffer findITerm Y] getNet] getName]
+  }
+  # Bank gates hang on a buffer of their own with no tree above them, so a
+  # gate takes the place of the tree's levels and its own delay does not add
+  # to the configuration flops' latency.
+  if {[llength $gates]} {
+    set buffer [clock_buffer $gate_net_master core_clk_config_gates_$name $x [expr {$y + 2 * $plan(row_height)}] $upstream]
+    move_sinks $gates [[$buffer findITerm Y] getNet]
+    lappend placed_cells [$buffer getName]
+  }
+  puts [format "configuration stop %-6s flops %5d bank gates %3d" $name [llength $flops] [llength $gates]]
 }
 
 # Bank gates, below a regional gate or on the free clock, drive nets of
-# their own, which get trees only when listed.
+# their own, which get trees only when listed. Each drives the root of its
+# tree across its bank, which an ICGx2 does faster than the wrapper's ICGx1
+# and with less change for a change of load.
 set bank_gates 0
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set master [[$inst getMaster] getName]
+  if {![string match ICG* $master]} continue
   if {[regexp {^u_gate_(port[0-3]|cfg)\.} [$inst getName]]} continue
+  if {[regexp {^ICGx1_(ASAP7_75t_\w+)$} $master -> library]} {
+    $inst swapMaster [[ord::get_db] findMaster ICGx2_$library]
+  }
   lappend ::tile_tree_nets [[[$inst findITerm GCLK] getNet] getName]
   incr bank_gates
 }
@@ -306,9 +332,34 @@ puts "bank gates: $bank_gates"
 # Port clocks
 # ============================================================================
 
-# The receive, transmit and bus clocks get ordinary trees from their pins.
-foreach name {rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 tx_clk hclk} {
+# The receive and bus clocks get ordinary trees from their pins. The
+# transmit clock feeds only the partitions' tx_clk pins, which the tree
+# builder reached through three levels. It gets a placed feed instead: one
+# buffer at the pin and one beside each partition's pin, so that the far
+# partitions keep room under the insertion limit for their bank gates.
+foreach name {rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 hclk} {
   lappend ::tile_tree_nets [[[$block findBTerm $name] getNet] getName]
+}
+set tx_net [[$block findBTerm tx_clk] getNet]
+set tx_pins [$tx_net getITerms]
+foreach iterm $tx_pins {
+  if {[[[$iterm getInst] getMaster] getName] ne "tsu_port"} {
+    error "tx_clk drives [[$iterm getInst] getName], which is no partition"
+  }
+}
+set pin_box [[lindex [[$block findBTerm tx_clk] getBPins] 0] getBBox]
+set feed_y [expr {$plan(core_y1) - 2 * $plan(row_height)}]
+set feed_root [clock_buffer $trunk_master tx_clk_feed_root \
+                 [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] $feed_y $tx_net]
+lappend placed_cells [$feed_root getName]
+lappend ::tile_trunk_nets [[[$feed_root findITerm Y] getNet] getName]
+foreach iterm $tx_pins {
+  set box [$iterm getBBox]
+  set buffer [clock_buffer $trunk_master tx_clk_feed_[[$iterm getInst] getName] \
+                [microns [expr {([$box xMin] + [$box xMax]) / 2}]] $feed_y [[$feed_root findITerm Y] getNet]]
+  move_sinks [list $iterm] [[$buffer findITerm Y] getNet]
+  lappend placed_cells [$buffer getName]
+  lappend ::tile_trunk_nets [[[$buffer findITerm Y] getNet] getName]
 }
 
 # ============================================================================
@@ -351,5 +402,7 @@ set_dont_touch [get_cells $::tile_trunk_cells]
 # ============================================================================
 
 # Only the listed nets get trees, so the trunk is left as placed.
-set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets $::tile_tree_nets]]
+# The tree builder splits the list at spaces and reads each name as stored,
+# escaped brackets included, so the names go in as one braced word.
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets \{[join $::tile_tree_nets { }]\}"
 puts "tree roots: $::tile_tree_nets"
