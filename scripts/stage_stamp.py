@@ -15,7 +15,7 @@ PROJECT = Path(__file__).resolve().parent.parent
 # Report, picture and view scripts feed no database, so they are left out.
 PORT_RTL = [f"rtl/{module}.sv" for module in (
     "tsu_port", "tsu_tap", "tsu_tod_counter", "tsu_capture", "tsu_parser", "tsu_result",
-    "tsu_cdc_fifo", "tsu_sync", "tsu_reset_sync")]
+    "tsu_cdc_fifo", "tsu_sync", "tsu_reset_sync", "tsu_clock_gate")]
 PORT = "flow/tsu_port/"
 TILE = "flow/tsu_tile/"
 TILE_REPORTS = {"bumps.tcl", "picture.tcl", "picture.py", "report_timing.tcl", "port_views.tcl", "flow.mk"}
@@ -27,19 +27,20 @@ TILE_EARLY = ["plan.tcl", "macros.tcl", "pins.tcl", "pdn.tcl", "tapcell.tcl", "c
 
 GROUPS = {
     "tsu_port": [
-        ("synth", PORT_RTL + ["constraints/tsu_port.*.sdc", PORT + "config.mk"], 1),
+        ("synth", PORT_RTL + ["constraints/tsu_port.*.sdc", "constraints/clock_gates.tcl", PORT + "config.mk"], 1),
         ("floorplan", [PORT + "pins.tcl", PORT + "pdn.tcl", PORT + "post_floorplan.tcl",
                        "flow/common/scan.tcl"], 2),
         ("place", [PORT + "post_global_place.tcl", PORT + "post_detail_place.tcl",
                    "flow/common/place_gate*.tcl"], 3),
-        ("cts", [PORT + "pre_cts.tcl", PORT + "post_cts.tcl"], 4),
+        ("cts", [PORT + "pre_cts.tcl", PORT + "clock_roots.tcl", "flow/common/clock_cells.tcl",
+                 PORT + "post_cts.tcl"], 4),
     ],
     "tsu_tile": [
-        ("synth", ["rtl/*.sv", "constraints/tsu_tile.*.sdc", TILE + "config.mk"], 1),
+        ("synth", ["rtl/*.sv", "constraints/tsu_tile.*.sdc", "constraints/clock_gates.tcl", TILE + "config.mk"], 1),
         ("floorplan", [TILE + name for name in TILE_EARLY[:-1]] +
                       ["flow/common/scan.tcl", "build/tsu_tile/views/*.lef", "build/tsu_tile/views/*.lib"], 2),
         ("place", [TILE + "post_global_place.tcl", "flow/common/place_gate*.tcl"], 3),
-        ("cts", [TILE + "*"], 4),
+        ("cts", [TILE + "*", "flow/common/clock_cells.tcl"], 4),
         ("eco", ["flow/common/eco.tcl", "flow/common/open_gates.tcl"] + [TILE + name for name in TILE_ECO], 5.1),
         ("trim", [TILE + name for name in TILE_TRIM] + ["scripts/flat_timing.tcl"], 5.5),
         ("finish", [TILE + name for name in TILE_FINAL], 6),
