@@ -13,7 +13,9 @@ across boundaries and corners, the clock tree and power grid, and the design's o
 hazards. Every case below failed on the architecture as first drawn. The fix
 is part of the specification or the interface specification, in the section
 named. Bench runs are named by their ``+test`` argument to the testbench. A
-run named here covers the case. It does not mean the run passes.
+run named here covers the case. It does not mean the run passes. The rows
+G1 to G10 come from the same review of release 1.1, which clocks the
+register banks through gates of their own.
 
 1 Findings
 ==========
@@ -306,4 +308,100 @@ the test or run that covers it.
        detailed route. A faster flavour on the routed database is the last
        step only.
      - Sign-off electrical check (slew per corner)
-
+   * - G1
+     - high
+     - A status flag or counter behind the configuration gate or a bank gate
+       misses an event, a clear or a core reset when its gate's enable lacks
+       that term, and keeps a wrong value with no sign at the registers.
+     - The enable of every gated bank holds the core reset, the bank's clear
+       and its event. ``set_discarded_q`` and ``rx_lost_q`` stay on the free
+       ``core_clk`` (specification, section 6.1).
+     - ``+test=registers``, ``+test=match``, ``+test=reset_core``, the
+       mutants of sign-off
+   * - G2
+     - high
+     - A bank gate at the far end of the configuration trunk is a second gate
+       in series. With a tree between the stop and the gates, the bridge's
+       read bank reached about 680 ps of insertion (estimate), over the
+       595 ps limit.
+     - The bank gates on each configuration stop hang on a buffer of their
+       own with no tree above them, each is balanced as its own group, and
+       every bank gate is sized to ``ICGx2`` (specification, sections 6.1 and
+       6.3).
+     - Trunk report (scripts/trunk_report.tcl, ``make check-trunk``)
+   * - G3
+     - high
+     - Release 1.0 measured 97.6 ps of core clock skew, above the 95 ps that
+       the trunk report allows with its 5 ps of spare, and the bank gates add
+       their delay in series below the regional gates.
+     - The configuration flops behind bank gates are balanced per gate, and
+       the trunk report fails with less than 5 ps of spare (specification,
+       sections 6.1 and 6.3).
+     - Trunk report (core_clk skew)
+   * - G4
+     - high
+     - ``tx_clk`` at ports 0 and 3 with a bank gate in series. The tile's
+       feed took 125 to 126 ps in release 1.0, so the partition's tree must
+       stay within about 224 ps of the 350 ps limit, and the first gated
+       partition tree reached 244 to 250 ps at placement.
+     - The tile gives ``tx_clk`` a placed feed, the partition's clock roots
+       put each gate in place of a buffer stage, and the parser's words are
+       gated per half word (specification, sections 6.1 to 6.3).
+     - Trunk report (``tx_clk`` insertion per partition)
+   * - G5
+     - medium
+     - The wrapper's ``ICGx1`` drives the root of its tree across its bank,
+       where it is slow and sensitive to load: 52.5 ps against 39.7 ps for
+       ``ICGx2`` at 5 fF, and 84.6 ps against 56.0 ps at 10 fF (SS).
+     - The flow sizes every bank gate to ``ICGx2`` at both levels
+       (specification, section 6.1).
+     - Trunk report (bank gate rows)
+   * - G6
+     - medium
+     - Hold moves into the gated banks. Chains stitched by location take
+       scan inputs between trees clocked up to 60 ps apart, and the first
+       gated partition needed 6,672 hold buffers and was still short of its
+       margin.
+     - Each chain takes the flops of one clock net together, net after net.
+       Where a chain passes from one net to the next, the crossing is
+       repaired by hold buffers (specification, section 8).
+     - Sign-off hold at both levels, hold cell counts
+       (scripts/hold_cells.tcl)
+   * - G7
+     - high
+     - In the shift constraints the gated flops have no clock, because
+       OpenSTA passes no clock edge through a gate whose test enable is held
+       at 1. Without generated clocks, 3,888 of the 4,671 register clock
+       pins of the 1.0 tile netlist have no arrival.
+     - Every gate output of both levels gets a generated clock of the clock
+       port that feeds it (specification, section 8).
+     - ``make check-clocked``
+   * - G8
+     - low
+     - The banks left with hold multiplexers are clocked on every cycle and
+       keep the clock pin power that they had in release 1.0.
+     - None. The FIFO read data is on the partition's worst setup path, the
+       bus side runs on ``hclk``, the event of ``rx_lost_q`` comes from an
+       input port, the enables of ``count_q`` and ``old_count_q`` of
+       ``tsu_txfifo`` are deep logic, and the rest are banks under 8 flops
+       (specification, section 6.1).
+     - Synthesis counts (specification, section 2.1)
+   * - G9
+     - low
+     - The tap input requirement of about 85 ps at FF is met in two pieces,
+       45.6 ps per pin in the partition and 82.2 ps at the tile, and 1,609
+       of the partition's 1,625 scan input hold buffers exist only for its
+       15 ps margin.
+     - The partition repairs hold to 11 ps and the tile builds its tap
+       chains to 6 ps, from the losses that release 1.0 measured. The split
+       of the tap budget between the levels is kept, because each level's
+       sign-off must pass on its own (specification, section 9).
+     - Hold cell run and hold margin run of release 1.0
+   * - G10
+     - low
+     - The gate table and counts of the documents were out of date with the
+       RTL, which gates the parser's words per half word.
+     - The tables and counts follow the RTL (specification, sections 2.1 and
+       6.1).
+     - Specification, sections 2.1 and 6.1, trunk report (bank gate
+       classes)

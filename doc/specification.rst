@@ -160,9 +160,9 @@ top's own logic               28,191      3,525.6
 ====================  ======  ==========  ===========  ==========================================================
 
 The counts in this section are those of release 1.0. With the bank gates of
-section 6.1, the flow's flat synthesis gives 30,105 cells for the partition
+section 6.1, the flow's flat synthesis gives 30,218 cells for the partition
 against 41,595, and 17,546 for the top's own logic against 26,821. The flops
-are the same (7,393 and 4,651), and the clock gates number 38 and 106 against
+are the same (7,393 and 4,651), and the clock gates number 50 and 106 against
 0 and 5. The flops that synthesis names as enabled, each behind a hold
 multiplexer, fall from 5,560 to 328 in the partition and from 3,651 to 263 at
 the top.
@@ -384,24 +384,28 @@ and drives a gated trunk of its own along the strip. Port gate N drives partitio
 ``core_gclk``, SRAM N and the gated logic of ``tsu_txfifo`` N. The
 configuration gate drives the configuration registers and the registers of
 the master time of day that change only on an event (the load pipeline after
-the west input register, the snapshot and the held reload value). Only the
-master's accumulator, its west input register and reload control, the
-bridge's core side, the status counters, the age tick counter, the wake-up
-synchronizers and the gate enable flops stay on the free clock, the transmit
-status counters through bank gates of their own (section 6.1). At least 85%
-of core clock flops must sit behind a regional gate, and the share is
-measured on the netlist by the project's own scripts.
+the west input register, the snapshot and the held reload value). The bridge's
+command, decode, read and response registers sit behind bank gates on the
+configuration gate's output (section 6.1). Only the master's accumulator, its
+west input register and reload control, the bridge's request synchronizer,
+stage flags and acknowledge, the status counters, the age tick counter, the
+wake-up synchronizers and the gate enable flops stay on the free clock, the
+transmit status counters through bank gates of their own. At least 85% of core
+clock flops must sit behind a regional gate, and the share is measured on the
+netlist by the project's own scripts.
 
 Gate N opens when ``core_gate_en`` of partition N or the busy flop of
 ``tsu_txfifo`` N is high. The busy flop sits beside the gate and is high from
 a match request, an accepted record or a pending age tick until the search,
 every staged SRAM write and the age step are done. The configuration gate
-opens for a pending bus access and while the master has a load, a snapshot
-or a reload in flight. The master's request is a flop on the free clock, like
-the register side's, because it crosses the strip from the west end. Every
-gate is open during core reset. Because each gate sits at its tap, an enable
-path loses only the regional tree below the tap, about 150 ps (estimate),
-instead of the whole trunk latency.
+opens for a pending bus access and while the master has a load, a snapshot or
+a reload in flight. The register side's request is a flop on the free clock,
+because it crosses the strip from ``tsu_regs`` at the east end to the gate at
+the west tap. The master sits beside the gate, and its request is a flop as
+well, so that the gate's enable comes from flops alone. Every gate is open
+during core reset. Because each gate sits at its tap, an enable path loses
+only the regional tree below the tap, about 150 ps (estimate), instead of the
+whole trunk latency.
 
 The following table gives the clock budgets at the slow corner with 5% OCV.
 
@@ -458,29 +462,40 @@ one byte. Below that a gate saves little, while every gate adds a root to the
 clock tree, an enable path that must meet setup against the gate's clock
 arrival, and a generated clock in shift mode (section 8).
 
+A bank also holds at most 128 flops. The tree below a gate with more than
+about 140 flops took a third buffer level, about 35 ps more insertion, so the
+parser's window words are gated per half word. The RTL's wrapper holds
+``ICGx1``, and the flow sizes every bank gate of both levels to ``ICGx2``. A
+bank gate drives the root of its tree across the bank, where ``ICGx1`` is
+slow and sensitive to load: 52.5 ps against 39.7 ps at 5 fF and 84.6 ps
+against 56.0 ps at 10 fF (SS). The regional gates keep their cell, because
+each drives a buffer placed beside it.
+
 A flop with a synchronous reset or clear sits behind a bank gate only when
 the gate's enable contains that reset or clear, and the flop then takes its
 reset value through its data input. The other banked flops have no reset.
 
-The partition has 38 bank gates. The following table lists the 19 of one
+The partition has 50 bank gates. The following table lists the 25 of one
 direction, which are repeated on ``rx_clk`` in the receive path (``u_rx_*``)
 and on ``tx_clk`` in the transmit path (``u_tx_*``). Flops are counted in the
 flow's flat synthesis, which removes flops that are never read, so some parser
 window words hold fewer flops than their width in the RTL.
 
-===========================  ==============================================  =====  ==============  ======================================================
-Bank                         Gate instance                                   Gates  Flops per gate  Enable
-===========================  ==============================================  =====  ==============  ======================================================
-crossing FIFO entry i        ``u_*_fifo.g_entry[i].u_gate_entry``            8      128             ``wr_take`` and ``wr_ptr[2:0]`` = i
-parser head, lane l, word w  ``u_*_parser.g_head[l].g_word[w].u_gate_head``  4      140 (w = 0),    ``head_write[l][w]``
-                                                                                    256 (w = 1)
-parser tail word w           ``u_*_parser.g_tail[w].u_gate_tail``            2      192 (w = 0),    ``word_valid``, ``open_q`` and ``word_index_q`` = w + 2
-                                                                                    96 (w = 1)
-capture latch                ``u_*_capture.u_gate_latch``                    1      120             ``start``
-capture sum                  ``u_*_capture.u_gate_sum``                      1      100             ``advance``
-stamp slot s                 ``u_*_capture.g_slot[s].u_gate_stamp``          2      97              ``sum_valid_q`` and ``slot_q`` = s
-reference time of day        ``u_*_tod.u_gate_reference``                    1      98              ``detect``
-===========================  ==============================================  =====  ==============  ======================================================
+======================================  ===========================================================  =====  ================  ======================================================
+Bank                                    Gate instance                                                Gates  Flops per gate    Enable
+======================================  ===========================================================  =====  ================  ======================================================
+crossing FIFO entry i                   ``u_*_fifo.g_entry[i].u_gate_entry``                         8      128               ``wr_take`` and ``wr_ptr[2:0]`` = i
+parser head, lane l, word w, half h     ``u_*_parser.g_head[l].g_word[w].g_half[h].u_gate_head``     8      20 and 120        ``head_write[l][w]``
+                                                                                                            (w = 0), 128
+                                                                                                            (w = 1)
+parser tail word w, half h              ``u_*_parser.g_tail[w].g_half[h].u_gate_tail``               4      104 and 88        ``word_valid``, ``open_q`` and ``word_index_q`` = w + 2
+                                                                                                            (w = 0), 64 and
+                                                                                                            32 (w = 1)
+capture latch                           ``u_*_capture.u_gate_latch``                                 1      120               ``start``
+capture sum                             ``u_*_capture.u_gate_sum``                                   1      100               ``advance``
+stamp slot s                            ``u_*_capture.g_slot[s].u_gate_stamp``                       2      97                ``sum_valid_q`` and ``slot_q`` = s
+reference time of day                   ``u_*_tod.u_gate_reference``                                 1      98                ``detect``
+======================================  ===========================================================  =====  ================  ======================================================
 
 The bank gates of one direction hold 2,616 flops, and about 924 flops of each
 port clock sit behind no gate. The time of day counters change on every cycle
@@ -534,13 +549,16 @@ every cycle in which it can change.
 
 Of the top's bank gates, 85 sit below the configuration gate and 8 below the
 port gates. Such a gate is a second gate in series with the regional gate
-above it. It is part of the region's tree and not added to it, because the
-tree above it is built shorter by the gate's delay, so the region keeps one
-latency. Its enable must meet setup against its own clock arrival, which
-includes both gates. The trunk report lists the bank gates by class with
-their count, flops, clock arrival and worst enable slack, gives a row for the
-sinks behind two gates, and fails when the core clock skew comes within 5 ps
-of its 100 ps limit.
+above it, and its enable must meet setup against its own clock arrival, which
+includes both gates. Below a port gate a bank gate is a sink of the port
+gate's tree. Below the configuration gate the bank gates hang directly on a
+buffer at each stop of the configuration trunk (section 6.3), because with a
+tree between the stop and the gates the bridge's read bank, at the far end of
+that trunk, reached about 680 ps (estimate), over the 595 ps limit. The trunk
+report lists the bank gates by class with their count, flops, clock arrival
+and worst enable slack, gives a row for the sinks behind two gates, and fails
+when the core clock skew comes within 5 ps of its 100 ps limit. The 97.6 ps of
+release 1.0 would fail this check.
 
 The following banks keep their hold multiplexers.
 
@@ -554,9 +572,10 @@ partition  pointers, parser frame tracking, ``slot_q``,        fewer than 8 per 
 top        bus side holding and read data (``hold_wdata_q``,   32, 32 and 11          on ``hclk``, where the 75 flops take about 18 uW of clock pin
            ``bus_hrdata_q``, ``hold_addr_q`` with                                     power in the 1.0 breakdown (0.24 uW each at 250 MHz)
            ``hold_write_q``)
-top        ``rx_lost_q`` of each port                          16 per port            receive event too late for a gate enable
-top        ``scan_q``, ``count_q`` and ``old_count_q`` of      9 each                 behind the port gate already, with deep enables that are high in
-           each ``tsu_txfifo``                                                        most cycles in which the gate is open
+top        ``rx_lost_q`` of each port                          16 per port            its event comes from the ``rx_tag_ready`` input, too late for a
+                                                                                      gate enable
+top        ``scan_q``, ``count_q`` and ``old_count_q`` of      9 each                 behind the port gate already, and their enables are deep logic
+           each ``tsu_txfifo``                                                        that would reach a gate too late
 top        single flops and banks under 8 flops                                       below the minimum bank
 =========  ==================================================  =====================  ================================================================
 
@@ -565,14 +584,48 @@ top        single flops and banks under 8 flops                                 
 
 In the partition each port clock pin drives one root buffer (``BUFx24``),
 placed at the centre of the bank gates and branch buffers that it drives. The
-root drives the 19 bank gates of its direction directly, and the flops behind
-no gate through six branch buffers (``BUFx2``), each for a group of about 160
-flops chosen by location. A branch buffer has about the delay of a gate, so a
-gate stands in place of a buffer stage and gated and ungated flops sit at the
-same depth of tree. The tree builder then grows one tree on the net of each
-gate and each branch buffer only. The flow sizes every bank gate of the
-partition to ``ICGx2``, because the RTL's ``ICGx1`` is about 10 ps slower
-driving its tree.
+root drives the 25 bank gates of its direction directly, and the flops behind
+no gate through eight branch buffers (``BUFx2``), each for a group of about
+120 flops chosen by location. A branch buffer has about the delay of a gate,
+so a gate stands in place of a buffer stage and gated and ungated flops sit
+at the same depth of tree. Each bank gate is placed at the centre of its
+flops, which keeps its own output net short, while the root's strong drive
+takes the longer input. The tree builder then grows one tree on the net of
+each gate and each branch buffer only.
+
+The tile's ``tx_clk`` tree took 125 to 126 ps of insertion to ports 0 and 3 in
+release 1.0, so with such a feed the partition's tree must stay within about
+224 ps to meet the 350 ps limit. After the tree and repair, the registers of
+the gated partition are clocked at 194.0 to 240.6 ps on ``rx_clk`` and 187.9
+to 250.3 ps on ``tx_clk`` (placement estimate, SS), against at most 188 ps in
+release 1.0. The tile therefore gives ``tx_clk`` a placed feed (section 6.3).
+
+6.3 Tile Clock Feeds
+--------------------
+
+The configuration gate's output runs east as a gated trunk of its own, one
+row above the core clock trunk, with a stop beside each port stop and one at
+the east end. At each stop a tap buffer drives a tree for the flops clocked
+by ``core_cfg_gclk`` itself, and a buffer of its own
+(``core_clk_config_gates_STOP``) drives the stop's bank gates directly, with
+no tree above them. A bank gate then takes the place of the tree's levels,
+and its delay does not add to the latency of the flops behind it. These flops
+are clocked 60 to 70 ps earlier than with a tree above the gates (placement
+estimate).
+
+The taps are balanced after the tree and again on the global routes. Every
+group of sinks is brought to one target, the middle arrival of the latest
+group, with delay chains in front of a region's tap buffer, its gate or the
+group. On the configuration trunk each bank gate is a group of its own,
+because gates with trees of different depth share one stop buffer, and the
+tree of each tap buffer is another group.
+
+The receive clocks and ``hclk`` get ordinary trees from their pins.
+``tx_clk`` feeds only the partitions' ``tx_clk`` pins, which the tree builder
+reached through three levels in release 1.0. It now has a placed feed, one
+buffer at the pin and one beside each partition's ``tx_clk`` pin in the tap
+band, so that the far partitions keep room under the 350 ps limit for their
+bank gates.
 
 
 7 Floorplan
@@ -654,14 +707,25 @@ every SRAM lies under a VDD and VSS bump pair.
 ======
 
 Scan uses ``SDFH`` flops without reset, replaced after floorplan and stitched
-by location after global placement. Every chain holds flops of one clock
-domain and at most 600 flops. The partition has 16 chains, assigned to the
-rx, tx and core domains by flop count, which leaves room for 9,600 flops. The
-tile has 80 chains, 16 for each partition and 16 for the top's own logic.
-Reset and data synchronizer stages are not scanned, and no chain ends on a
-synchronizer. The regional gates and every bank gate open on ``scan_en``, so
-every scan flop shifts on each edge of its clock port. A chain of 600 flops
-shifts in 3 us at 200 MHz. A scan shift simulation flushes every chain.
+after global placement. Every chain holds flops of one clock domain and at
+most 600 flops. The partition has 16 chains, assigned to the rx, tx and core
+domains by flop count, which leaves room for 9,600 flops. The tile has 80
+chains, 16 for each partition and 16 for the top's own logic. Reset and data
+synchronizer stages are not scanned, and no chain ends on a synchronizer. The
+regional gates and every bank gate open on ``scan_en``, so every scan flop
+shifts on each edge of its clock port. A chain of 600 flops shifts in 3 us at
+200 MHz. A scan shift simulation flushes every chain.
+
+Within a domain the flops are taken clock net by clock net (a bank gate's
+net, or the domain's own before its tree is built), because flops on
+different trees can be clocked up to 60 ps apart and a scan input that
+crosses between them needs hold buffers. Each net is walked in stripes of 24
+flops of the placement, the nets follow one another from west to east, and
+the sequence is cut into chains of equal count. Where a chain passes from
+one net to the next, the crossing is repaired by hold buffers. After the tree
+the gated partition needs 4,050 hold buffers and meets its margin, against
+6,672 and short of it with chains by location alone (placement estimate).
+Release 1.0 had 3,681.
 
 OpenSTA passes no clock edge through a gate whose test enable is held at 1.
 In ``shift`` the constraints of both levels therefore give each gate output a
@@ -727,3 +791,21 @@ kit's sequential views without the condition on the clock gate's CLK to
 GCLK arc, because OpenSTA passes no clock edge
 through a gate whose test enable is held at 1; the project's flat timing
 check reads them the same way.
+
+Hold is repaired to a margin above 0 ps, which covers what later stages lose
+against the repair's own estimate. The hold margin run of release 1.0 compares
+that estimate with sign-off at every endpoint. In the partition, sign-off's
+extraction lost at most 10.0 ps against the flow's last estimate before
+routing (scan inputs), and flat timing at the tile at most 2.7 ps (same
+domain). Per class of endpoint the two losses add to at most 10.1 ps, on the
+scan inputs, so the partition repairs hold to 11 ps. At the tile the scan
+inputs lost up to 25.7 ps and the other endpoints up to 21.5 ps. These
+endpoints passed sign-off only with the slack that repair had left them, so
+the tile's 15 ps margin is not lowered. Its tap delay chains are built to 6
+ps, because the tap paths lost at most 5.1 ps.
+
+The hold requirement of the tap inputs, about 85 ps at the fast corner, is
+met in two pieces. In the hold cell run of release 1.0 the partition built
+45.6 ps per tap pin and the tile 82.2 ps. The split is kept, because each
+level's sign-off must pass on its own, the partition timed from its own tap
+ports and the tile through the partition's timing view.

@@ -355,7 +355,8 @@ module tsu_tod_master (
 
   // The load data, snapshot and reload value registers run on the gated clock.
   // The request is a flop, high in the cycles of a west strobe, a load and a
-  // reload issue, because it crosses the strip to the gate at the east end. A
+  // reload issue, so that the gate beside it at the west tap takes its enable
+  // from flops alone, as it does from the register side's request. A
   // SET or snapshot strobe needs no term here: it comes one cycle after its
   // register write, and the register side keeps the gate open through that
   // cycle, as it does through core reset.
