@@ -468,7 +468,7 @@ module tsu_regs (
   assign core_read      = core_stage2_q & ~core_write_q;
   assign core_read_next = core_stage2_next & ~core_write_q;
 
-  // Read words of the first read stage
+  // Global read word of the first read stage
   tsu_clock_gate u_gate_read (
     .clk         (core_cfg_gclk),
     .enable      (core_read),
@@ -1008,7 +1008,18 @@ module tsu_regs (
       end
     end
 
-    always_ff @(posedge read_gclk) begin
+    // Each read word has a gate of its own, so that no read tree spans the
+    // whole strip.
+    logic word_gclk;
+
+    tsu_clock_gate u_gate_port_word (
+      .clk         (core_cfg_gclk),
+      .enable      (core_read),
+      .test_enable (scan_en),
+      .gclk        (word_gclk)
+    );
+
+    always_ff @(posedge word_gclk) begin
       port_word_q[port] <= word;
     end
 

@@ -233,7 +233,14 @@ proc groups_of {tap} {
     if {![string match ICG* [[$inst getMaster] getName]]} {
       lappend groups $root
     } elseif {[string match port* $tap]} {
-      lappend groups {*}[load_iterms [[$inst findITerm GCLK] getNet]]
+      foreach load [load_iterms [[$inst findITerm GCLK] getNet]] {
+        set driver [$load getInst]
+        if {[string match core_clk_gates_* [$driver getName]]} {
+          lappend groups {*}[load_iterms [[$driver findITerm Y] getNet]]
+        } else {
+          lappend groups $load
+        }
+      }
     } else {
       # Each bank gate on a configuration stop is a group of its own, since
       # gates with trees of different depth share one stop buffer.

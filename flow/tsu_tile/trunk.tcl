@@ -207,6 +207,19 @@ foreach tap $taps {
   lappend placed_cells [$driver getName]
 
   if {[regexp {^port([0-3])$} $tap -> index]} {
+    # Bank gates below the port gate hang on a buffer of their own, beside
+    # the gate's tree rather than at its leaves, as at the configuration stops.
+    set bank_sinks {}
+    foreach iterm [$gated_net($tap) getITerms] {
+      if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend bank_sinks $iterm
+      }
+    }
+    if {[llength $bank_sinks]} {
+      set driver [clock_buffer $gate_net_master core_clk_gates_$tap [expr {$x + 4.0}] $y $icg_net]
+      move_sinks $bank_sinks [[$driver findITerm Y] getNet]
+      lappend placed_cells [$driver getName]
+    }
     lappend ::tile_tree_nets [$gated_net($tap) getName]
     set partition_pin [$partition($index) findITerm core_clk]
     $partition_pin disconnect
