@@ -34,6 +34,7 @@ GROUPS = {
                    "flow/common/place_gate*.tcl"], 3),
         ("cts", [PORT + "pre_cts.tcl", PORT + "clock_roots.tcl", "flow/common/clock_cells.tcl",
                  PORT + "post_cts.tcl"], 4),
+        ("grt", ["flow/common/eco.tcl", PORT + "flow.mk"], 5.1),
     ],
     "tsu_tile": [
         ("synth", ["rtl/*.sv", "constraints/tsu_tile.*.sdc", "constraints/clock_gates.tcl", TILE + "config.mk"], 1),

@@ -49,8 +49,26 @@ tsu_port-place:
 tsu_port-cts:
 	$(ORFS) cts
 
+# Global route, then hold repair in shift mode on its routes (flow/common/eco.tcl),
+# one corner a session, since the flow repairs with the functional
+# constraints only. In shift the gated flops take their gates' generated
+# clocks, so the mean arrival that the tap inputs count from covers the
+# ungated flops alone and lies about 15 ps earlier than in func. The result
+# becomes 5_1_grt.odb, which the route stage reads.
+PORT_GRT_SHIFT = ECO_HOLD_ONLY=1 ECO_HOLD_LIMIT=150 ECO_PARASITICS=global_routing ECO_ROUTE=0 \
+                 ECO_SDC=$(PROJECT)/constraints/tsu_port.shift.sdc
+
 tsu_port-grt:
 	$(ORFS) grt
+	if [ ! -f $(BUILD)/results/5_1_3_eco_shift.odb ]; then \
+	  [ -f $(BUILD)/results/5_1_1_grt_base.odb ] || \
+	    cp $(BUILD)/results/5_1_grt.odb $(BUILD)/results/5_1_1_grt_base.odb; \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_1_2_eco_shift_fast \
+	    $(PORT_GRT_SHIFT) CORNERS=fast ECO_INPUT=5_1_1_grt_base.odb ECO_OUTPUT=5_1_2_eco_shift_fast.odb || exit 1; \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_1_3_eco_shift \
+	    $(PORT_GRT_SHIFT) CORNERS=slow ECO_INPUT=5_1_2_eco_shift_fast.odb ECO_OUTPUT=5_1_3_eco_shift.odb || exit 1; \
+	  cp $(BUILD)/results/5_1_3_eco_shift.odb $(BUILD)/results/5_1_grt.odb; \
+	fi
 
 # Detailed route and filler cells
 tsu_port-route:
