@@ -53,10 +53,14 @@ tsu_port-cts:
 # one corner a session, since the flow repairs with the functional
 # constraints only. In shift the gated flops take their gates' generated
 # clocks, so the mean arrival that the tap inputs count from covers the
-# ungated flops alone and lies about 15 ps earlier than in func. The result
-# becomes 5_1_grt.odb, which the route stage reads.
+# ungated flops alone and lies about 15 ps earlier than in func. The runs
+# read the sequential views with unconditional clock gate arcs, as sign-off
+# times them (flow/common/open_gates.tcl): with the kit's views a gate whose
+# test enable is held at 1 passes no edge, and its generated clock starts
+# with no latency (130 ps early at the FIFO entries). The result becomes
+# 5_1_grt.odb, which the route stage reads.
 PORT_GRT_SHIFT = ECO_HOLD_ONLY=1 ECO_HOLD_LIMIT=150 ECO_PARASITICS=global_routing ECO_ROUTE=0 \
-                 ECO_SDC=$(PROJECT)/constraints/tsu_port.shift.sdc
+                 ECO_OPEN_GATES=1 ECO_SDC=$(PROJECT)/constraints/tsu_port.shift.sdc
 
 tsu_port-grt:
 	$(ORFS) grt
