@@ -236,7 +236,10 @@ proc groups_of {tap} {
       foreach load [load_iterms [[$inst findITerm GCLK] getNet]] {
         set driver [$load getInst]
         if {[string match core_clk_gates_* [$driver getName]]} {
-          lappend groups {*}[load_iterms [[$driver findITerm Y] getNet]]
+          foreach group [load_iterms [[$driver findITerm Y] getNet]] {
+            set ::stop_of($group) [$driver getName]
+            lappend groups $group
+          }
         } else {
           lappend groups $load
         }
@@ -247,7 +250,10 @@ proc groups_of {tap} {
       foreach config_tap $config_taps {
         set stop [$config_tap getInst]
         if {[string match core_clk_config_gates_* [$stop getName]]} {
-          lappend groups {*}[load_iterms [[$stop findITerm Y] getNet]]
+          foreach group [load_iterms [[$stop findITerm Y] getNet]] {
+            set ::stop_of($group) [$stop getName]
+            lappend groups $group
+          }
         } else {
           lappend groups $config_tap
         }
@@ -299,9 +305,29 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     } else {
       set gate_need 0.0
     }
+    # Delay that every bank gate on one buffer needs goes in front of that
+    # buffer, so that the gates share one chain.
+    set stop_need {}
     foreach group [groups_of $tap] {
       if {$group in $gated} {
         set need($group) [expr {$need($group) - $gate_need}]
+      }
+      if {[info exists ::stop_of($group)]} {
+        set stop $::stop_of($group)
+        if {![dict exists $stop_need $stop]} { dict set stop_need $stop 1e30 }
+        dict set stop_need $stop [expr {min([dict get $stop_need $stop], $need($group))}]
+      }
+    }
+    dict for {stop delay} $stop_need {
+      if {$delay > $::balance_tolerance} {
+        incr added [add_delay [list [branch_head [[$block findInst $stop] findITerm A]]] $delay ${tap}_stop]
+      } else {
+        dict set stop_need $stop 0.0
+      }
+    }
+    foreach group [groups_of $tap] {
+      if {[info exists ::stop_of($group)]} {
+        set need($group) [expr {$need($group) - [dict get $stop_need $::stop_of($group)]}]
       }
       if {$need($group) > $::balance_tolerance} {
         incr added [add_delay [list $group] $need($group) ${tap}_group]
