@@ -234,7 +234,11 @@ proc groups_of {tap} {
       lappend groups $root
     } elseif {[string match port* $tap]} {
       foreach load [load_iterms [[$inst findITerm GCLK] getNet]] {
+        # A chain that earlier passes put in front of the gate buffer
         set driver [$load getInst]
+        while {[string match balance_* [$driver getName]]} {
+          set driver [[lindex [load_iterms [[$driver findITerm Y] getNet]] 0] getInst]
+        }
         if {[string match core_clk_gates_* [$driver getName]]} {
           foreach group [load_iterms [[$driver findITerm Y] getNet]] {
             set ::stop_of($group) [$driver getName]
