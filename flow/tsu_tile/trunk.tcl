@@ -365,14 +365,12 @@ set feed_y [expr {$plan(core_y1) - 2 * $plan(row_height)}]
 set feed_root [clock_buffer $trunk_master tx_clk_feed_root \
                  [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] $feed_y $tx_net]
 lappend placed_cells [$feed_root getName]
-lappend ::tile_trunk_nets [[[$feed_root findITerm Y] getNet] getName]
 foreach iterm $tx_pins {
   set box [$iterm getBBox]
   set buffer [clock_buffer $trunk_master tx_clk_feed_[[$iterm getInst] getName] \
                 [microns [expr {([$box xMin] + [$box xMax]) / 2}]] $feed_y [[$feed_root findITerm Y] getNet]]
   move_sinks [list $iterm] [[$buffer findITerm Y] getNet]
   lappend placed_cells [$buffer getName]
-  lappend ::tile_trunk_nets [[[$buffer findITerm Y] getNet] getName]
 }
 
 # ============================================================================
@@ -416,6 +414,9 @@ set_dont_touch [get_cells $::tile_trunk_cells]
 
 # Only the listed nets get trees, so the trunk is left as placed.
 # The tree builder splits the list at spaces and reads each name as stored,
-# escaped brackets included, so the names go in as one braced word.
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets \{[join $::tile_tree_nets { }]\}"
+# escaped brackets included, so the names go in as one braced word. The
+# trees get no non-default rule: with a tree under every bank gate, their
+# double-spaced root nets crowded the band over the SRAMs, and global
+# routing did not converge.
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -apply_ndr none -clk_nets \{[join $::tile_tree_nets { }]\}"
 puts "tree roots: $::tile_tree_nets"
