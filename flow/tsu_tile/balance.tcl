@@ -73,6 +73,11 @@ proc add_delay {loads delay tag} {
     insert_buffer -buffer_cell $cell {*}$net_arguments -load_pins $pins -location $location \
       -buffer_name balance_${tag}_$index -net_name balance_${tag}_${index}_out
     lappend ::balance_cells balance_${tag}_$index
+    # A chain's net takes the rule of the trunk net it was split from. Its
+    # short nets need no double spacing, which crowded the band over the
+    # SRAMs once the configuration stops carried bank gates.
+    set chain_net [[ord::get_db_block] findNet balance_${tag}_${index}_out]
+    if {$chain_net ne "NULL"} { $chain_net setNonDefaultRule NULL }
   }
   return [llength $cells]
 }

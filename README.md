@@ -19,6 +19,38 @@ with `--release` at both levels, and every own check passed
 (`runs/release.rst`). All figures in this README come from that run unless
 a row says otherwise.
 
+**Release 1.1 is under way and not signed off.** It replaces the hold
+multiplexers of the register banks that hold their value behind an enable
+by clock gates (specification, section 6.1), with the function unchanged at
+every port, to recover power and area. The RTL, constraints and flow on
+`main` are those of 1.1; no `make signoff` of them has run yet. What has
+run is listed below.
+
+### Release 1.1, work so far
+
+- Power of 1.0 at the workload by cell group (`runs/power_baseline.txt`):
+  the clock network and the register clock pins are 91.7% of the
+  partition's 12.21 mW, the hold multiplexers 0.2%.
+- Hold cells of 1.0 by the paths they repair (`runs/hold_cells_1.0.txt`)
+  and the hold that sign-off's extraction lost against the flow's estimates
+  (`runs/hold_margin_1.0.txt`).
+- RTL: 50 bank gates in the partition and 105 at the top, every one the
+  RTL's clock gate wrapper on `scan_en`. The locked testbench passes at the
+  tile with the partition's and the top's gates (sign-off `--only
+  design,bench`), coverage stays above 99% of lines at both levels, the
+  four-state reset simulation passes 86 of 86, and mutants pass their bars
+  (details and the new survivor under Open).
+- Partition built to GDS with the gates (`runs/gated_port.rst`): outline
+  103.248 x 86.400 um (8,921 um2) from the gated scan netlist at 58%;
+  35,232 placed cells against 45,363; power at the workload 5.488 mW
+  against 12.210 mW (sign-off `--only power,slack,clocks`, SS); hold missed
+  by up to 6.4 ps in shift, which the partition's new shift hold runs on
+  the global routes address.
+- Tile: clock structure for the bank gates (configuration stops and port
+  gates drive their bank gates from buffers of their own, balanced per
+  gate; placed tx_clk feed) built through the clock tree stage
+  (`runs/gated_tile.rst`).
+
 ### Release 1.0
 
 - Release commit: **09b10ca**. To rebuild release 1.0, clone the
