@@ -76,8 +76,8 @@ proc add_delay {loads delay tag} {
     # A chain's net takes the rule of the trunk net it was split from. Its
     # short nets need no double spacing, which crowded the band over the
     # SRAMs once the configuration stops carried bank gates.
-    set chain_net [[ord::get_db_block] findNet balance_${tag}_${index}_out]
-    if {$chain_net ne "NULL"} { $chain_net setNonDefaultRule NULL }
+    set chain_cell [[ord::get_db_block] findInst balance_${tag}_$index]
+    [[$chain_cell findITerm Y] getNet] setNonDefaultRule NULL
   }
   return [llength $cells]
 }
