@@ -75,9 +75,9 @@ proc add_delay {loads delay tag} {
     lappend ::balance_cells balance_${tag}_$index
     # A chain's net takes the rule of the trunk net it was split from. Its
     # short nets need no double spacing, which crowded the band over the
-    # SRAMs once the configuration stops carried bank gates.
-    set chain_cell [[ord::get_db_block] findInst balance_${tag}_$index]
-    [[$chain_cell findITerm Y] getNet] setNonDefaultRule NULL
+    # SRAMs once the configuration stops carried bank gates. The net now
+    # driving the loads is the new one, whose name insert_buffer numbers.
+    [[lindex $loads 0] getNet] setNonDefaultRule NULL
   }
   return [llength $cells]
 }
