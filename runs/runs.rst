@@ -41,4 +41,9 @@ candidate, PASS      tsu_port    GDS               +20.0       0           +7.8 
 candidate, PASS      tsu_tile    GDS               +13.8       0           +5.1         0           0      53,046        release_candidate.rst
 release, PASS        tsu_port    GDS               +20.0       0           +7.8         0           0      6,354         release.rst
 release, PASS        tsu_tile    GDS               +13.8       0           +5.1         0           0      53,046        release.rst
+gated, tree stage    tsu_port    clock tree        --          --          +15.0        --          --     --            gated_port.rst
+gated, final         tsu_port    GDS               --          --          -6.4         0           0      --            gated_port.rst
+gated, shift hold    tsu_port    GDS               --          --          --           0           0      --            gated_port.rst
+gated, tree stage    tsu_tile    clock tree        +1.2        0           +14.1        --          --     --            gated_tile.rst
+gated, global route  tsu_tile    global route      --          --          --           613         --     --            gated_tile.rst
 ===================  ==========  ================  ==========  ==========  ===========  ==========  =====  ============  ==========================

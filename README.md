@@ -117,6 +117,29 @@ typical-only model are estimates (integration notes, section 1).
 
 ### Open
 
+Release 1.1:
+
+- No `make signoff` of the 1.1 sources has run; the tile has not been
+  routed with the bank gates. Its clock tree stage and global routing ran
+  (`runs/gated_tile.rst`); detailed routing, the trim stage, sign-off at
+  the tile, flat timing, the trunk report on extracted parasitics and the
+  hand-off views of 1.1 are still to run. The job's targets (tile power at
+  the workload at most 71.3 mW, at most 196,100 placed cells) are not yet
+  measured at the tile.
+- The partition's sign-off of its gated build with the shift hold runs
+  failed one item: a crossing from `u_rx_fifo.rd_ptr[3]`, the flop that
+  synthesis kept for both the binary and the Gray pointer's top bit. The
+  crossing list now names those flops; the check has not been rerun.
+- New mutant survivors, which the locked testbench cannot be changed to
+  catch: at the partition, the clock inverted at the clock pin of FIFO
+  entry 0's gate (the entry is written half a cycle early with the same
+  data, which no port shows in a simulation without delays); at the tile,
+  bit 1 of the parser's IP protocol field stuck at 0 (the bench sends no
+  frame whose protocol has that bit set and is taken for UDP with it
+  cleared). Both bars still pass.
+
+Release 1.0:
+
 - The core_clk skew passes with 2.4 ps to spare (97.6 ps against 100 ps).
   Its late end is the partition's ungated registers at port 0, its early
   end the configuration stop at port 0, whose slowing the shift hold check
