@@ -41,15 +41,20 @@ run is listed below.
   four-state reset simulation passes 86 of 86, and mutants pass their bars
   (details and the new survivor under Open).
 - Partition built to GDS with the gates (`runs/gated_port.rst`): outline
-  103.248 x 86.400 um (8,921 um2) from the gated scan netlist at 58%;
-  35,232 placed cells against 45,363; power at the workload 5.488 mW
-  against 12.210 mW (sign-off `--only power,slack,clocks`, SS); hold missed
-  by up to 6.4 ps in shift, which the partition's new shift hold runs on
-  the global routes address.
+  103.248 x 86.400 um (8,921 um2) from the gated scan netlist at 58%.
+  With the shift hold runs on its global routes, `signoff run
+  signoff/tsu_port.toml -j 3` of that build passed every check but two:
+  setup +27.3 ps and hold +1.2 ps over both modes at SS and FF, power at
+  the workload 5.497 mW against 12.210 mW in 1.0 (SS), 35,589 placed cells
+  against 45,363, mutants, coverage, equivalence, DRC, LVS and IR drop
+  passed; crossings failed on one unlisted flop (now listed, and passing in
+  a `--only crossings` run), and `record` fails because the recorded
+  figures are 1.0's (`signoff/pending`).
 - Tile: clock structure for the bank gates (configuration stops and port
   gates drive their bank gates from buffers of their own, balanced per
-  gate; placed tx_clk feed) built through the clock tree stage
-  (`runs/gated_tile.rst`).
+  gate; placed tx_clk feed), built through global routing, which converged
+  with no overflow after the trees lost their non-default rule
+  (`runs/gated_tile.rst`). Outline 456.624 x 189.540 um (86,549 um2).
 
 ### Release 1.0
 
@@ -126,17 +131,24 @@ Release 1.1:
   hand-off views of 1.1 are still to run. The job's targets (tile power at
   the workload at most 71.3 mW, at most 196,100 placed cells) are not yet
   measured at the tile.
-- The partition's sign-off of its gated build with the shift hold runs
-  failed one item: a crossing from `u_rx_fifo.rd_ptr[3]`, the flop that
-  synthesis kept for both the binary and the Gray pointer's top bit. The
-  crossing list now names those flops; the check has not been rerun.
+- The tile's global routing ended with setup -66.0 ps and hold -29.6 ps
+  (estimates of the global routes, after the stage's repair); the repair
+  runs on the global routes and the worst paths are still to be read.
+- The record check at the partition holds release 1.0's figures
+  (`signoff/pending`); the 1.1 sign-off run records the new ones.
+- Hold cells by class after the change: the partition's hold buffers fell
+  from 3,681 to 3,487 (2,281 after the tree, 849 on the global routes, 357
+  in the shift runs), with chains stitched by clock net and an 11 ps
+  margin. The split of the tap input's hold between the levels is kept, so
+  that each level's sign-off passes on its own; the tile's classes are not
+  yet counted on a 1.1 build.
 - New mutant survivors, which the locked testbench cannot be changed to
   catch: at the partition, the clock inverted at the clock pin of FIFO
   entry 0's gate (the entry is written half a cycle early with the same
   data, which no port shows in a simulation without delays); at the tile,
   bit 1 of the parser's IP protocol field stuck at 0 (the bench sends no
-  frame whose protocol has that bit set and is taken for UDP with it
-  cleared). Both bars still pass.
+  frame with IP protocol 19, which would then read as UDP; found by
+  reasoning, not simulated). Both bars still pass.
 
 Release 1.0:
 
