@@ -88,5 +88,33 @@ not see. With the views that sign-off uses (unconditional clock gate arcs,
 ``flow/common/open_gates.tcl``), the fast corner run found 298 endpoints,
 worst -8.35 ps, and added 357 buffers; the slow corner run found none.
 
-Not run on these databases: the full sign-off (bench on the netlist,
-equivalence, crossings, layout checks), and the tile around them.
+The second build took the shift hold runs and was routed again from the
+global routes (35,589 cells). Its full sign-off, ``signoff run
+signoff/tsu_port.toml -j 3``, in 36 minutes:
+
+::
+
+    FAIL  crossings    10 of 11 items passed, 492 s
+          fail unlisted/func: 1 crossings with no [[crossing]] entry: u_rx_fifo.rd_ptr[3] (core_clk) to u_rx_fifo.u_rd_gray_sync.stage_q[3] (rx_clk).
+    PASS  slack        42 of 42 items passed, 701 s
+    PASS  power        6 of 6 items passed, 846 s
+    PASS  mutants      2 of 2 items passed, 2178 s
+    FAIL  record       11 of 18 items passed, 0 s
+          fail power_mw: 5.4969, recorded as 12.21 (within 0.244)
+          fail die_area_um2: 8920.6, recorded as 10594 (within 212)
+    SIGNOFF FAIL tsu_port (not signed off): 26 passed; failed: crossings, record
+
+Setup slack is +27.3 ps and hold slack +1.2 ps over both modes at SS and FF,
+and power at the workload 5.497 mW. Synthesis kept the receive FIFO's binary
+read pointer flop for the Gray pointer's equal top bit, so the crossing left
+the listed names; the list now names that flop, and ``--only crossings``
+then passed 11 of 11. The record check compares with the figures recorded
+for release 1.0, which the bank gates change by design; that row stands in
+``signoff/pending`` until the 1.1 sign-off records them.
+
+Mutants on the current RTL (``--only design,bench,coverage,mutants``):
+survivors 6, 7 and 108 as in release 1.0, and 8, the clock inverted at the
+clock pin of FIFO entry 0's gate, which writes the entry half a cycle early
+with the same data and changes no output in a simulation without delays.
+
+Not run on these databases: the tile around them, and flat timing.

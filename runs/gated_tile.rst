@@ -57,3 +57,24 @@ iterations.
 
 The trees are now built with ``-apply_ndr none``, the tx_clk feed has no
 rule, and each chain's net has its rule taken off as it is made.
+
+With these three changes global routing converged after 17 extra iterations
+(215 s) with no overflow on any layer. After the stage's own repair, on the
+estimates of its global routes:
+
+::
+
+    worst slack max -65.98
+    worst slack min -29.60
+    tns max -178.94
+
+The repair runs on the global routes (``flow/tsu_tile/eco.mk``), detailed
+routing and the trim stage were not run in this series, and the worst paths
+of the global route stage were not yet read.
+
+A trunk report on the clock tree stage's database with the placement
+estimates of ``make check-estimate`` read 757.2 ps of core_clk insertion and
+280.3 ps of skew. That estimate times clock wires at the signal layers'
+resistance, where the flow's own balancing reads 561.1 ps at most with the
+clock wires on M5, so the report decides nothing here; it is repeated on
+extracted parasitics once the tile is routed.

@@ -43,7 +43,8 @@ release, PASS        tsu_port    GDS               +20.0       0           +7.8 
 release, PASS        tsu_tile    GDS               +13.8       0           +5.1         0           0      53,046        release.rst
 gated, tree stage    tsu_port    clock tree        --          --          +15.0        --          --     --            gated_port.rst
 gated, final         tsu_port    GDS               --          --          -6.4         0           0      --            gated_port.rst
-gated, shift hold    tsu_port    GDS               --          --          --           0           0      --            gated_port.rst
+gated, sign-off      tsu_port    GDS               +27.3       0           +1.2         0           0      5,659         gated_port.rst
 gated, tree stage    tsu_tile    clock tree        +1.2        0           +14.1        --          --     --            gated_tile.rst
 gated, global route  tsu_tile    global route      --          --          --           613         --     --            gated_tile.rst
+gated, no tree rule  tsu_tile    global route      -66.0       -178.9      -29.6        0           --     --            gated_tile.rst
 ===================  ==========  ================  ==========  ==========  ===========  ==========  =====  ============  ==========================
