@@ -43,31 +43,16 @@ set_load 10.0 [all_outputs]
 # ------------------------------------------------------------------------------
 # Scan chains
 # ------------------------------------------------------------------------------
-# Each chain holds the flops of one clock domain, so each scan port is timed
-# against the clock of the flop at its end of the chain. A port that reaches no
-# flop yet (an unstitched netlist) is given core_clk.
-proc scan_port_clock {port} {
-  if {[get_property $port direction] eq "input"} {
-    set flops [get_fanout -from $port -endpoints_only -only_cells]
-  } else {
-    set flops [get_fanin -to $port -startpoints_only -only_cells]
-  }
-  foreach flop $flops {
-    foreach pin [get_pins -of_objects $flop] {
-      if {![get_property $pin is_register_clock]} continue
-      foreach clock [get_property $pin clocks] { return [get_name $clock] }
-    }
-  }
-  return core_clk
-}
+# Each scan port is timed against the clock of its chain's end flop.
+source [file join [file dirname [info script]] scan_ports.tcl]
 
 foreach port [get_ports {scan_in[*]}] {
-  set edge [at_mean_arrival [scan_port_clock $port]]
+  set edge [at_mean_arrival [scan_port_clock $port core_clk]]
   set_input_delay {*}$edge -max 2000.0 $port
   set_input_delay {*}$edge -min 0.0    $port
 }
 foreach port [get_ports {scan_out[*]}] {
-  set edge [at_mean_arrival [scan_port_clock $port]]
+  set edge [at_mean_arrival [scan_port_clock $port core_clk]]
   set_output_delay {*}$edge -max 2000.0 $port
   set_output_delay {*}$edge -min 0.0    $port
 }

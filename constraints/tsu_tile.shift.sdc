@@ -63,14 +63,17 @@ set_load 10 [all_outputs]
 source /opt/signoff/sdc.tcl
 
 # Each chain holds one clock domain, and every clock has the same waveform in
-# this mode. Scan inputs are timed against the core clock, except chain 79,
-# which the flow stitches from the bus clock's flops. Each scan output is
-# timed against the clock of its own chain: in partition N, chains 16N to
-# 16N+7 shift on rx_clk_N, 16N+8 on the core clock and 16N+9 to 16N+15 on
-# tx_clk, as the partition's stitching assigns them. Against the core clock,
-# the receive chains' outputs missed hold by the core tree's latency.
+# this mode. The top's own chains, 64 to 79, are timed at both ends against
+# the clock of the flop they reach, since the stitching orders the bus
+# clock's chain among the core clock's by place. A partition's chains are
+# out of sight behind its timing view: their scan inputs are timed against
+# the core clock, and each scan output against the clock of its own chain,
+# in partition N chains 16N to 16N+7 on rx_clk_N, 16N+8 on the core clock and
+# 16N+9 to 16N+15 on tx_clk, as the partition's stitching assigns them.
+# Against the core clock, the receive chains' outputs missed hold by the core
+# tree's latency.
+source [file join [file dirname [info script]] scan_ports.tcl]
 set core_clock [at_mean_arrival core_clk]
-set bus_clock [at_mean_arrival hclk]
 set transmit_clock [at_mean_arrival tx_clk]
 foreach port_index {0 1 2 3} {
   set receive_clock($port_index) [at_mean_arrival rx_clk_$port_index]
@@ -78,19 +81,19 @@ foreach port_index {0 1 2 3} {
 for {set chain 0} {$chain < 80} {incr chain} {
   set port_index [expr {$chain / 16}]
   set position [expr {$chain % 16}]
+  set scan_input [get_ports "scan_in\[$chain\]"]
+  set scan_output [get_ports "scan_out\[$chain\]"]
   set input_clock $core_clock
-  if {$chain == 79} {
-    set input_clock $bus_clock
-    set output_clock $bus_clock
-  } elseif {$chain >= 64 || $position == 8} {
+  if {$chain >= 64} {
+    set input_clock [at_mean_arrival [scan_port_clock $scan_input core_clk]]
+    set output_clock [at_mean_arrival [scan_port_clock $scan_output core_clk]]
+  } elseif {$position == 8} {
     set output_clock $core_clock
   } elseif {$position < 8} {
     set output_clock $receive_clock($port_index)
   } else {
     set output_clock $transmit_clock
   }
-  set scan_input [get_ports "scan_in\[$chain\]"]
-  set scan_output [get_ports "scan_out\[$chain\]"]
   set_input_delay {*}$input_clock -max 2000 $scan_input
   set_input_delay {*}$input_clock -min 0 $scan_input
   set_output_delay {*}$output_clock -max 2000 $scan_output

@@ -27,7 +27,7 @@ TILE_EARLY = ["plan.tcl", "macros.tcl", "pins.tcl", "pdn.tcl", "tapcell.tcl", "c
 
 GROUPS = {
     "tsu_port": [
-        ("synth", PORT_RTL + ["constraints/tsu_port.*.sdc", "constraints/clock_gates.tcl", PORT + "config.mk"], 1),
+        ("synth", PORT_RTL + ["constraints/tsu_port.*.sdc", "constraints/clock_gates.tcl", "constraints/scan_ports.tcl", PORT + "config.mk"], 1),
         ("floorplan", [PORT + "pins.tcl", PORT + "pdn.tcl", PORT + "post_floorplan.tcl",
                        "flow/common/scan.tcl"], 2),
         ("place", [PORT + "post_global_place.tcl", PORT + "post_detail_place.tcl",
@@ -37,7 +37,7 @@ GROUPS = {
         ("grt", ["flow/common/eco.tcl", PORT + "flow.mk"], 5.1),
     ],
     "tsu_tile": [
-        ("synth", ["rtl/*.sv", "constraints/tsu_tile.*.sdc", "constraints/clock_gates.tcl", TILE + "config.mk"], 1),
+        ("synth", ["rtl/*.sv", "constraints/tsu_tile.*.sdc", "constraints/clock_gates.tcl", "constraints/scan_ports.tcl", TILE + "config.mk"], 1),
         ("floorplan", [TILE + name for name in TILE_EARLY[:-1]] +
                       ["flow/common/scan.tcl", "build/tsu_tile/views/*.lef", "build/tsu_tile/views/*.lib"], 2),
         ("place", [TILE + "post_global_place.tcl", "flow/common/place_gate*.tcl"], 3),
