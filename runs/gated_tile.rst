@@ -68,9 +68,20 @@ estimates of its global routes:
     worst slack min -29.60
     tns max -178.94
 
-The repair runs on the global routes (``flow/tsu_tile/eco.mk``), detailed
-routing and the trim stage were not run in this series, and the worst paths
-of the global route stage were not yet read.
+The repair runs on the global routes (``flow/tsu_tile/eco.mk``) followed.
+The functional run ended at setup +10.58 ps and hold -37.98 ps (55 hold
+buffers). The shift run at the fast corner reported setup at -1,734.86 ps.
+Its worst path ran from ``scan_in[78]`` to the scan input of
+``u_regs.ahb_hrdata[17]``, a flop on the bus clock, under the 941 ps bound
+between clocks: the shift constraints took chain 79 for the bus clock's
+chain, and with chains taken clock net by clock net the stitching now puts
+it at 78. The top's own chains are now timed against the clock of the flop
+that each scan port reaches (``constraints/scan_ports.tcl``, shared with the
+partition). On the same database, in a session of its own with the
+placement estimate and the sign-off's unconditional gate arcs at FF, the
+worst shift setup slack became +623.3 ps and the worst shift hold slack
+read -41.2 ps. The shift runs were stopped there. Detailed routing and the
+trim stage were not run in this series.
 
 A trunk report on the clock tree stage's database with the placement
 estimates of ``make check-estimate`` read 757.2 ps of core_clk insertion and
