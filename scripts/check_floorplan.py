@@ -111,10 +111,25 @@ def check_pins(check, block, rules):
 # Scan chains
 # ------------------------------------------------------------------------------
 def flop_clock(inst):
-    for iterm in inst.getITerms():
-        if iterm.getMTerm().getName() == "CLK" and iterm.getNet():
-            return iterm.getNet().getName()
-    return None
+    """The clock net at the root of a flop's clock, through buffers and clock gates."""
+    net = next((iterm.getNet() for iterm in inst.getITerms()
+                if iterm.getMTerm().getName() == "CLK" and iterm.getNet()), None)
+    for _ in range(64):
+        if net is None or net.getBTerms():
+            break
+        driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        if driver is None:
+            break
+        master = driver.getInst().getMaster().getName()
+        if master.startswith("ICG"):
+            pin = "CLK"
+        elif re.match(r"^(BUF|INV|HB)", master):
+            pin = "A"
+        else:
+            break
+        net = next((iterm.getNet() for iterm in driver.getInst().getITerms()
+                    if iterm.getMTerm().getName() == pin), None)
+    return net.getName() if net is not None else None
 
 
 def reach(net, found):
