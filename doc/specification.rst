@@ -618,7 +618,15 @@ group of sinks is brought to one target, the middle arrival of the latest
 group, with delay chains in front of a region's tap buffer, its gate or the
 group. On the configuration trunk each bank gate is a group of its own,
 because gates with trees of different depth share one stop buffer, and the
-tree of each tap buffer is another group.
+tree of each tap buffer is another group. The delay that every gate on one
+gate buffer needs goes in one chain in front of that buffer. Port gates
+drive their bank gates in ``tsu_txfifo`` the same way, from a buffer of
+their own (``core_clk_gates_portN``).
+
+Only the trunk and its stops keep the double spacing. The trees below the
+taps and gates, the balancing chains and the ``tx_clk`` feed have the
+default rule: with a tree under every bank gate, double-spaced nets in the
+band over the SRAMs kept global routing from converging.
 
 The receive clocks and ``hclk`` get ordinary trees from their pins.
 ``tx_clk`` feeds only the partitions' ``tx_clk`` pins, which the tree builder

@@ -221,7 +221,7 @@ that `.ci/run` installs when missing.
 | `make tsu_tile-route` | the one detailed route, then the trim stage's cell swaps on the routed database (`flow/tsu_tile/trim.mk`) |
 | `make tsu_tile-picture` | the tile's layout picture from its final database, 900 and 2400 pixels wide |
 | `make handoff`, `make check-handoff` | the hand-off views of both levels under `build/handoff` with a manifest, and their read-back |
-| `make check-trunk check-flat-timing check-slvt check-scan-shift check-handoff` | the project's own checks on the final databases of both levels |
+| `make check-trunk check-flat-timing check-slvt check-scan-shift check-clocked check-handoff` | the project's own checks on the final databases of both levels (`check-clocked`: a clock arrival at every register of each level in each mode) |
 | `make signoff` | every level from a clean checkout to GDS and the hand-off views, `signoff run` at both levels and the project's own checks; stage times in `build/signoff/stages.log` |
 | `python3 model/gen_cases.py` | regenerates the vectors in `tests/cases/` |
 
