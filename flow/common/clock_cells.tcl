@@ -16,6 +16,18 @@ proc inst_centre {inst} {
                [microns [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
+# Centre of the cells that some pins belong to
+proc pins_centre {iterms} {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [inst_centre [$iterm getInst]] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
 # New clock cell, placed near a point and legalized later
 proc trunk_cell {master_name name x y} {
   set master [[ord::get_db] findMaster $master_name]

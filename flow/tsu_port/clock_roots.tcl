@@ -30,14 +30,7 @@ proc branch_points {iterms count name} {
     set groups [nearest_groups $iterms $points]
     set points {}
     dict for {point members} $groups {
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach iterm $members {
-        lassign [inst_centre [$iterm getInst]] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      lappend points $point [list [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]]
+      lappend points $point [pins_centre $members]
     }
   }
   return $points
@@ -58,17 +51,10 @@ foreach clock_port {rx_clk tx_clk} {
       }
       # It moves to the centre of its flops, so that its own output net is
       # short; the root buffer's strong drive takes the longer input.
-      set sinks [[[$inst findITerm GCLK] getNet] getITerms]
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach sink $sinks {
-        lassign [inst_centre [$sink getInst]] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      set count [expr {[llength $sinks] - 1}]
-      set x [expr {($sum_x - [lindex [inst_centre $inst] 0]) / $count}]
-      set y [expr {($sum_y - [lindex [inst_centre $inst] 1]) / $count}]
+      set sinks [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { set iterm } else { continue }
+      }]
+      lassign [pins_centre $sinks] x y
       set width [microns [[$inst getMaster] getWidth]]
       $inst setLocation [ord::microns_to_dbu [expr {round(($x - $width / 2) / $::clock_site_width) * $::clock_site_width}]] \
         [ord::microns_to_dbu [expr {floor($y / $::clock_row_height) * $::clock_row_height}]]
@@ -92,15 +78,7 @@ foreach clock_port {rx_clk tx_clk} {
   # One root buffer at the centre of the gates and branches drives them all,
   # so that each stands one stage below the pin.
   set heads [$net getITerms]
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $heads {
-    lassign [inst_centre [$iterm getInst]] x y
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
-  }
-  set root_x [expr {$sum_x / [llength $heads]}]
-  set root_y [expr {$sum_y / [llength $heads]}]
+  lassign [pins_centre $heads] root_x root_y
   set root [clock_buffer $root_master ${clock_port}_root $root_x $root_y $net]
   move_sinks $heads [[$root findITerm Y] getNet]
   puts "$clock_port: $gates bank gates, [llength $free] free flops in $count branches"

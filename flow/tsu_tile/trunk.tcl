@@ -235,14 +235,8 @@ foreach tap $taps {
   if {[dict exists $free_flops $tap]} {
     set flops [dict get $free_flops $tap]
     set count [llength $flops]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach iterm $flops {
-      lassign [inst_centre [$iterm getInst]] x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
-    }
-    set root [clock_buffer $root_master core_clk_free_$tap [expr {$sum_x / $count}] [expr {$sum_y / $count}] $tap_net]
+    lassign [pins_centre $flops] x y
+    set root [clock_buffer $root_master core_clk_free_$tap $x $y $tap_net]
     move_sinks $flops [[$root findITerm Y] getNet]
     lappend placed_cells [$root getName]
     lappend ::tile_tree_nets [[[$root findITerm Y] getNet] getName]
