@@ -50,6 +50,9 @@ run is listed below.
   passed; crossings failed on one unlisted flop (now listed, and passing in
   a `--only crossings` run), and `record` fails because the recorded
   figures are 1.0's (`signoff/pending`).
+- CI (`.ci/run`, fresh clone of b802648, empty HOME): 9 passed, 0 failed,
+  in 20.0 minutes (1,198 s); later commits change documents and the tile's
+  and partition's clock tree scripts, which CI does not reach.
 - Tile: clock structure for the bank gates (configuration stops and port
   gates drive their bank gates from buffers of their own, balanced per
   gate; placed tx_clk feed), built through global routing, which converged
