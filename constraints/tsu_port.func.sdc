@@ -80,7 +80,15 @@ set rx_tags [get_ports {rx_tag_data[*] rx_tag_valid}]
 set_output_delay {*}$gclk_edge -max 500.0 $rx_tags
 set_output_delay {*}$gclk_edge -min 0.0   $rx_tags
 set_input_delay  {*}$gclk_edge -max 500.0 [get_ports rx_tag_ready]
-set_input_delay  {*}$gclk_edge -min 0.0   [get_ports rx_tag_ready]
+# The tile drives rx_tag_ready from its own input port through two buffers,
+# so it reaches the partition about as early as the clock reaches the
+# core_gclk pin, not the partition's mean arrival: 17 ps after the pin and
+# about 55 ps before the mean arrival (71.9 ps) at FF on the first gated
+# tile's global routes. With a minimum of 0 the view asked 47 ps of hold
+# at the pin, and the tile could not add it without a setup miss (32.5 ps
+# of setup slack at SS on the same wire). The minimum here is 70 ps before
+# the mean arrival, so the delay goes inside, on the short paths only.
+set_input_delay  {*}$gclk_edge -min -70.0 [get_ports rx_tag_ready]
 
 set tx_recs [get_ports {tx_rec_data[*] tx_rec_valid}]
 set_output_delay {*}$gclk_edge -max [expr {$core_period / 2}] $tx_recs

@@ -14,7 +14,7 @@ hazards. Every case below failed on the architecture as first drawn. The fix
 is part of the specification or the interface specification, in the section
 named. Bench runs are named by their ``+test`` argument to the testbench. A
 run named here covers the case. It does not mean the run passes. The rows
-G1 to G10 come from the same review of release 1.1, which clocks the
+G1 to G11 come from the same review of release 1.1, which clocks the
 register banks through gates of their own.
 
 1 Findings
@@ -344,17 +344,19 @@ the test or run that covers it.
        feed took 125 to 126 ps in release 1.0, so the partition's tree must
        stay within about 224 ps of the 350 ps limit, and the first gated
        partition tree reached 244 to 250 ps at placement.
-     - The tile gives ``tx_clk`` a placed feed, the partition's clock roots
-       put each gate in place of a buffer stage, and the parser's words are
-       gated per half word (specification, sections 6.1 to 6.3).
+     - The tile gives ``tx_clk`` a placed, balanced feed, the partition's
+       clock roots put each gate in place of a buffer stage with one level of
+       leaf buffers below it, and the parser's words are gated per half word
+       (specification, sections 6.1 to 6.3).
      - Trunk report (``tx_clk`` insertion per partition)
    * - G5
      - medium
      - The wrapper's ``ICGx1`` drives the root of its tree across its bank,
        where it is slow and sensitive to load: 52.5 ps against 39.7 ps for
        ``ICGx2`` at 5 fF, and 84.6 ps against 56.0 ps at 10 fF (SS).
-     - The flow sizes every bank gate to ``ICGx2`` at both levels
-       (specification, section 6.1).
+     - The flow sizes every bank gate of the top to ``ICGx2``, and every
+       bank gate of the partition, which drives up to four leaf buffers, to
+       ``ICGx5`` (specification, sections 6.1 and 6.2).
      - Trunk report (bank gate rows)
    * - G6
      - medium
@@ -405,3 +407,14 @@ the test or run that covers it.
        6.1).
      - Specification, sections 2.1 and 6.1, trunk report (bank gate
        classes)
+   * - G11
+     - medium
+     - ``rx_tag_ready`` comes from a tile input through two buffers, so it
+       reaches a partition about as early as the clock reaches its
+       ``core_gclk`` pin. The gated partition's view asked 47 ps of hold at
+       that pin at FF (28 ps in release 1.0), and the tile could add no delay
+       without a setup miss on the same wire (32.5 ps of setup slack at SS).
+     - The partition's minimum input delay of ``rx_tag_ready`` is 70 ps
+       before its mean clock arrival, so that the partition adds the delay
+       on its short paths only (specification, section 9).
+     - Sign-off hold at both levels, flat timing

@@ -462,14 +462,15 @@ one byte. Below that a gate saves little, while every gate adds a root to the
 clock tree, an enable path that must meet setup against the gate's clock
 arrival, and a generated clock in shift mode (section 8).
 
-A bank also holds at most 128 flops. The tree below a gate with more than
-about 140 flops took a third buffer level, about 35 ps more insertion, so the
-parser's window words are gated per half word. The RTL's wrapper holds
-``ICGx1``, and the flow sizes every bank gate of both levels to ``ICGx2``. A
-bank gate drives the root of its tree across the bank, where ``ICGx1`` is
-slow and sensitive to load: 52.5 ps against 39.7 ps at 5 fF and 84.6 ps
-against 56.0 ps at 10 fF (SS). The regional gates keep their cell, because
-each drives a buffer placed beside it.
+A bank also holds at most 128 flops, so that the partition's gates drive at
+most four leaf buffers (section 6.2), and the parser's window words are
+gated per half word. The RTL's wrapper holds ``ICGx1``. The flow sizes every
+bank gate of the top to ``ICGx2`` and every bank gate of the partition to
+``ICGx5``. A bank gate drives the leaves or the root of its tree across the
+bank, where ``ICGx1`` is slow and sensitive to load: 52.5 ps against 39.7 ps
+for ``ICGx2`` at 5 fF and 84.6 ps against 56.0 ps at 10 fF (SS). The
+regional gates keep their cell, because each drives a buffer placed beside
+it.
 
 A flop with a synchronous reset or clear sits behind a bank gate only when
 the gate's enable contains that reset or clear, and the flop then takes its
@@ -582,23 +583,31 @@ top        single flops and banks under 8 flops                                 
 6.2 Port Clock Roots
 --------------------
 
-In the partition each port clock pin drives one root buffer (``BUFx24``),
-placed at the centre of the bank gates and branch buffers that it drives. The
-root drives the 25 bank gates of its direction directly, and the flops behind
-no gate through eight branch buffers (``BUFx2``), each for a group of about
-120 flops chosen by location. A branch buffer has about the delay of a gate,
-so a gate stands in place of a buffer stage and gated and ungated flops sit
-at the same depth of tree. Each bank gate is placed at the centre of its
-flops, which keeps its own output net short, while the root's strong drive
-takes the longer input. The tree builder then grows one tree on the net of
-each gate and each branch buffer only.
+In the partition each port clock pin drives two root buffers (``BUFx24``),
+each placed at the centre of half of the bank gates and branch buffers. The
+roots drive the 25 bank gates of their direction directly, and the flops
+behind no gate through eight branch buffers (``BUFx4f``), each for a group of
+about 120 flops chosen by location. Each gate and each branch buffer drives
+leaf buffers (``BUFx12``) of at most 32 flops, in groups of equal size split
+by location, and each leaf is placed at the centre of its flops. Every flop
+of a port clock therefore sits four stages below the pin: root, gate or
+branch, leaf and flop. The tree builder builds only the core clock trees.
 
-The tile's ``tx_clk`` tree took 125 to 126 ps of insertion to ports 0 and 3 in
-release 1.0, so with such a feed the partition's tree must stay within about
-224 ps to meet the 350 ps limit. After the tree and repair, the registers of
-the gated partition are clocked at 194.0 to 240.6 ps on ``rx_clk`` and 187.9
-to 250.3 ps on ``tx_clk`` (placement estimate, SS), against at most 188 ps in
-release 1.0. The tile therefore gives ``tx_clk`` a placed feed (section 6.3).
+The bank gates are sized to ``ICGx5``, which drives the four leaves of a
+128-flop bank (about 13 fF) in 61 ps with a 47 ps slew at SS, where the
+wrapper's ``ICGx1`` takes 73 ps with a 97 ps slew. Its clock pin loads the
+root no more than the smaller gate's. A branch buffer is a few picoseconds
+faster than a gate, so the ungated flops arrive slightly earlier, well
+within the 80 ps skew limit.
+
+The first tree over the gates let the tree builder grow two levels of
+buffers below each gate (a root buffer and up to 16 leaves of 8 flops) under
+a single root with all 33 loads. That clocked the partition's registers up
+to 248.7 ps after its ``tx_clk`` pin at SS (extracted), and with the tile's
+feed of up to 135 ps in front the far ports' ``tx_clk`` insertion would have
+been about 384 ps. With two roots and one level of leaves, the placement
+estimate after the tree is 164.4 to 213.5 ps on ``rx_clk`` and 160.9 to
+211.1 ps on ``tx_clk``, with the partition's own input driver.
 
 6.3 Tile Clock Feeds
 --------------------
@@ -630,10 +639,13 @@ band over the SRAMs kept global routing from converging.
 
 The receive clocks and ``hclk`` get ordinary trees from their pins.
 ``tx_clk`` feeds only the partitions' ``tx_clk`` pins, which the tree builder
-reached through three levels in release 1.0. It now has a placed feed, one
-buffer at the pin and one beside each partition's ``tx_clk`` pin in the tap
-band, so that the far partitions keep room under the 350 ps limit for their
-bank gates.
+reached through three levels in release 1.0. It now has a placed, balanced
+feed in the tap band: a root buffer midway between the two pairs of
+partitions drives one buffer between the pins of each pair (ports 0 and 1,
+ports 2 and 3), which drives those two pins (``BUFx24`` throughout). A first
+feed with a buffer beside each pin, all on one net from the root, put 198 um
+of wire and 70 fF on that net and brought port 3's pin to 135 ps at SS
+against port 1's 96 ps (global route estimate).
 
 
 7 Floorplan
@@ -811,6 +823,16 @@ inputs lost up to 25.7 ps and the other endpoints up to 21.5 ps. These
 endpoints passed sign-off only with the slack that repair had left them, so
 the tile's 15 ps margin is not lowered. Its tap delay chains are built to 6
 ps, because the tap paths lost at most 5.1 ps.
+
+The partition's budgets count from its mean clock arrival, with a minimum
+input delay of 0 ps, except ``rx_tag_ready``. The tile drives it from its
+own input port through two buffers, so it reaches the partition about as
+early as the clock reaches the partition's ``core_gclk`` pin, 17 ps after it
+and about 55 ps before the mean arrival at FF. Its minimum is therefore 70
+ps before the mean arrival. With 0 ps the partition's view asked 47 ps of
+hold at the pin, which the tile could not add without a setup miss on the
+same wire, while inside the partition the delay goes on the short paths
+only.
 
 The hold requirement of the tap inputs, about 85 ps at the fast corner, is
 met in two pieces. In the hold cell run of release 1.0 the partition built

@@ -3,19 +3,28 @@
 # ==============================================================================
 
 # Each port clock pin drives its bank gates and, for the flops that no gate
-# clocks, branch buffers of about the gate's delay. A gate so stands in place
+# clocks, branch buffers of a little less than the gate's delay. A gate so stands in place
 # of a buffer stage, and gated and free flops see the same number of stages.
 # The free flops are split by location into groups about the size of a bank.
-# A root buffer drives the gates and the branch buffers, and the tree
-# builder grows one tree on each gate's and branch's net.
+# A root buffer drives the gates and the branch buffers, and each gate and
+# branch drives leaf buffers of at most 32 flops each (groups of equal size),
+# placed at their flops' centre: pin, root, gate or branch, leaf, flop. The tree builder grew two
+# buffer levels below each gate instead (a root buffer and up to 16 leaves of
+# 8 flops), which put the transmit clock's late end at 248.7 ps at SS inside
+# the partition; with the tile's feed of up to 135 ps in front, the far
+# partitions' tx_clk insertion would read about 384 ps against the limit of
+# 350. The tree builder now builds only the core clocks' trees.
 
 source $::env(COMMON_FLOW)/clock_cells.tcl
 
 set block [ord::get_db_block]
-set branch_master BUFx2_ASAP7_75t_L
+set branch_master BUFx4f_ASAP7_75t_L
 set root_master   BUFx24_ASAP7_75t_L
 set branch_size   120
+set ::leaf_master BUFx12_ASAP7_75t_L
+set ::leaf_size   32
 set tree_nets     {}
+set ::leaf_count  0
 
 # Group centres: start from points spread along x, then move each to the
 # centroid of its nearest sinks
@@ -36,18 +45,54 @@ proc branch_points {iterms count name} {
   return $points
 }
 
+# Sinks split into groups of equal size by location: halved at the median
+# of the wider side until no group has more than size sinks.
+proc split_even {iterms size} {
+  if {[llength $iterms] <= $size} { return [list $iterms] }
+  set placed [lmap iterm $iterms { concat [inst_centre [$iterm getInst]] [list $iterm] }]
+  set xs [lmap item $placed { lindex $item 0 }]
+  set ys [lmap item $placed { lindex $item 1 }]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set high [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$wide >= $high ? 0 : 1}] $placed]
+  set half [expr {[llength $sorted] / 2}]
+  set lower [lmap item [lrange $sorted 0 [expr {$half - 1}]] { lindex $item 2 }]
+  set upper [lmap item [lrange $sorted $half end] { lindex $item 2 }]
+  return [concat [split_even $lower $size] [split_even $upper $size]]
+}
+
+# Leaf buffers on a gate's or branch's net: its sinks split by location into
+# groups of equal size, at most leaf_size, one leaf buffer at each group's
+# centre.
+proc add_leaves {net clock_port} {
+  set sinks [lmap iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { set iterm } else { continue }
+  }]
+  set groups [split_even $sinks $::leaf_size]
+  foreach members $groups {
+    lassign [pins_centre $members] x y
+    set leaf [clock_buffer $::leaf_master ${clock_port}_leaf_$::leaf_count $x $y $net]
+    move_sinks $members [[$leaf findITerm Y] getNet]
+    incr ::leaf_count
+  }
+  return [llength $groups]
+}
+
 foreach clock_port {rx_clk tx_clk} {
   set net [[$block findBTerm $clock_port] getNet]
   set gates 0
   set free {}
+  set head_nets {}
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[string match ICG* $master]} {
-      # A bank gate drives the root of its tree across the bank, which the
-      # wrapper's ICGx1 does about 10 ps slower than an ICGx2.
-      if {[regexp {^ICGx1_(ASAP7_75t_\w+)$} $master -> library]} {
-        $inst swapMaster [[ord::get_db] findMaster ICGx2_$library]
+      # A bank gate drives the leaf buffers across its bank, about 13 fF: at
+      # SS the ICGx5 takes 61 ps with a 47 ps slew there, the wrapper's ICGx1
+      # or an ICGx2 73 ps with a 97 ps slew (Liberty tables, 60 ps input
+      # slew). The ICGx5's clock pin loads the root no more than the ICGx2's.
+      if {[regexp {^ICGx[12]_(ASAP7_75t_\w+)$} $master -> library]} {
+        $inst swapMaster [[ord::get_db] findMaster ICGx5_$library]
       }
       # It moves to the centre of its flops, so that its own output net is
       # short; the root buffer's strong drive takes the longer input.
@@ -58,7 +103,7 @@ foreach clock_port {rx_clk tx_clk} {
       set width [microns [[$inst getMaster] getWidth]]
       $inst setLocation [ord::microns_to_dbu [expr {round(($x - $width / 2) / $::clock_site_width) * $::clock_site_width}]] \
         [ord::microns_to_dbu [expr {floor($y / $::clock_row_height) * $::clock_row_height}]]
-      lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+      lappend head_nets [[$inst findITerm GCLK] getNet]
       incr gates
     } else {
       lappend free $iterm
@@ -71,17 +116,25 @@ foreach clock_port {rx_clk tx_clk} {
     lassign [dict get $points $point] x y
     set buffer [clock_buffer $branch_master $point $x $y $net]
     move_sinks $members [[$buffer findITerm Y] getNet]
-    lappend tree_nets [[[$buffer findITerm Y] getNet] getName]
+    lappend head_nets [[$buffer findITerm Y] getNet]
     puts [format "%-18s flops %4d at %7.2f %7.2f" $point [llength $members] $x $y]
   }
 
-  # One root buffer at the centre of the gates and branches drives them all,
-  # so that each stands one stage below the pin.
-  set heads [$net getITerms]
-  lassign [pins_centre $heads] root_x root_y
-  set root [clock_buffer $root_master ${clock_port}_root $root_x $root_y $net]
-  move_sinks $heads [[$root findITerm Y] getNet]
-  puts "$clock_port: $gates bank gates, [llength $free] free flops in $count branches"
+  # Two root buffers, each at the centre of one half of the gates and
+  # branches, drive them, so that each stands one stage below the pin. One
+  # root for all 33 loads (about 80 fF) gave them a 65 ps slew at SS, which
+  # made the gates 80 ps slow.
+  set halves [split_even [$net getITerms] [expr {([llength [$net getITerms]] + 1) / 2}]]
+  foreach heads $halves side {0 1} {
+    lassign [pins_centre $heads] root_x root_y
+    set root [clock_buffer $root_master ${clock_port}_root_$side $root_x $root_y $net]
+    move_sinks $heads [[$root findITerm Y] getNet]
+  }
+  set leaves 0
+  foreach head $head_nets {
+    incr leaves [add_leaves $head $clock_port]
+  }
+  puts "$clock_port: $gates bank gates, [llength $free] free flops in $count branches, $leaves leaf buffers"
 }
 
 # Core clock pins

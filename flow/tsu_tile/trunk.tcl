@@ -146,6 +146,7 @@ set gate_master      BUFx12f_ASAP7_75t_L
 set partition_master BUFx8_ASAP7_75t_L
 set root_master      BUFx4_ASAP7_75t_L
 set gate_net_master  BUFx16f_ASAP7_75t_L
+set feed_master      BUFx24_ASAP7_75t_L
 
 set column_x [expr {($plan(trunk_x0) + $plan(trunk_x1)) / 2}]
 set band_y   $plan(trunk_y0)
@@ -340,30 +341,36 @@ puts "bank gates: $bank_gates"
 # ============================================================================
 
 # The receive and bus clocks get ordinary trees from their pins. The
-# transmit clock feeds only the partitions' tx_clk pins, which the tree
-# builder reached through three levels. It gets a placed feed instead: one
-# buffer at the pin and one beside each partition's pin, so that the far
-# partitions keep room under the insertion limit for their bank gates.
+# transmit clock feeds only the partitions' tx_clk pins. It gets a placed,
+# balanced feed: a root buffer midway between the two pairs of partitions
+# drives one buffer between the pins of each pair, which drives those two
+# pins. A root with a buffer beside each pin put up to 198 um of wire on one
+# net (70 fF) and had port 3's pin at 135 ps at SS, 40 ps after port 1's.
 foreach name {rx_clk_0 rx_clk_1 rx_clk_2 rx_clk_3 hclk} {
   lappend ::tile_tree_nets [[[$block findBTerm $name] getNet] getName]
 }
 set tx_net [[$block findBTerm tx_clk] getNet]
-set tx_pins [$tx_net getITerms]
-foreach iterm $tx_pins {
+set tx_pins {}
+foreach iterm [$tx_net getITerms] {
   if {[[[$iterm getInst] getMaster] getName] ne "tsu_port"} {
     error "tx_clk drives [[$iterm getInst] getName], which is no partition"
   }
-}
-set pin_box [[lindex [[$block findBTerm tx_clk] getBPins] 0] getBBox]
-set feed_y [expr {$plan(core_y1) - 2 * $plan(row_height)}]
-set feed_root [clock_buffer $trunk_master tx_clk_feed_root \
-                 [microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]] $feed_y $tx_net]
-lappend placed_cells [$feed_root getName]
-foreach iterm $tx_pins {
   set box [$iterm getBBox]
-  set buffer [clock_buffer $trunk_master tx_clk_feed_[[$iterm getInst] getName] \
-                [microns [expr {([$box xMin] + [$box xMax]) / 2}]] $feed_y [[$feed_root findITerm Y] getNet]]
-  move_sinks [list $iterm] [[$buffer findITerm Y] getNet]
+  lappend tx_pins [list [microns [expr {([$box xMin] + [$box xMax]) / 2}]] $iterm]
+}
+set tx_pins [lsort -real -index 0 $tx_pins]
+set feed_y [expr {$plan(core_y1) - 2 * $plan(row_height)}]
+set pair_x {}
+foreach {first second} $tx_pins side {west east} {
+  set x [expr {([lindex $first 0] + [lindex $second 0]) / 2}]
+  lappend pair_x $side $x [list [lindex $first 1] [lindex $second 1]]
+}
+set root_x [expr {([lindex $pair_x 1] + [lindex $pair_x 4]) / 2}]
+set feed_root [clock_buffer $feed_master tx_clk_feed_root $root_x $feed_y $tx_net]
+lappend placed_cells [$feed_root getName]
+foreach {side x pins} $pair_x {
+  set buffer [clock_buffer $feed_master tx_clk_feed_$side $x $feed_y [[$feed_root findITerm Y] getNet]]
+  move_sinks $pins [[$buffer findITerm Y] getNet]
   lappend placed_cells [$buffer getName]
 }
 
