@@ -622,15 +622,16 @@ and its delay does not add to the latency of the flops behind it. These flops
 are clocked 60 to 70 ps earlier than with a tree above the gates (placement
 estimate).
 
-The taps are balanced after the tree and again on the global routes. Every
-group of sinks is brought to one target, the middle arrival of the latest
-group, with delay chains in front of a region's tap buffer, its gate or the
-group. On the configuration trunk each bank gate is a group of its own,
+The taps are balanced after the tree and again on the global routes, where
+the chains of the tree stage are removed first. Every group of sinks is
+brought to one target, the middle arrival of the latest group, with delay
+chains in front of a region's tap buffer, its gate or the group. On the configuration trunk each bank gate is a group of its own,
 because gates with trees of different depth share one stop buffer, and the
 tree of each tap buffer is another group. The delay that every gate on one
 gate buffer needs goes in one chain in front of that buffer. Port gates
 drive their bank gates in ``tsu_txfifo`` the same way, from a buffer of
-their own (``core_clk_gates_portN``).
+their own (``core_clk_gates_portN``), and so does each tap for the bank
+gates on the free clock, the lost counters' (``core_clk_free_gates_TAP``).
 
 Only the trunk and its stops keep the double spacing. The trees below the
 taps and gates, the balancing chains and the ``tx_clk`` feed have the

@@ -47,4 +47,6 @@ gated, sign-off      tsu_port    GDS               +27.3       0           +1.2 
 gated, tree stage    tsu_tile    clock tree        +1.2        0           +14.1        --          --     --            gated_tile.rst
 gated, global route  tsu_tile    global route      --          --          --           613         --     --            gated_tile.rst
 gated, no tree rule  tsu_tile    global route      -66.0       -178.9      -29.6        0           --     --            gated_tile.rst
+roots, sign-off      tsu_port    GDS               +14.6       0           +5.0         0           0      5,129         gated_roots.rst
+roots, balance       tsu_tile    global route      -169.6      --          +2.2         0           --     --            gated_roots.rst
 ===================  ==========  ================  ==========  ==========  ===========  ==========  =====  ============  ==========================

@@ -35,6 +35,25 @@ source $::env(TILE_FLOW)/clock_procs.tcl
 # chains lose less of their delay at the fast corner than RVT ones, which
 # keeps the regions closer there, where the trunk's wires do not speed up.
 set ::balance_cells {}
+
+# On the global routes the chains of the tree stage go first, so that the
+# balancing starts from the tree itself. Kept, they made groups 30 to 95 ps
+# late on the routes, and the balancing, which only adds delay, raised every
+# other group to them (target 753 ps).
+if {[info exists ::balance_parasitics] && $::balance_parasitics eq "global_routing"} {
+  set chain_cells {}
+  foreach inst [$block getInsts] {
+    if {[string match balance_* [$inst getName]]} {
+      lappend chain_cells [$inst getName]
+    }
+  }
+  # remove_buffers without a name would strip every buffer, the trunk too.
+  if {[llength $chain_cells]} {
+    remove_buffers {*}$chain_cells
+  }
+  set left [llength [lmap name $chain_cells { expr {[$block findInst $name] eq "NULL" ? [continue] : $name} }]]
+  puts "balance: [llength $chain_cells] delay cells of the tree stage, $left of them left after removal"
+}
 set ::balance_steps {BUFx2_ASAP7_75t_L 20.0 BUFx2_ASAP7_75t_SL 15.0}
 set ::balance_tolerance 8.0
 
@@ -161,9 +180,10 @@ update_parasitics
 # Regions
 # ============================================================================
 
-# Each tap of the trunk feeds up to three branch roots: its gate, its
-# partition's free core_clk pin and the root buffer of its free flops
-# (core_clk_free_TAP). A gate belongs to the port whose partition core_gclk
+# Each tap of the trunk feeds up to four branch roots: its gate, its
+# partition's free core_clk pin, the root buffer of its free flops
+# (core_clk_free_TAP) and the buffer of its bank gates on the free clock
+# (core_clk_free_gates_TAP). A gate belongs to the port whose partition core_gclk
 # pin it drives; the configuration gate sits at the west tap, and the taps of
 # its own trunk (core_clk_config_tap_*) and its bank gates
 # (below core_clk_config_gates_*) are balanced among themselves first.
@@ -189,7 +209,9 @@ foreach inst [$block getInsts] {
       regexp {^rx_clk_([0-3])$} [$bterm getName] -> index
     }
     lappend roots(port$index) [$inst findITerm core_clk]
-  } elseif {[regexp {^core_clk_free_(\w+)$} [$inst getName] -> tap]} {
+  } elseif {[regexp {^core_clk_free_(west|port[0-3])$} [$inst getName] -> tap]} {
+    lappend roots($tap) [$inst findITerm A]
+  } elseif {[regexp {^core_clk_free_gates_(west|port[0-3])$} [$inst getName] -> tap]} {
     lappend roots($tap) [$inst findITerm A]
   } elseif {[regexp {^core_clk_config_(tap|gates)_\w+$} [$inst getName]]} {
     lappend config_taps [$inst findITerm A]
@@ -235,7 +257,14 @@ proc groups_of {tap} {
   set groups {}
   foreach root $roots($tap) {
     set inst [$root getInst]
-    if {![string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match core_clk_free_gates_* [$inst getName]]} {
+      # Each bank gate on the free clock is a group of its own.
+      foreach group [load_iterms [[$inst findITerm Y] getNet]] {
+        set ::stop_of($group) [$inst getName]
+        set ::free_gate($group) 1
+        lappend groups $group
+      }
+    } elseif {![string match ICG* [[$inst getMaster] getName]]} {
       lappend groups $root
     } elseif {[string match port* $tap]} {
       foreach load [load_iterms [[$inst findITerm GCLK] getNet]] {
@@ -283,8 +312,9 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   foreach tap $taps {
     foreach group [groups_of $tap] {
       set middle($group) [lindex [group_times [list $group]] 2]
-      if {$pass == 1 || $middle($group) > $target + 2 * $::balance_tolerance} {
-        set target [expr {max($target, $middle($group))}]
+      if {($pass == 1 || $middle($group) > $target + 2 * $::balance_tolerance) && $middle($group) > $target} {
+        set target $middle($group)
+        set target_group [iterm_name $group]
       }
     }
   }
@@ -304,7 +334,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     set gated {}
     foreach group [groups_of $tap] {
       set need($group) [expr {$need($group) - $region_need}]
-      if {[lsearch -exact $roots($tap) $group] < 0} {
+      if {[lsearch -exact $roots($tap) $group] < 0 && ![info exists ::free_gate($group)]} {
         lappend gated $group
         set gate_need [expr {min($gate_need, $need($group))}]
       }
@@ -344,7 +374,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     }
   }
   update_parasitics
-  puts [format "balance pass %d: target %.1f ps, %d delay cells added" $pass $target $added]
+  puts [format "balance pass %d: target %.1f ps from %s, %d delay cells added" $pass $target $target_group $added]
   if {!$added} break
 }
 

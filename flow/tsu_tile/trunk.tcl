@@ -233,8 +233,18 @@ foreach tap $taps {
   }
 
   set count 0
+  set flops {}
+  set free_gates {}
   if {[dict exists $free_flops $tap]} {
-    set flops [dict get $free_flops $tap]
+    foreach iterm [dict get $free_flops $tap] {
+      if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend free_gates $iterm
+      } else {
+        lappend flops $iterm
+      }
+    }
+  }
+  if {[llength $flops]} {
     set count [llength $flops]
     lassign [pins_centre $flops] x y
     set root [clock_buffer $root_master core_clk_free_$tap $x $y $tap_net]
@@ -242,8 +252,18 @@ foreach tap $taps {
     lappend placed_cells [$root getName]
     lappend ::tile_tree_nets [[[$root findITerm Y] getNet] getName]
   }
-  puts [format "tap %-6s gate %-26s partition pins %-3s free flops %5d" $tap [$icg getName] \
-          [expr {[string match port* $tap] ? "yes" : "no"}] $count]
+  # Bank gates on the free clock hang on a buffer of their own with no tree
+  # above them, as at the configuration stops. Below the free flops' tree,
+  # the lost counters of port 2 were clocked up to 150 ps after the rest of
+  # their group (global route estimate).
+  if {[llength $free_gates]} {
+    lassign [pins_centre $free_gates] x y
+    set driver [clock_buffer $gate_net_master core_clk_free_gates_$tap $x $y $tap_net]
+    move_sinks $free_gates [[$driver findITerm Y] getNet]
+    lappend placed_cells [$driver getName]
+  }
+  puts [format "tap %-6s gate %-26s partition pins %-3s free flops %5d free bank gates %2d" $tap [$icg getName] \
+          [expr {[string match port* $tap] ? "yes" : "no"}] $count [llength $free_gates]]
 }
 
 if {[llength [$core_net getITerms]] != 1} {

@@ -1,0 +1,118 @@
+.. ====================================================================
+.. gated_roots.rst
+.. Port clock roots with leaf buffers, tx_clk feed, tile balancing
+.. ====================================================================
+
+Gated Partition Clock Roots and Tile Balancing
+==============================================
+
+This record covers the partition rebuilt with leaf buffers below its bank
+gates (commit 6a35e40), its sign-off run, and the tile's flow on that
+partition up to global routing. Timing is at SS with 5% OCV unless a corner
+is named.
+
+Partition ``tx_clk`` insertion
+------------------------------
+
+With the tile's first placed ``tx_clk`` feed, a buffer beside each
+partition's pin, global route estimates put the pins of ports 0 to 3 at
+113.2, 95.6, 117.6 and 135.1 ps. Inside the gated partition of the earlier
+build the latest ``tx_clk`` flop was clocked 248.7 ps after the pin
+(extracted, own input driver), so the far ports would have read about 384 ps
+against the 350 ps limit. The clock path to that flop was::
+
+    tx_clk_root/Y (BUFx24)                                   64.9
+    u_tx_fifo.g_entry[6].u_gate_entry.u_icg/GCLK (ICGx2)    116.3   (+64.2)
+    clkbuf_0_u_tx_fifo.g_entry[6].entry_clk/Y (BUFx24)      148.5   fanout 16
+    clkbuf_4_10_0_u_tx_fifo.g_entry[6].entry_clk/Y (BUFx24) 193.9   fanout 10
+
+The tree builder had grown two buffer levels below each gate. The partition
+now builds those levels itself (``flow/tsu_port/clock_roots.tcl``): two
+roots, one for each half of the gates and branches, the gates sized to
+``ICGx5``, branch buffers ``BUFx4f``, and one level of ``BUFx12`` leaves of at
+most 32 flops in groups of equal size. A first try with leaves but one root
+and ``ICGx2`` gates gave no gain (254.7 ps at placement), because the gate
+drove 13 fF of leaves with a 103 ps slew, and k-means groups of up to 61
+flops made slow leaves.
+
+The tile's feed is now a balanced pair: a root midway between the pairs of
+partitions and one buffer between the pins of each pair, ``BUFx24``
+throughout.
+
+=====================================  ==============  ==============
+Partition, SS, extracted               before          after
+=====================================  ==============  ==============
+``tx_clk`` latest flop                 248.7 ps        210.8 ps
+``rx_clk`` latest flop                 239.4 ps        213.4 ps
+clock buffers, all clocks              904             332
+hold buffers                           3,487           1,745
+=====================================  ==============  ==============
+
+``rx_tag_ready``
+----------------
+
+The tile's first gated repair runs left one hold miss, -38.0 ps at FF at
+``u_port3/rx_tag_ready``. The partition's view asked 47.3 ps of hold there
+(27.9 ps in release 1.0), and the same wire had 32.5 ps of setup slack at SS,
+so the tile's repair inserted 55 buffers without moving it::
+
+    0 | 0 | 0 | 0 | +0.0% | -37.981 | -58.842 | u_port3/rx_tag_ready
+    final | 0 | 55 | 0 | +0.0% | -37.981 | -37.981 | u_port3/rx_tag_ready
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+
+Inside the partition the setup path and the hold path of that input end at
+different flops, with 204 ps of setup slack at FF. The partition's minimum
+input delay for ``rx_tag_ready`` is now 70 ps before its mean clock arrival,
+so that the delay goes on the short paths inside. The partition's setup
+slack fell from +27.3 to +14.6 ps, on ``rx_tag_ready`` to
+``u_rx_fifo.rd_data[70]``.
+
+Partition sign-off
+------------------
+
+``signoff run signoff/tsu_port.toml -j 3 --record`` of this build: 27
+passed, failed ``record`` only, because its pending row was still listed
+(the row is now removed and the figures recorded in ``runs/signoff.csv``).
+
+=================================  ==============  ==============  ==============
+Figure                             release 1.0     first gated     this build
+=================================  ==============  ==============  ==============
+power at the workload (SS)         12.210 mW       5.497 mW        3.647 mW
+placed cells                       45,363          35,589          32,542
+die area                           10,594 um2      8,921 um2       8,921 um2
+setup, worst (SS)                  +20.0 ps        +27.3 ps        +14.6 ps
+hold, worst (FF)                   +7.8 ps         +1.2 ps         +5.0 ps
+clock slew (TT)                    --              --              50.5 ps
+=================================  ==============  ==============  ==============
+
+Tile balancing on the global routes
+-----------------------------------
+
+On this partition the tile's tree stage balanced every core clock group to
+534.7 ps (placement estimate). Balanced again on the global routes, the
+target climbed in four passes and the stage ended far outside the limits::
+
+    balance pass 1: target 630.1 ps, 204 delay cells added
+    balance pass 2: target 736.6 ps, 144 delay cells added
+    balance pass 3: target 753.0 ps, 74 delay cells added
+    balance pass 4: target 753.0 ps, 28 delay cells added
+    worst slack max -169.61
+    worst slack min 2.16
+
+A measurement of the groups on the global routes before that balancing
+(the tree stage's database, global routing alone) gave group middles from
+543.8 to 630.1 ps. The latest were bank gates of the configuration stops,
+whose chains from the tree stage had come out 30 to 95 ps longer on the
+global routes, and the free flops of port 2, spread from 540.6 to 689.9 ps,
+because the lost counters' own gates on the free clock sat below two levels
+of that tree with two more below them. The balancing can only add delay, so
+every other group was brought up to the latest.
+
+The free-clock bank gates now hang on a buffer of their own at each tap
+(``core_clk_free_gates_TAP``), each a group of its own, as at the
+configuration stops, and the balance log names the group that sets the
+target. The chains of the tree stage are not yet taken out before the
+balancing on the global routes, and other groups read late there too (the
+data gate of ``u_txfifo0`` below port 0's gate at 575.9 to 618.6 ps), so
+the 595 ps insertion limit and the 5 ps skew spare stay open. The tile was
+not detail-routed in this session.

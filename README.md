@@ -39,25 +39,35 @@ run is listed below.
   tile with the partition's and the top's gates (sign-off `--only
   design,bench`), coverage stays above 99% of lines at both levels, the
   four-state reset simulation passes 86 of 86, and mutants pass their bars
-  (details and the new survivor under Open).
-- Partition built to GDS with the gates (`runs/gated_port.rst`): outline
-  103.248 x 86.400 um (8,921 um2) from the gated scan netlist at 58%.
-  With the shift hold runs on its global routes, `signoff run
-  signoff/tsu_port.toml -j 3` of that build passed every check but two:
-  setup +27.3 ps and hold +1.2 ps over both modes at SS and FF, power at
-  the workload 5.497 mW against 12.210 mW in 1.0 (SS), 35,589 placed cells
-  against 45,363, mutants, coverage, equivalence, DRC, LVS and IR drop
-  passed; crossings failed on one unlisted flop (now listed, and passing in
-  a `--only crossings` run), and `record` fails because the recorded
-  figures are 1.0's (`signoff/pending`).
+  (details and the new survivors under Open).
+- Partition clock roots (`runs/gated_roots.rst`): two root buffers per port
+  clock, the bank gates sized to `ICGx5` and the branch buffers to `BUFx4f`,
+  each driving one level of `BUFx12` leaves of at most 32 flops. The latest
+  `tx_clk` flop moved from 248.7 to 210.8 ps after the partition's pin
+  (SS, extracted), and the clock buffers of all clocks from 904 to 332. The
+  tile's `tx_clk` feed is now a balanced pair of buffers.
+- `rx_tag_ready`: the partition's minimum input delay is 70 ps before its
+  mean clock arrival, so that the partition, not the tile, adds the hold
+  that the tile could not add without a setup miss (review row G11).
+- Partition signed off but for its record row: `signoff run
+  signoff/tsu_port.toml -j 3 --record` of the build of commit 6a35e40
+  passed 27 checks, with setup +14.6 ps (func SS) and hold +5.0 ps (FF),
+  power at the workload 3.647 mW against 12.210 mW in 1.0 (SS), 32,542
+  placed cells against 45,363, 1,745 hold buffers against 3,681, clock pin
+  slew 50.5 ps at TT, IR drop 0.35%; DRC, LVS, equivalence, mutants and
+  coverage passed. `record` failed only because its pending row was still
+  listed; the figures are now in `runs/signoff.csv` and the row is gone.
+- Tile: clock structure for the bank gates (configuration stops, port
+  gates and now the free clock's gates drive their bank gates from buffers
+  of their own, each gate balanced as a group), built through global
+  routing, which converges with no overflow. Outline 456.624 x 189.540 um
+  (86,549 um2). On the new partition the balancing on the global routes
+  ran away to a 753 ps target (`runs/gated_roots.rst`); the tile has not
+  been detail-routed.
 - CI (`.ci/run`, fresh clone of b802648, empty HOME): 9 passed, 0 failed,
-  in 20.0 minutes (1,198 s); later commits change documents and the tile's
-  and partition's clock tree scripts, which CI does not reach.
-- Tile: clock structure for the bank gates (configuration stops and port
-  gates drive their bank gates from buffers of their own, balanced per
-  gate; placed tx_clk feed), built through global routing, which converged
-  with no overflow after the trees lost their non-default rule
-  (`runs/gated_tile.rst`). Outline 456.624 x 189.540 um (86,549 um2).
+  in 20.0 minutes (1,198 s); later commits change documents, constraints
+  and the clock tree scripts, which CI reaches only through the partition's
+  flow up to global placement and `signoff --early`.
 
 ### Release 1.0
 
@@ -127,24 +137,30 @@ typical-only model are estimates (integration notes, section 1).
 
 Release 1.1:
 
-- No `make signoff` of the 1.1 sources has run; the tile has not been
-  routed with the bank gates. Its clock tree stage and global routing ran
-  (`runs/gated_tile.rst`); detailed routing, the trim stage, sign-off at
-  the tile, flat timing, the trunk report on extracted parasitics and the
-  hand-off views of 1.1 are still to run. The job's targets (tile power at
-  the workload at most 71.3 mW, at most 196,100 placed cells) are not yet
-  measured at the tile.
-- The tile's global routing ended with setup -66.0 ps and hold -29.6 ps
-  (estimates of the global routes, after the stage's repair); the repair
-  runs on the global routes and the worst paths are still to be read.
-- The record check at the partition holds release 1.0's figures
-  (`signoff/pending`); the 1.1 sign-off run records the new ones.
+- No `make signoff` of the 1.1 sources has run, and release 1.1 is not
+  signed off. The tile has not been detail-routed with the bank gates, so
+  its sign-off, flat timing, the trunk report on extracted parasitics, the
+  tile's hold cell classes and the hand-off views of 1.1 are still to run.
+  The job's targets (tile power at the workload at most 71.3 mW, at most
+  196,100 placed cells) are not measured at the tile; the partition's
+  figures project 4 x 3.647 mW and 4 x 32,542 cells for the partitions.
+- Core clock balancing at the tile: on the global routes the groups' middle
+  arrivals spread from 543.8 to 630.1 ps before balancing, against 534.7 ps
+  at the tree stage, and the balancing, which can only add delay, raised
+  every group to the latest. The chains of the tree stage are not taken out
+  before the second balancing, and some groups without a chain of their own
+  read late ends up to 618.6 ps, over the 595 ps insertion limit. The
+  5 ps skew spare, the configuration gate's enable slack and the `tx_clk`
+  insertion with the new feed are unmeasured at the tile.
+- The record check at the tile holds release 1.0's figures
+  (`signoff/pending`); the tile's 1.1 sign-off run records new ones.
 - Hold cells by class after the change: the partition's hold buffers fell
-  from 3,681 to 3,487 (2,281 after the tree, 849 on the global routes, 357
-  in the shift runs), with chains stitched by clock net and an 11 ps
-  margin. The split of the tap input's hold between the levels is kept, so
-  that each level's sign-off passes on its own; the tile's classes are not
-  yet counted on a 1.1 build.
+  from 3,681 to 1,745 with chains stitched by clock net, an 11 ps margin
+  and the tap flops on the ungated branches, which the tree now clocks
+  about 30 ps before the partition's mean arrival (sign-off port skew at
+  SS: `u_tx_tap.word_am` at 140.9 ps against a mean of 169.4 ps). The tile's tree stage
+  still builds 4,235 tap delay cells (4,503 in 1.0); the tile's classes are
+  not yet counted on a 1.1 build.
 - New mutant survivors, which the locked testbench cannot be changed to
   catch: at the partition, the clock inverted at the clock pin of FIFO
   entry 0's gate (the entry is written half a cycle early with the same
