@@ -116,3 +116,10 @@ balancing on the global routes, and other groups read late there too (the
 data gate of ``u_txfifo0`` below port 0's gate at 575.9 to 618.6 ps), so
 the 595 ps insertion limit and the 5 ps skew spare stay open. The tile was
 not detail-routed in this session.
+
+A first run with the chains removed by odb stopped in the balancing with
+``[ERROR EST-0104] inconsistent parasitics state``. The next run removes them
+with ``remove_buffers`` by name. Its global route stage ended with exit 0
+after 20 minutes, but its log holds no balancing line and the repair runs on
+the global routes did not run again, so that run was not read further and
+decides nothing. The balancing with the chains removed is not yet measured.

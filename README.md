@@ -24,7 +24,8 @@ multiplexers of the register banks that hold their value behind an enable
 by clock gates (specification, section 6.1), with the function unchanged at
 every port, to recover power and area. The RTL, constraints and flow on
 `main` are those of 1.1; no `make signoff` of them has run yet. What has
-run is listed below.
+run is listed below; the partition's figures come from the build of commit
+6a35e40, whose partition inputs are those of the latest commit.
 
 ### Release 1.1, work so far
 
@@ -64,10 +65,8 @@ run is listed below.
   (86,549 um2). On the new partition the balancing on the global routes
   ran away to a 753 ps target (`runs/gated_roots.rst`); the tile has not
   been detail-routed.
-- CI (`.ci/run`, fresh clone of b802648, empty HOME): 9 passed, 0 failed,
-  in 20.0 minutes (1,198 s); later commits change documents, constraints
-  and the clock tree scripts, which CI reaches only through the partition's
-  flow up to global placement and `signoff --early`.
+- CI (`.ci/run`, fresh clone of 43cad8f, empty HOME): 9 passed, 0 failed,
+  in 20.7 minutes (1,244 s), beside the tile's global routing.
 
 ### Release 1.0
 
@@ -147,9 +146,11 @@ Release 1.1:
 - Core clock balancing at the tile: on the global routes the groups' middle
   arrivals spread from 543.8 to 630.1 ps before balancing, against 534.7 ps
   at the tree stage, and the balancing, which can only add delay, raised
-  every group to the latest. The chains of the tree stage are not taken out
-  before the second balancing, and some groups without a chain of their own
-  read late ends up to 618.6 ps, over the 595 ps insertion limit. The
+  every group to the latest. The balancing now removes the tree stage's
+  chains first (`remove_buffers` by name), but no run of it has been read:
+  the first try stopped on EST-0104, and the log of the second holds no
+  balancing line. Some groups without a chain of their own read late ends
+  up to 618.6 ps, over the 595 ps insertion limit. The
   5 ps skew spare, the configuration gate's enable slack and the `tx_clk`
   insertion with the new feed are unmeasured at the tile.
 - The record check at the tile holds release 1.0's figures
