@@ -118,8 +118,81 @@ the 595 ps insertion limit and the 5 ps skew spare stay open. The tile was
 not detail-routed in this session.
 
 A first run with the chains removed by odb stopped in the balancing with
-``[ERROR EST-0104] inconsistent parasitics state``. The next run removes them
-with ``remove_buffers`` by name. Its global route stage ended with exit 0
-after 20 minutes, but its log holds no balancing line and the repair runs on
-the global routes did not run again, so that run was not read further and
-decides nothing. The balancing with the chains removed is not yet measured.
+``[ERROR EST-0104] inconsistent parasitics state``. The next run removed them
+with ``remove_buffers`` by name inside the incremental global routing of the
+post-route hook. Its log ends in signal 11 in
+``grt::GlobalRouter::removeNet`` below ``rsz::Resizer::removeBuffers``
+(``make`` error 2); the stage did not finish, and the database of the stage
+before stood in its place.
+
+Bank gates at their banks, leaves below the gates
+-------------------------------------------------
+
+Global routing of the tree stage's database with its chains removed before
+routing (``remove_buffers`` there ran clean, 327 of 327), then a report of
+every group before any balancing, showed the latest groups at 594.5 ps:
+configuration bank gates of port 0, hung on the configuration stop of port
+1, 100 um away. Global placement had put these gates up to 70 um from their
+flops, the stops took them by that site, and the tree stage later moved them
+beside their flops. The wire from a stop to a gate took up to 58 ps on signal
+layers (``core_clk_config_gates_port2_out``, 142 um wide, 24 gates). Below
+each bank gate the tree builder grew a root and clusters of 16 with dummy
+loads, 110 to 130 ps from gate pin to flop, and the wrapper's ``ICGx1``
+(RVT) of each port gate took 69 ps.
+
+Changes in the tile's tree stage (``trunk.tcl``):
+
+- each bank gate is placed at the centre of the cells it clocks before it
+  joins a stop, so it joins the stop nearest its bank (port 0's stop now
+  takes 24 gates, port 1's 20);
+- each bank gate is an ``ICGx5`` in LVT and drives leaf buffers of at most
+  32 flops (``BUFx12``, groups of equal size at their flops' centre), as in
+  the partition, with no tree builder below it;
+- the five regional gates are ``ICGx5`` in LVT (Liberty at SS: about 40 ps
+  for the port gate's load, against 69 ps).
+
+With leaves of up to 32 flops (139 leaves below 105 gates) the tree stage
+balanced every group to 487.4 ps (placement estimate; 543.1 ps before these
+changes), regions from 472.9 to 503.9 ps, with 327 delay cells. On the
+global routes, before balancing, the latest group read 503.3 ps (a
+configuration bank gate of port 3), the partition pin of port 3 500.2 ps.
+
+Balancing on the global routes
+------------------------------
+
+Three runs balanced the taps again on the global routes, each from the tree
+stage's database with its chains removed before global routing:
+
+- as before (measure, add chains, measure): targets 503.3, 572.1, 572.1,
+  572.1 ps, regions from 513.5 to 622.2 ps;
+- with each pass's cells legalized and the incremental global routing ended
+  and restarted before each measurement: targets 503.3, 591.7, 591.7,
+  610.1 ps, regions from 559.9 to 715.3 ps;
+- a run stopped after the first pass: the latest group then was one of port
+  3's configuration words, 606.6 ps on the global routes against 495.0 ps
+  before the pass, with one delay cell of 27 ps in front of its gate; the
+  same database on placement estimates put that flop at 478.8 ps.
+
+So on the global routes a chain reads far slower than it is estimated when
+placed, and the balancing, which only adds delay, runs away. The taps are no
+longer balanced on the global routes: the post-route hook reports the groups
+and repairs, and the tree stage's chains stay. The stock repair after
+global routing is skipped (``SKIP_INCREMENTAL_REPAIR``), since the hook
+repairs.
+
+Global routing also keeps the clock layers (M6, M7) for the nets from the
+stop buffers to their bank gates and for every other clock net above the
+leaves whose pins span 20 um or more; and the leaves below a bank gate span
+at most 15 um (302 leaves below 105 gates), since the FIFO storage flops
+stand in columns along the SRAMs and one data gate's flops read 60 ps apart
+on the global routes with leaves of 25 um.
+
+The run of the latest state (commit of this section) balanced at the tree
+stage to 520.3 ps (regions from 502.0 to 537.9 ps, 389 delay cells). On its
+global routes the latest groups read 586.8 ps (a free-clock bank gate of port
+0) and up to 612.2 ps at one flop of a configuration bank of port 0 (its 32
+flops spread over 46 um along the top of the strip). The repair on the global
+routes ended at +12.2 ps of setup and +15.0 ps of hold (functional, both
+corners) with 577 buffers from repair_design and 353 hold buffers. Whether
+the global routes' clock figures hold after detailed routing is decided by
+the extracted database of the route stage, not yet read.

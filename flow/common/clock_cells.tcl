@@ -83,3 +83,39 @@ proc move_sinks {iterms net} {
     $iterm connect $net
   }
 }
+
+# Sinks split into groups of equal size by location: halved at the median
+# of the wider side until no group has more than size sinks, nor spans more
+# than max_span um on either side.
+proc split_even {iterms size {max_span 1e9}} {
+  if {[llength $iterms] < 2} { return [list $iterms] }
+  set placed [lmap iterm $iterms { concat [inst_centre [$iterm getInst]] [list $iterm] }]
+  set xs [lmap item $placed { lindex $item 0 }]
+  set ys [lmap item $placed { lindex $item 1 }]
+  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set high [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] <= $size && max($wide, $high) <= $max_span} { return [list $iterms] }
+  set sorted [lsort -real -index [expr {$wide >= $high ? 0 : 1}] $placed]
+  set half [expr {[llength $sorted] / 2}]
+  set lower [lmap item [lrange $sorted 0 [expr {$half - 1}]] { lindex $item 2 }]
+  set upper [lmap item [lrange $sorted $half end] { lindex $item 2 }]
+  return [concat [split_even $lower $size $max_span] [split_even $upper $size $max_span]]
+}
+
+# Leaf buffers on a gate's or branch's net: its sinks split by location into
+# groups of equal size, at most ::leaf_size and at most max_span um across,
+# one ::leaf_master buffer at each group's centre, named PREFIX_leaf_N with N
+# counted in ::leaf_count.
+proc add_leaves {net prefix {max_span 1e9}} {
+  set sinks [lmap iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { set iterm } else { continue }
+  }]
+  set groups [split_even $sinks $::leaf_size $max_span]
+  foreach members $groups {
+    lassign [pins_centre $members] x y
+    set leaf [clock_buffer $::leaf_master ${prefix}_leaf_$::leaf_count $x $y $net]
+    move_sinks $members [[$leaf findITerm Y] getNet]
+    incr ::leaf_count
+  }
+  return [llength $groups]
+}

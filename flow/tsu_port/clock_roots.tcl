@@ -45,38 +45,7 @@ proc branch_points {iterms count name} {
   return $points
 }
 
-# Sinks split into groups of equal size by location: halved at the median
-# of the wider side until no group has more than size sinks.
-proc split_even {iterms size} {
-  if {[llength $iterms] <= $size} { return [list $iterms] }
-  set placed [lmap iterm $iterms { concat [inst_centre [$iterm getInst]] [list $iterm] }]
-  set xs [lmap item $placed { lindex $item 0 }]
-  set ys [lmap item $placed { lindex $item 1 }]
-  set wide [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set high [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set sorted [lsort -real -index [expr {$wide >= $high ? 0 : 1}] $placed]
-  set half [expr {[llength $sorted] / 2}]
-  set lower [lmap item [lrange $sorted 0 [expr {$half - 1}]] { lindex $item 2 }]
-  set upper [lmap item [lrange $sorted $half end] { lindex $item 2 }]
-  return [concat [split_even $lower $size] [split_even $upper $size]]
-}
-
-# Leaf buffers on a gate's or branch's net: its sinks split by location into
-# groups of equal size, at most leaf_size, one leaf buffer at each group's
-# centre.
-proc add_leaves {net clock_port} {
-  set sinks [lmap iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} { set iterm } else { continue }
-  }]
-  set groups [split_even $sinks $::leaf_size]
-  foreach members $groups {
-    lassign [pins_centre $members] x y
-    set leaf [clock_buffer $::leaf_master ${clock_port}_leaf_$::leaf_count $x $y $net]
-    move_sinks $members [[$leaf findITerm Y] getNet]
-    incr ::leaf_count
-  }
-  return [llength $groups]
-}
+# split_even and add_leaves: clock_cells.tcl
 
 foreach clock_port {rx_clk tx_clk} {
   set net [[$block findBTerm $clock_port] getNet]

@@ -18,6 +18,14 @@ set block [ord::get_db_block]
 # repeated after global routing (post_global_route.tcl).
 proc update_parasitics {} {
   if {[info exists ::balance_parasitics] && $::balance_parasitics eq "global_routing"} {
+    # The nets that the chains of a pass split keep no global route until the
+    # incremental routing ends. Measured before that, the groups behind the
+    # trunk taps that had taken a chain came out 25 ps early to 70 ps late,
+    # and the next pass raised the target by 69 ps. So the new cells are
+    # legalized and their nets routed before each measurement.
+    detailed_placement
+    global_route -end_incremental
+    global_route -start_incremental
     estimate_parasitics -global_routing
   } else {
     estimate_parasitics -placement
@@ -36,24 +44,6 @@ source $::env(TILE_FLOW)/clock_procs.tcl
 # keeps the regions closer there, where the trunk's wires do not speed up.
 set ::balance_cells {}
 
-# On the global routes the chains of the tree stage go first, so that the
-# balancing starts from the tree itself. Kept, they made groups 30 to 95 ps
-# late on the routes, and the balancing, which only adds delay, raised every
-# other group to them (target 753 ps).
-if {[info exists ::balance_parasitics] && $::balance_parasitics eq "global_routing"} {
-  set chain_cells {}
-  foreach inst [$block getInsts] {
-    if {[string match balance_* [$inst getName]]} {
-      lappend chain_cells [$inst getName]
-    }
-  }
-  # remove_buffers without a name would strip every buffer, the trunk too.
-  if {[llength $chain_cells]} {
-    remove_buffers {*}$chain_cells
-  }
-  set left [llength [lmap name $chain_cells { expr {[$block findInst $name] eq "NULL" ? [continue] : $name} }]]
-  puts "balance: [llength $chain_cells] delay cells of the tree stage, $left of them left after removal"
-}
 set ::balance_steps {BUFx2_ASAP7_75t_L 20.0 BUFx2_ASAP7_75t_SL 15.0}
 set ::balance_tolerance 8.0
 
@@ -305,6 +295,24 @@ proc groups_of {tap} {
 proc gate_heads {tap} {
   upvar #0 gate_of_tap gate_of_tap
   return [list [branch_head [$gate_of_tap($tap) findITerm CLK]]]
+}
+
+# The latest groups before any delay is added: the target comes from the
+# first of them.
+set before {}
+foreach tap $taps {
+  foreach group [groups_of $tap] {
+    lassign [group_times [list $group]] early late mid count
+    lappend before [list $mid $early $late $count $tap [iterm_name $group]]
+  }
+}
+puts [format "%-8s %8s %8s %8s %6s  %s" tap middle early late sinks "latest groups before balancing"]
+foreach row [lrange [lsort -real -decreasing -index 0 $before] 0 19] {
+  lassign $row mid early late count tap name
+  puts [format "%-8s %8.1f %8.1f %8.1f %6d  %s" $tap $mid $early $late $count $name]
+}
+if {[info exists ::balance_report_only] && $::balance_report_only} {
+  return
 }
 
 set target -1e30

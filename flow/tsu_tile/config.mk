@@ -153,6 +153,9 @@ export CAP_MARGIN         = 10
 # Clock nets above the leaves route on M4 to M7. Held to M6 and M7, the tree
 # nets made long detours there, which the placement estimates did not see.
 export PRE_GLOBAL_ROUTE_TCL  = $(TILE_FLOW)/pre_global_route.tcl
+# The stock repair after global routing is replaced by the repair in
+# post_global_route.tcl, after the report of the tree's groups.
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TILE_FLOW)/post_global_route.tcl
 
 # ------------------------------------------------------------------------------

@@ -1,25 +1,38 @@
 # ============================================================================
 # post_global_route.tcl
-# Taps balanced again on global routes, then repair
+# Tree groups reported on the global routes, then repair
 # ============================================================================
 
 global tile_tree_signal_nets
 set block [ord::get_db_block]
 
+# The groups as the global routes give them, for the log. The taps are not
+# balanced again here. Balancing on the global routes ran away in three runs
+# (targets of 753, 610 and 610 ps): a group of port 3's configuration words
+# that took one delay cell of 27 ps (placement estimate) read 111 ps later on
+# the global routes, with the new nets routed, and every group that took a
+# chain overshot.
+# The tree stage's balancing stands, and the routed tile's skew is trimmed
+# on extracted parasitics (trim.tcl).
 global_route -start_incremental
-
-# The placement estimates behind the balancing after the tree miss the
-# detours and layers of the routes, so the taps are balanced again on the
-# global routes.
 set ::balance_parasitics global_routing
+set ::balance_report_only 1
 source $::env(TILE_FLOW)/balance.tcl
+unset ::balance_report_only
 
 # ============================================================================
-# Repair on the balanced tree
+# Repair on the tree stage's balanced tree
 # ============================================================================
 
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_balance.rpt
+
+estimate_parasitics -global_routing
+repair_design_helper
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_balance_design.rpt
 
 estimate_parasitics -global_routing
 repair_timing_helper

@@ -78,6 +78,36 @@ if {[array size partition] != 4} {
   error "found [array size partition] partitions on rx_clk ports, not 4"
 }
 
+# Bank gates stand at the centre of the cells they clock. Global placement
+# left some of them up to 70 um from their flops (pulled by the enable
+# logic), the tree stage later moved them beside their flops, and a gate
+# assigned to a stop by its placed site then hung 100 um from that stop: on
+# the global routes its bank was 60 ps late, and the balancing raised every
+# other group to it. Placed here first, a gate joins the stop nearest to its
+# bank. The legalization of the trunk's cells below settles them on sites.
+set moved_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  if {[regexp {^u_gate_(port[0-3]|cfg)\.} [$inst getName]]} continue
+  set loads {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {![llength $loads]} {
+    error "bank gate [$inst getName] clocks nothing"
+  }
+  lassign [pins_centre $loads] x y
+  set master [$inst getMaster]
+  set x [expr {round(($x - [microns [$master getWidth]] / 2) / $::clock_site_width) * $::clock_site_width}]
+  set y [expr {floor($y / $::clock_row_height + 1e-6) * $::clock_row_height}]
+  $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $inst setPlacementStatus PLACED
+  incr moved_gates
+}
+puts "bank gates placed at their banks' centres: $moved_gates"
+
 # Taps: one at the west end for the configuration gate and the master time
 # of day, and one at each port gate
 set taps {west port0 port1 port2 port3}
@@ -180,8 +210,12 @@ foreach stop $stops {
 # partition's free core_clk pin and the root buffer of the free flops nearby.
 # These are the points where the balancing after the tree adds delay.
 #
-# A gate's output goes to buffers beside it at once, since the ICGx1 itself
-# would be far too slow on any long net. Behind a port gate one drives the
+# A gate's output goes to buffers beside it at once, since the gate itself
+# would be far too slow on any long net. The wrapper's ICGx1 (RVT) took 69 ps
+# at SS to drive the three buffers behind a port gate (global route
+# estimate); an ICGx5 in LVT, the clock buffers' flavour, takes about 40 ps
+# there (Liberty tables), and every group behind a regional gate, the latest
+# of the tile, comes that much earlier. Behind a port gate one drives the
 # gate's own net, where the tree of its tile flops and its SRAM grows, and one
 # drives the partition's core_gclk pin alone, because the flops behind that
 # pin sit below the partition's own tree.
@@ -194,6 +228,7 @@ foreach tap $taps {
   lappend placed_cells [$buffer getName]
 
   set icg $gate($tap)
+  $icg swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
   set label [expr {$tap eq "west" ? "config" : $tap}]
   [$icg findITerm CLK] disconnect
   [$icg findITerm CLK] connect $tap_net
@@ -339,22 +374,33 @@ foreach {name point} $points {
   puts [format "configuration stop %-6s flops %5d bank gates %3d" $name [llength $flops] [llength $gates]]
 }
 
-# Bank gates, below a regional gate or on the free clock, drive nets of
-# their own, which get trees only when listed. Each drives the root of its
-# tree across its bank, which an ICGx2 does faster than the wrapper's ICGx1
-# and with less change for a change of load.
+# Bank gates, below a regional gate or on the free clock, drive leaf buffers
+# of at most 32 flops each (groups of equal size, at their flops' centre, at
+# most 15 um across),
+# as in the partition: gate, leaf, flop. The tree builder grew two buffer
+# levels below each gate (a root and clusters of 16), with dummy loads to
+# even them out, and the groups behind two gates set the balancing target.
+# The gate is an ICGx5 in LVT, which drives its leaves about 20 ps faster
+# than an ICGx2 in RVT (Liberty tables, SS).
+set ::leaf_master BUFx12_ASAP7_75t_L
+set ::leaf_size   32
+set ::leaf_count  0
+# A leaf spans at most 15 um. The FIFO storage flops stand in columns along
+# the SRAMs' edges: leaves of 32 there spanned 25 um, and on the global
+# routes, where leaf nets route as signals, one data gate's flops spread
+# over 60 ps.
+set ::leaf_span   15.0
 set bank_gates 0
+set bank_leaves 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match ICG* $master]} continue
   if {[regexp {^u_gate_(port[0-3]|cfg)\.} [$inst getName]]} continue
-  if {[regexp {^ICGx1_(ASAP7_75t_\w+)$} $master -> library]} {
-    $inst swapMaster [[ord::get_db] findMaster ICGx2_$library]
-  }
-  lappend ::tile_tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  $inst swapMaster [[ord::get_db] findMaster ICGx5_ASAP7_75t_L]
+  incr bank_leaves [add_leaves [[$inst findITerm GCLK] getNet] core_clk_bank $::leaf_span]
   incr bank_gates
 }
-puts "bank gates: $bank_gates"
+puts "bank gates: $bank_gates, leaf buffers below them: $bank_leaves"
 
 # ============================================================================
 # Port clocks
