@@ -196,3 +196,49 @@ routes ended at +12.2 ps of setup and +15.0 ps of hold (functional, both
 corners) with 577 buffers from repair_design and 353 hold buffers. Whether
 the global routes' clock figures hold after detailed routing is decided by
 the extracted database of the route stage, not yet read.
+
+Routed tile
+-----------
+
+The latest state was then detail-routed (``make tsu_tile-route
+tsu_tile-finish``, 17:40 to 18:08 UTC, 12 threads), with the trim stage's
+cell swaps on the extracted routed database. Read from the stage's log:
+
+- trim, flat core clock over the tile and the partitions' netlists (SS,
+  extracted, 5% OCV, no shared-path credit): earliest early 426.4 ps, latest
+  late 578.8 ps, skew 152.4 ps before the swaps; after 190 swaps 439.1 to
+  554.0 ps, skew 114.9 ps, over the 100 ps limit. Latest
+  ``u_regs.g_port[0].tx_latency_q[67]`` (a configuration bank of port 0),
+  earliest ``u_tod_master.snapshot_value[23]``;
+- partition pins (flat): ``core_gclk`` late 388.1 to 408.8 ps plus 132.7 to
+  138.8 ps inside, early 339.4 to 355.0 ps plus 98.1 to 103.4 ps inside;
+- trim checks: hold 4.3 ps before the swaps and 4.7 ps with them (func FF),
+  setup 23.9 ps after 4 data path swaps (func SS).
+
+The groups on the tile's extracted parasitics (``trim.spef``, SS, no OCV,
+the partitions by their views), read by the balancing's own report: group
+middles from 500.6 to 541.2 ps, sinks from 489.3 to 554.0 ps. The widest
+groups are configuration banks whose 32 flops lie along the top of the
+strip next to the partition pins they drive (513.0 to 554.0 ps in one
+bank) and the transmit FIFO data gate of port 0 (532.2 to 546.3 ps).
+
+Sign-off checks on this build (``signoff run signoff/tsu_tile.toml
+--only ...``, own output folders; not a release run):
+
+=================================  ==============  ==============
+Figure                             release 1.0     this build
+=================================  ==============  ==============
+power at the workload (SS)         79.341 mW       44.012 mW
+placed cells, top                  36,445          29,509
+placed cells, tile in all          217,897         159,677
+tap delay cells                    4,503           4,235
+top hold buffers                   3,736           2,738
+=================================  ==============  ==============
+
+Placed cells are counted on ``6_final.odb`` without filler, tap and decap
+cells (top) plus four times the partition's 32,542. ``slack`` passed (48 of
+48 items), as did ``placement``, ``size``, ``parasitics``, ``electrical``
+and ``corners``. ``ir`` failed on a feed point outside the new outline: the
+bump list in the sign-off configuration was still that of the 1.0 outline
+is now generated again (``make tsu_tile-bumps``), and ``ir`` then passed with
+0.91% of drop on VDD and 0.59% on VSS, both at ``u_sram3``.
