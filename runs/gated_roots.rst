@@ -238,7 +238,7 @@ top hold buffers                   3,736           2,738
 Placed cells are counted on ``6_final.odb`` without filler, tap and decap
 cells (top) plus four times the partition's 32,542. ``slack`` passed (48 of
 48 items), as did ``placement``, ``size``, ``parasitics``, ``electrical``
-and ``corners``. ``ir`` failed on a feed point outside the new outline: the
-bump list in the sign-off configuration was still that of the 1.0 outline
-is now generated again (``make tsu_tile-bumps``), and ``ir`` then passed with
+and ``corners``. ``ir`` first failed on a feed point outside the new
+outline: the bump list in the sign-off configuration was still that of the
+1.0 outline. It is generated again (``make tsu_tile-bumps``), and ``ir`` then passed with
 0.91% of drop on VDD and 0.59% on VSS, both at ``u_sram3``.

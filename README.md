@@ -25,7 +25,8 @@ by clock gates (specification, section 6.1), with the function unchanged at
 every port, to recover power and area. The RTL, constraints and flow on
 `main` are those of 1.1; no `make signoff` of them has run yet. What has
 run is listed below; the partition's figures come from the build of commit
-6a35e40, whose partition inputs are those of the latest commit.
+6a35e40, the tile's from the build of commit d957c0f (the latest commit
+changes only the tile's bump list for the drop analysis, and docs).
 
 ### Release 1.1, work so far
 
@@ -58,13 +59,25 @@ run is listed below; the partition's figures come from the build of commit
   slew 50.5 ps at TT, IR drop 0.35%; DRC, LVS, equivalence, mutants and
   coverage passed. `record` failed only because its pending row was still
   listed; the figures are now in `runs/signoff.csv` and the row is gone.
-- Tile: clock structure for the bank gates (configuration stops, port
-  gates and now the free clock's gates drive their bank gates from buffers
-  of their own, each gate balanced as a group), built through global
-  routing, which converges with no overflow. Outline 456.624 x 189.540 um
-  (86,549 um2). On the new partition the balancing on the global routes
-  ran away to a 753 ps target (`runs/gated_roots.rst`); the tile has not
-  been detail-routed.
+- Partition sign-off: `signoff run signoff/tsu_port.toml -j 3` of the same
+  partition build, after its record row was removed: **SIGNOFF PASS**, 28
+  passed (not applicable: frozen, macros, antenna, rebuilt, levels,
+  faults). Since then the partition's leaf procedures moved to
+  `flow/common/clock_cells.tcl`; the partition's tree stage run again on
+  its placed database gave a byte-identical database.
+- Tile tree (`runs/gated_roots.rst`, build of commit d957c0f): each bank
+  gate stands at the centre of its bank, is an `ICGx5` in LVT and drives
+  leaf buffers of at most 32 flops and 15 um; the five regional gates are
+  `ICGx5` in LVT. The tree stage's target fell from 543.1 to 520.3 ps
+  (placement estimate). The taps are no longer balanced on the global
+  routes, where three runs ran away (targets of 753, 610 and 610 ps).
+- Routed tile (same build, `signoff run signoff/tsu_tile.toml --only`
+  placement, power, ir, slack, clocks, electrical, parasitics, corners,
+  size): power at the workload **44.012 mW** against 79.341 mW in 1.0
+  (SS), 159,677 placed cells in the tile against 217,897 (29,509 at the top
+  and 4 x 32,542), slack passed in every mode and corner, IR drop 0.91%.
+  The core clock skew after the trim stage reads 114.9 ps (flat, SS, OCV),
+  over its 100 ps limit; see Open.
 - CI (`.ci/run`, fresh clone of 43cad8f, empty HOME): 9 passed, 0 failed,
   in 20.7 minutes (1,244 s), beside the tile's global routing.
 
@@ -137,22 +150,19 @@ typical-only model are estimates (integration notes, section 1).
 Release 1.1:
 
 - No `make signoff` of the 1.1 sources has run, and release 1.1 is not
-  signed off. The tile has not been detail-routed with the bank gates, so
-  its sign-off, flat timing, the trunk report on extracted parasitics, the
-  tile's hold cell classes and the hand-off views of 1.1 are still to run.
-  The job's targets (tile power at the workload at most 71.3 mW, at most
-  196,100 placed cells) are not measured at the tile; the partition's
-  figures project 4 x 3.647 mW and 4 x 32,542 cells for the partitions.
-- Core clock balancing at the tile: on the global routes the groups' middle
-  arrivals spread from 543.8 to 630.1 ps before balancing, against 534.7 ps
-  at the tree stage, and the balancing, which can only add delay, raised
-  every group to the latest. The balancing now removes the tree stage's
-  chains first (`remove_buffers` by name), but no run of it has been read:
-  the first try stopped on EST-0104, and the log of the second holds no
-  balancing line. Some groups without a chain of their own read late ends
-  up to 618.6 ps, over the 595 ps insertion limit. The
-  5 ps skew spare, the configuration gate's enable slack and the `tx_clk`
-  insertion with the new feed are unmeasured at the tile.
+  signed off. The tile has been routed once with the bank gates (build of
+  d957c0f); its full sign-off, flat timing, the trunk report, the tile's
+  hold cell classes and the hand-off views of 1.1 have not run on it.
+- Core clock skew at the tile: 114.9 ps after the trim stage (flat, SS,
+  extracted, 5% OCV) against the 100 ps limit, 152.4 ps before it. On the
+  tile's extracted parasitics the groups' middle arrivals spread from 500.6
+  to 541.2 ps although the tree stage balanced them to one target on
+  placement estimates, and some configuration banks spread 41 ps inside,
+  their flops lying along the top of the strip. Balancing on the global
+  routes does not serve (their chains read far slower than placed), so the
+  next step is balancing on the extracted routed database. The 5 ps spare,
+  the insertion limit on every sink and the `tx_clk` insertion with the new
+  feed are not yet read from a sign-off run of 1.1.
 - The record check at the tile holds release 1.0's figures
   (`signoff/pending`); the tile's 1.1 sign-off run records new ones.
 - Hold cells by class after the change: the partition's hold buffers fell
