@@ -200,6 +200,8 @@ the extracted database of the route stage, not yet read.
 Routed tile
 -----------
 
+.. image:: tile_leaves.png
+
 The latest state was then detail-routed (``make tsu_tile-route
 tsu_tile-finish``, 17:40 to 18:08 UTC, 12 threads), with the trim stage's
 cell swaps on the extracted routed database. Read from the stage's log:
@@ -242,3 +244,46 @@ and ``corners``. ``ir`` first failed on a feed point outside the new
 outline: the bump list in the sign-off configuration was still that of the
 1.0 outline. It is generated again (``make tsu_tile-bumps``), and ``ir`` then passed with
 0.91% of drop on VDD and 0.59% on VSS, both at ``u_sram3``.
+
+``clocks`` of the same sign-off run passed (61 of 61 items, 3,171 s): core
+clock skew 49.5 ps and latest mean group arrival 506.4 ps at the tile with
+the partitions as their views, port skew 17.8 ps, clock slew 42.8 ps. The
+shift mode's timing session at SS took most of those 53 minutes.
+
+Trunk report on the routed tile
+-------------------------------
+
+``make check-trunk`` on this build (``runs/tile_leaves_trunk.txt``): 73
+passed, 10 failed. Passed: core clock insertion 554.0 ps (limit 595), the
+gated share 85.5% (limit 85%), the five regional gates and the enable setup
+of every bank gate class (305 gates in 53 classes), ``tx_clk`` insertion
+316.7 to 321.2 ps and ``rx_clk`` insertion 216.3 to 217.4 ps (limit 350).
+Failed:
+
+- core clock skew 105.6 ps over the top and all partitions (limit 100, and
+  5 ps of spare asked): late ``u_regs.g_port[0].tx_latency_q[67]`` at
+  554.0 ps, early ``u_txfifo3.head_q[3]`` at 439.1 ps, 9.2 ps of shared-path
+  credit. Every region's early end lies 64 to 66 ps below its late start
+  (OCV on about 500 ps of insertion), so the late arrivals may spread by
+  about 40 ps at most; the west region's spread from 504.6 to 554.0 ps;
+- ``rx_clk`` skew in each partition 80.8 to 80.9 ps and ``tx_clk`` skew 84.1
+  to 84.2 ps (limit 80). The partition's tap flops, which its tree clocks
+  about 30 ps before its mean arrival to save hold cells, set the early end;
+  the partition's own sign-off, which passed, does not judge this limit.
+
+Balancing on the extracted routed database (trial on a copy)
+------------------------------------------------------------
+
+On a copy of the routed database before the trim stage, ``eco.tcl`` ran
+the balancing as an edit script (one pass on extracted parasitics, target
+552.7 ps, 141 delay cells), then hold repair (345 buffers), and routed the
+whole design again from global routes (22 minutes, 0 violations). The
+scripts of this trial were not committed. On the tile's extracted
+parasitics (partitions by their views) the groups moved from middles of
+495.3 to 552.7 ps and sinks of 489.3 to 578.8 ps to middles of 538.7 to
+580.2 ps and sinks of 528.6 to 588.6 ps, and the trunk report then read an
+insertion of 601.4 ps and a skew of 133.6 ps, with the late end in the
+partitions of ports 1 to 3. The ECO's global routing ran without the tile's
+layer settings for clock nets (``pre_global_route.tcl``), the likely cause;
+this was not checked further. The trial shows that a balancing after
+routing needs the route stage's own settings and no full reroute.

@@ -49,4 +49,6 @@ gated, global route  tsu_tile    global route      --          --          --   
 gated, no tree rule  tsu_tile    global route      -66.0       -178.9      -29.6        0           --     --            gated_tile.rst
 roots, sign-off      tsu_port    GDS               +14.6       0           +5.0         0           0      5,129         gated_roots.rst
 roots, balance       tsu_tile    global route      -169.6      --          +2.2         0           --     --            gated_roots.rst
+leaves, global rte   tsu_tile    global route      +12.2       --          +15.0        0           --     --            gated_roots.rst
+leaves, routed       tsu_tile    GDS               +15.4       0           +6.1         0           --     4,220         gated_roots.rst
 ===================  ==========  ================  ==========  ==========  ===========  ==========  =====  ============  ==========================

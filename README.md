@@ -76,10 +76,15 @@ changes only the tile's bump list for the drop analysis, and docs).
   size): power at the workload **44.012 mW** against 79.341 mW in 1.0
   (SS), 159,677 placed cells in the tile against 217,897 (29,509 at the top
   and 4 x 32,542), slack passed in every mode and corner, IR drop 0.91%.
-  The core clock skew after the trim stage reads 114.9 ps (flat, SS, OCV),
-  over its 100 ps limit; see Open.
-- CI (`.ci/run`, fresh clone of 43cad8f, empty HOME): 9 passed, 0 failed,
-  in 20.7 minutes (1,244 s), beside the tile's global routing.
+  Sign-off's `clocks` check passed (61 items; skew 49.5 ps at the tile with
+  the partitions as views). The trunk report (`make check-trunk`,
+  `runs/tile_leaves_trunk.txt`): 73 passed, 10 failed; core clock insertion
+  554.0 ps and the gated share 85.5% pass, the core clock skew over both
+  levels reads 105.6 ps and the partitions' port clock skews 80.8 ps
+  (`rx_clk`) and 84.1 ps (`tx_clk`) against 80 ps; see Open.
+- CI (`.ci/run`, fresh clone of a2befb6, empty HOME): 9 passed, 0 failed,
+  in 28.9 minutes (1,732 s), beside the tile's sign-off checks and an ECO
+  trial at 8 threads; of 43cad8f, 20.7 minutes beside global routing.
 
 ### Release 1.0
 
@@ -153,16 +158,25 @@ Release 1.1:
   signed off. The tile has been routed once with the bank gates (build of
   d957c0f); its full sign-off, flat timing, the trunk report, the tile's
   hold cell classes and the hand-off views of 1.1 have not run on it.
-- Core clock skew at the tile: 114.9 ps after the trim stage (flat, SS,
-  extracted, 5% OCV) against the 100 ps limit, 152.4 ps before it. On the
-  tile's extracted parasitics the groups' middle arrivals spread from 500.6
-  to 541.2 ps although the tree stage balanced them to one target on
-  placement estimates, and some configuration banks spread 41 ps inside,
-  their flops lying along the top of the strip. Balancing on the global
-  routes does not serve (their chains read far slower than placed), so the
-  next step is balancing on the extracted routed database. The 5 ps spare,
-  the insertion limit on every sink and the `tx_clk` insertion with the new
-  feed are not yet read from a sign-off run of 1.1.
+- Core clock skew over the top and the partitions: 105.6 ps (trunk report,
+  SS, extracted, 5% OCV, 9.2 ps shared-path credit) against the 100 ps
+  limit and 5 ps of spare; late end a configuration bank of port 0 along
+  the top of the strip (554.0 ps), early end `u_txfifo3.head_q[3]`
+  (439.1 ps). With OCV every region's early end lies 64 to 66 ps below its
+  late start, so the late arrivals may spread by about 40 ps; the tree
+  stage balances on placement estimates, and the routed groups' middles
+  spread over 57 ps. Balancing on the global routes ran away; a trial
+  balancing on the extracted routed database with a full reroute made it
+  worse (133.6 ps), its reroute lacking the tile's clock layer settings
+  (`runs/gated_roots.rst`).
+- Port clock skew in the partition: `rx_clk` 80.8 to 80.9 ps and `tx_clk`
+  84.1 to 84.2 ps in the trunk report against the 80 ps limit. The tap
+  flops, clocked about 30 ps before the partition's mean arrival to save
+  hold cells, set the early end; the partition's sign-off passed without
+  judging this limit.
+- The 5 ps skew spare and the two-gate late end (job target: no sink behind
+  two gates after 543.3 ps; the latest such sink reads 554.0 ps) are open
+  with the skew.
 - The record check at the tile holds release 1.0's figures
   (`signoff/pending`); the tile's 1.1 sign-off run records new ones.
 - Hold cells by class after the change: the partition's hold buffers fell
