@@ -25,8 +25,8 @@ by clock gates (specification, section 6.1), with the function unchanged at
 every port, to recover power and area. The RTL, constraints and flow on
 `main` are those of 1.1; no `make signoff` of them has run yet. What has
 run is listed below; the partition's figures come from the build of commit
-6a35e40, the tile's from the build of commit d957c0f (the latest commit
-changes only the tile's bump list for the drop analysis, and docs).
+6a35e40, the tile's from the build of commit d957c0f (the commits after it change
+only the tile's bump list for the drop analysis, and docs).
 
 ### Release 1.1, work so far
 
@@ -75,7 +75,8 @@ changes only the tile's bump list for the drop analysis, and docs).
   placement, power, ir, slack, clocks, electrical, parasitics, corners,
   size): power at the workload **44.012 mW** against 79.341 mW in 1.0
   (SS), 159,677 placed cells in the tile against 217,897 (29,509 at the top
-  and 4 x 32,542), slack passed in every mode and corner, IR drop 0.91%.
+  and 4 x 32,542), slack passed in every mode and corner, IR drop 0.91%
+  (`ir` run again with the bump list of a2befb6).
   Sign-off's `clocks` check passed (61 items; skew 49.5 ps at the tile with
   the partitions as views). The trunk report (`make check-trunk`,
   `runs/tile_leaves_trunk.txt`): 73 passed, 10 failed; core clock insertion
