@@ -180,13 +180,16 @@ Release 1.1:
   with the skew.
 - The record check at the tile holds release 1.0's figures
   (`signoff/pending`); the tile's 1.1 sign-off run records new ones.
-- Hold cells by class after the change: the partition's hold buffers fell
-  from 3,681 to 1,745 with chains stitched by clock net, an 11 ps margin
-  and the tap flops on the ungated branches, which the tree now clocks
-  about 30 ps before the partition's mean arrival (sign-off port skew at
-  SS: `u_tx_tap.word_am` at 140.9 ps against a mean of 169.4 ps). The tile's tree stage
-  still builds 4,235 tap delay cells (4,503 in 1.0); the tile's classes are
-  not yet counted on a 1.1 build.
+- Hold cells by class after the change (`runs/hold_cells_1.1_dev.txt`,
+  development builds): the partition's hold buffers fell from 3,681 to
+  1,745 with chains stitched by clock net, an 11 ps margin and the tap
+  flops on the ungated branches, which the tree now clocks about 30 ps
+  before the partition's mean arrival; 1,325 of them still repair tap
+  inputs in shift at FF. The tile has 2,738 hold buffers (3,736 in 1.0),
+  1,333 of them on SRAM inputs, and 4,235 tap delay cells (4,503). The
+  partition's tap inputs and the tile's tap delay cells still repair the
+  same tap paths at both levels; the split of that budget between the
+  levels is open.
 - New mutant survivors, which the locked testbench cannot be changed to
   catch: at the partition, the clock inverted at the clock pin of FIFO
   entry 0's gate (the entry is written half a cycle early with the same
