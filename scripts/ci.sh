@@ -23,7 +23,7 @@ step() {
 # Three lanes side by side, each a sequence
 function_lane() {
     step tile_function signoff run signoff/tsu_tile.toml --only lock,design,bench,coverage,mutants -j 5 --out "$out/tile_function"
-    step port_function signoff run signoff/tsu_port.toml --only lock,design,bench -j 5 --out "$out/port_function"
+    step port_function signoff run signoff/tsu_port.toml --only lock,design,bench,coverage,mutants -j 5 --out "$out/port_function"
     step reset_xcheck scripts/reset_xcheck.sh
 }
 

@@ -262,7 +262,7 @@ that `.ci/run` installs when missing.
 
 | Command | What it does |
 |---|---|
-| `bash .ci/run` | the test command: `make ci` (lock, design and bench at both levels, the partition flow through global placement, `signoff --early` at both levels, the floorplan check) |
+| `bash .ci/run` | the test command: `make ci` (lock, design, bench, coverage and mutants at both levels, the partition flow through global placement, `signoff --early` at both levels, the floorplan check) |
 | `make tsu_port-finish`, `make tsu_tile-finish` | one level to its final database and GDS (earlier stages: `-place`, `-cts`, `-grt`, `-route`) |
 | `make tsu_tile-views PORT_STAGE=6_final` | the partition's LEF and Liberty for the tile, one corner a session |
 | `make tsu_tile-grt` | global route, then the repair runs on the global routes (`flow/tsu_tile/eco.mk`): clock leaf split and load splits, `func` repair, `shift` hold at FF and at SS |
