@@ -131,7 +131,9 @@ day still advances on every port clock cycle.
 ``am`` marks the first word after an alignment marker that the PCS removed
 (receive) or will insert (transmit) just before it. That word carries ordinary
 blocks, its ``valid`` has the usual meaning, and the parser treats it like any
-other word. The flag only affects the timestamp (section 3.3).
+other word. The flag only affects the timestamp (section 3.3). ``am``
+counts only on a word with ``valid`` high, so the PCS raises it on the first
+valid word after the marker.
 
 3.2 Frames and Header Window
 ----------------------------
@@ -150,9 +152,10 @@ The window ends at the first of the following:
 - the word holding any other control block or an invalid block inside the
   frame (/S/, /E/, idle, ordered set or invalid block).
 
-A window that ends at one of the blocks in the last item is cut. A cut window
-gives a result marked not parsed (``ptp`` = 0). An /S/ always starts a new
-frame, also when it cuts the window of the previous one. After its window has
+A window that ends at one of the blocks in the last item is cut. A control
+block after byte HEADER_BYTES-1 in the same word neither ends nor cuts the
+window. A cut window gives a result marked not parsed (``ptp`` = 0). An /S/
+always starts a new frame, also when it cuts the window of the previous one. After its window has
 ended, the rest of a frame is ignored up to the next /S/.
 
 Every frame gives exactly one result, and results leave in the order of their
@@ -261,7 +264,7 @@ Bits        Field           Meaning
 [15:8]      domainNumber    PTP header byte 4
 [7:4]       messageType     PTP header byte 0 bits [3:0]
 [3]         lost            an earlier result of this direction was dropped (section 5.4)
-[2]         ts_valid        the direction's time of day is valid (section 6.2)
+[2]         ts_valid        the direction's time of day was valid when T(k+1) was taken (section 3.3)
 [1]         event           ``ptp`` is 1 and messageType is 0 to 3
 [0]         ptp             a PTP header was found and parsed inside the window
 ==========  ==============  =====================================================================
@@ -276,8 +279,9 @@ Each received frame gives one rx tag on ``rx_tag_data_N`` with
 ``rx_tag_valid_N``. A tag is taken at a ``core_clk`` edge where valid and
 ``rx_tag_ready_N`` are both high. Data and valid come straight from registers
 and stay unchanged until the tag is taken. The only exception is a reset: a
-tag that is not yet taken is withdrawn when the core domain or the port's
-receive domain enters reset (section 9).
+tag that is not yet taken is withdrawn as ``core_rst_n`` falls, and at the
+third ``core_clk`` edge after ``rx_rst_n_N`` falls, so it may still be taken
+at the first three.
 
 With ``rx_tag_ready_N`` held high, a tag is taken at most 7 ``rx_clk_N``
 periods plus 5 ``core_clk`` periods after the word that ends its header
@@ -374,18 +378,21 @@ therefore stays within
 
 .. math::
 
-   E = T_p + \min\left( \frac{D}{k},\; D + (1-k) B \right)
+   E = T_p + 8 |\delta| T_p + \min\left( \frac{D}{k},\; D + (1-k) B \right)
 
-of the master. The comparison is made at every port clock edge n between T(n)
-and the master time at that edge, taking the master as advancing linearly
-between its core clock edges.
+of the master. The middle term is there because the counter adds the
+reload latency as eight of its own periods, in the overwrite value and in
+the phase comparison, so a period that is off by δ from the clock carries
+8|δ|T\ :sub:`p` into every reload. The comparison is made at every port
+clock edge n between T(n) and the master time at that edge, taking the
+master as advancing linearly between its core clock edges.
 
 At the reset values (interval 1,024 core cycles = 963.8 ns, B = 4 ns,
 shift 2 so k = 1/4) and with port clocks within ±100 ppm of nominal, :math:`|\delta|` is
 at most 101 ppm, since the reset value of the port period is 0.95 ppm short of
-1.28 ns. Then D = 0.097 ns, D/k = 0.39 ns, and the port time of day stays within 1.7 ns of the
-master time. This bound holds from the first valid reload after the
-direction's reset. It does not hold between a master load or set and the step
+1.28 ns. Then D = 0.097 ns, D/k = 0.39 ns and 8|δ|T\ :sub:`p` = 1 ps, and
+the port time of day stays within 1.7 ns of the master time. This bound
+holds from the first valid reload after the direction's reset. It does not hold between a master load or set and the step
 reload that follows, which reaches every port within 50 ns.
 
 
@@ -499,7 +506,8 @@ on such a write or a core reset and at no other time.
 A clear-on-read register returns its value before the clear. A counter that
 would increment in the cycle of the clear keeps that increment, so no event
 is lost across a read. ``MATCH_STATUS`` done stays set until the next
-``MATCH`` write, and found and ``MATCH_RECORD_*`` stay unchanged with it.
+``MATCH`` write, and found and ``MATCH_RECORD_*`` stay unchanged with it. A
+``MATCH`` write clears done and found together.
 
 
 9 AHB-Lite Slave
@@ -605,7 +613,7 @@ Reset           Transfer in the first cycle after release
 ``core_rst_n``  A bus transfer whose address phase is sampled at one of the first three ``hclk`` edges after the release gets ERROR or completes normally. Later transfers complete normally. A read never returns another register's or an earlier access's data, and a write is never performed twice. No rx tag appears until software enables the direction.
 ``rx_rst_n_N``  Words loaded at the first two ``rx_clk_N`` edges after the release are ignored, so a frame whose /S/ lies in them gives no result. From the eighth edge every word is taken. A frame that starts in between gives one complete result or none.
 ``tx_rst_n``    As for ``rx_rst_n_N``, on ``tx_clk``.
-``hresetn``     ``ahb_hreadyout`` is low from the release until the slave leaves reset, so a transfer presented in the first cycle waits and then completes normally.
+``hresetn``     ``ahb_hreadyout`` stays high. A transfer presented in the first cycle after the release is taken at the first ``hclk`` edge and completes normally after wait states.
 ==============  ===================================================================================================================
 
 
