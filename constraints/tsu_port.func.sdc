@@ -107,18 +107,30 @@ set_output_delay {*}$clk_edge -min 0.0                       [get_ports core_gat
 # ------------------------------------------------------------------------------
 set crossing_bound $core_period
 
-# Configuration is static while a direction is enabled, the time of day is held
-# 16 core cycles around each toggle, and the raw resets enter reset
-# synchronizers, so each is bounded by the shortest period and has no hold
-# check. The bound is shared with the tile: the tile's half (the partition's
-# port budget) stands as the input delay, so the partition's own half is what
-# the bound leaves.
-set async_inputs [get_ports {cfg_* tod_* rx_rst_n tx_rst_n core_rst_n}]
+# A direction takes its configuration only while its synchronized enable is
+# high, when software leaves it unchanged. The time of day, its phase bound
+# and shift, valid and step are held 16 core cycles around each change of the
+# direction's toggle and captured on the synchronized toggle. The raw resets
+# enter reset synchronizers. So each is bounded by the shortest period and has
+# no hold check. The bound is shared with the tile: the tile's half (the
+# partition's port budget) stands as the input delay, so the partition's own
+# half is what the bound leaves.
+set async_inputs [get_ports {cfg_* tod_value[*] tod_valid tod_phase_* tod_*_step tod_*_toggle
+                             rx_rst_n tx_rst_n core_rst_n}]
 set async_share [expr {$core_period / 2}]
 set_input_delay {*}$clk_edge -max $async_share $async_inputs
 set_input_delay {*}$clk_edge -min 0.0          $async_inputs
 set_max_delay $crossing_bound -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
+
+# Each direction returns its toggle from a flop of its port clock into a
+# synchronizer of the master, with the same shared bound and no hold check.
+set_output_delay {*}$rx_edge -max $async_share [get_ports tod_rx_ack]
+set_output_delay {*}$rx_edge -min 0.0          [get_ports tod_rx_ack]
+set_output_delay {*}$tx_edge -max $async_share [get_ports tod_tx_ack]
+set_output_delay {*}$tx_edge -min 0.0          [get_ports tod_tx_ack]
+set_max_delay $crossing_bound -ignore_clock_latency -to [get_ports {tod_rx_ack tod_tx_ack}]
+set_false_path -hold -to [get_ports {tod_rx_ack tod_tx_ack}]
 
 # ------------------------------------------------------------------------------
 # Clock domain crossings

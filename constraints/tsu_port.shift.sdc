@@ -108,11 +108,21 @@ set crossing_bound 941.0
 # clocks here too: bounded by the functional core period, without hold checks,
 # with the tile's half of the bound as the input delay, as in the functional
 # mode.
-set async_inputs [get_ports {cfg_* tod_* rx_rst_n tx_rst_n core_rst_n}]
+set async_inputs [get_ports {cfg_* tod_value[*] tod_valid tod_phase_* tod_*_step tod_*_toggle
+                             rx_rst_n tx_rst_n core_rst_n}]
 set_input_delay {*}$clk_edge -max [expr {$crossing_bound / 2}] $async_inputs
 set_input_delay {*}$clk_edge -min 0.0                          $async_inputs
 set_max_delay $crossing_bound -ignore_clock_latency -from $async_inputs
 set_false_path -hold -from $async_inputs
+
+# Reload acknowledges, as in the functional mode
+set ack_outputs [get_ports {tod_rx_ack tod_tx_ack}]
+set_output_delay {*}[at_mean_arrival rx_clk] -max [expr {$crossing_bound / 2}] [get_ports tod_rx_ack]
+set_output_delay {*}[at_mean_arrival rx_clk] -min 0.0                          [get_ports tod_rx_ack]
+set_output_delay {*}[at_mean_arrival tx_clk] -max [expr {$crossing_bound / 2}] [get_ports tod_tx_ack]
+set_output_delay {*}[at_mean_arrival tx_clk] -min 0.0                          [get_ports tod_tx_ack]
+set_max_delay $crossing_bound -ignore_clock_latency -to $ack_outputs
+set_false_path -hold -to $ack_outputs
 
 # ------------------------------------------------------------------------------
 # Clock domain crossings

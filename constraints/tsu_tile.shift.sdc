@@ -155,21 +155,30 @@ set partition_resets [partition_pins $partitions {rx_rst_n tx_rst_n core_rst_n}]
 set_max_delay 941 -ignore_clock_latency -to $partition_resets
 set_false_path -hold -to $partition_resets
 
-# Configuration is static while a direction is enabled, and the enable reaches
-# the port clock through a synchronizer, so each configuration pin is bounded
-# by the shortest period and has no hold check. Every configuration output of
-# tsu_regs comes straight from a flop, so the tile's half is buffers and wire.
+# A direction takes its configuration only while its synchronized enable is
+# high, when software leaves it unchanged, so each configuration pin is
+# bounded by the shortest period and has no hold check. Every configuration
+# output of tsu_regs comes straight from a flop, so the tile's half is
+# buffers and wire.
 set partition_config [partition_pins $partitions {cfg_*}]
 set_max_delay 941 -ignore_clock_latency -to $partition_config
 set_false_path -hold -to $partition_config
 
-# The time-of-day value, valid and step are held 16 core cycles around each
-# change of tod_toggle, which each port direction synchronizes before use. They
-# are bounded by the shortest period and have no hold check. All four come
-# from flops of the master at the west end.
-set partition_tod [partition_pins $partitions {tod_value[*] tod_valid tod_step tod_toggle}]
+# The time-of-day value, its phase bound and shift, valid and each
+# direction's step are held 16 core cycles around each change of that
+# direction's toggle, which the direction synchronizes before use. They are
+# bounded by the shortest period and have no hold check. All come from flops
+# of the master at the west end.
+set partition_tod [partition_pins $partitions {tod_value[*] tod_valid tod_phase_* tod_*_step tod_*_toggle}]
 set_max_delay 941 -ignore_clock_latency -to $partition_tod
 set_false_path -hold -to $partition_tod
+
+# Each direction returns its toggle from a port clock flop into a two-stage
+# synchronizer of the master, bounded and without hold check like the pins
+# above. The partition's view carries its half as the pin's arc.
+set partition_ack [partition_pins $partitions {tod_rx_ack tod_tx_ack}]
+set_max_delay 941 -ignore_clock_latency -through $partition_ack
+set_false_path -hold -through $partition_ack
 
 # The bus bridge carries each access across a four-phase level handshake whose
 # request and acknowledge are synchronized on the far side, and the data it

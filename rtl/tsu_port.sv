@@ -42,13 +42,17 @@ module tsu_port #(
   input  logic [31:0]  cfg_tx_latency,
   input  logic [31:0]  cfg_rx_am_correction,
   input  logic [31:0]  cfg_tx_am_correction,
-  input  logic [15:0]  cfg_phase_bound,
-  input  logic [3:0]   cfg_phase_shift,
 
   input  logic [95:0]  tod_value,
   input  logic         tod_valid,
-  input  logic         tod_step,
-  input  logic         tod_toggle,
+  input  logic [15:0]  tod_phase_bound,
+  input  logic [3:0]   tod_phase_shift,
+  input  logic         tod_rx_step,
+  input  logic         tod_tx_step,
+  input  logic         tod_rx_toggle,
+  input  logic         tod_tx_toggle,
+  output logic         tod_rx_ack,
+  output logic         tod_tx_ack,
 
   input  logic         scan_en,
   // The flow stitches the scan chains, so the RTL leaves scan_in open.
@@ -118,6 +122,33 @@ module tsu_port #(
   assign rx_run = rx_rst_sync_n && rx_enable && rx_core_run;
   assign tx_run = tx_rst_sync_n && tx_enable && tx_core_run;
 
+  // A core reset drops every result in flight, so when it reaches a
+  // direction it sets that direction's lost state, which only the
+  // direction's own reset clears.
+  logic rx_core_run_q;
+  logic tx_core_run_q;
+  logic rx_core_stop;
+  logic tx_core_stop;
+
+  always_ff @(posedge rx_clk) begin
+    if (!rx_rst_sync_n) begin
+      rx_core_run_q <= 1'b0;
+    end else begin
+      rx_core_run_q <= rx_core_run;
+    end
+  end
+
+  always_ff @(posedge tx_clk) begin
+    if (!tx_rst_sync_n) begin
+      tx_core_run_q <= 1'b0;
+    end else begin
+      tx_core_run_q <= tx_core_run;
+    end
+  end
+
+  assign rx_core_stop = rx_core_run_q && !rx_core_run;
+  assign tx_core_stop = tx_core_run_q && !tx_core_run;
+
   // ==========================================================================
   // Receive path
   // ==========================================================================
@@ -167,13 +198,15 @@ module tsu_port #(
     .clk             (rx_clk),
     .rst_n           (rx_rst_sync_n),
     .core_run        (rx_core_run),
+    .enable          (rx_enable),
     .tod_value       (tod_value),
     .tod_valid       (tod_valid),
-    .tod_step        (tod_step),
-    .tod_toggle      (tod_toggle),
+    .tod_step        (tod_rx_step),
+    .tod_toggle      (tod_rx_toggle),
+    .tod_phase_bound (tod_phase_bound),
+    .tod_phase_shift (tod_phase_shift),
+    .tod_ack         (tod_rx_ack),
     .cfg_period      (cfg_rx_period),
-    .cfg_phase_bound (cfg_phase_bound),
-    .cfg_phase_shift (cfg_phase_shift),
     .tod             (rx_tod),
     .tod_ok          (rx_tod_ok),
     .scan_en         (scan_en)
@@ -222,6 +255,8 @@ module tsu_port #(
   ) u_rx_result (
     .clk               (rx_clk),
     .rst_n             (rx_run),
+    .lost_rst_n        (rx_rst_sync_n),
+    .lost_set          (rx_core_stop),
     .main_valid        (rx_main_valid),
     .main_ptp          (rx_main_ptp),
     .main_message_type (rx_main_message_type),
@@ -306,13 +341,15 @@ module tsu_port #(
     .clk             (tx_clk),
     .rst_n           (tx_rst_sync_n),
     .core_run        (tx_core_run),
+    .enable          (tx_enable),
     .tod_value       (tod_value),
     .tod_valid       (tod_valid),
-    .tod_step        (tod_step),
-    .tod_toggle      (tod_toggle),
+    .tod_step        (tod_tx_step),
+    .tod_toggle      (tod_tx_toggle),
+    .tod_phase_bound (tod_phase_bound),
+    .tod_phase_shift (tod_phase_shift),
+    .tod_ack         (tod_tx_ack),
     .cfg_period      (cfg_tx_period),
-    .cfg_phase_bound (cfg_phase_bound),
-    .cfg_phase_shift (cfg_phase_shift),
     .tod             (tx_tod),
     .tod_ok          (tx_tod_ok),
     .scan_en         (scan_en)
@@ -361,6 +398,8 @@ module tsu_port #(
   ) u_tx_result (
     .clk               (tx_clk),
     .rst_n             (tx_run),
+    .lost_rst_n        (tx_rst_sync_n),
+    .lost_set          (tx_core_stop),
     .main_valid        (tx_main_valid),
     .main_ptp          (tx_main_ptp),
     .main_message_type (tx_main_message_type),

@@ -8,6 +8,8 @@ module tsu_result #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             lost_rst_n,
+  input  logic             lost_set,
   input  logic             main_valid,
   input  logic             main_ptp,
   input  logic [3:0]       main_message_type,
@@ -100,10 +102,12 @@ module tsu_result #(
     end
   end
 
-  // Lost flag
+  // Lost flag, kept through a disable and a core reset
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!lost_rst_n) begin
       lost_q <= 1'b0;
+    end else if (lost_set) begin
+      lost_q <= 1'b1;
     end else if (wr_valid) begin
       lost_q <= !wr_accept;
     end

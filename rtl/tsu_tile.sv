@@ -146,8 +146,11 @@ module tsu_tile (
   logic                tod_set_discarded;
   logic [95:0]         tod_value;
   logic                tod_valid;
-  logic                tod_step;
-  logic                tod_toggle;
+  logic [15:0]         tod_phase_bound;
+  logic [3:0]          tod_phase_shift;
+  logic [7:0]          tod_step;
+  logic [7:0]          tod_toggle;
+  logic [7:0]          tod_ack;
 
   // Match and status
   logic [3:0]          match_start;
@@ -252,12 +255,16 @@ module tsu_tile (
     .cfg_tx_latency       (cfg_tx_latency[0]),
     .cfg_rx_am_correction (cfg_rx_am_correction[0]),
     .cfg_tx_am_correction (cfg_tx_am_correction[0]),
-    .cfg_phase_bound      (cfg_phase_bound),
-    .cfg_phase_shift      (cfg_phase_shift),
     .tod_value            (tod_value),
     .tod_valid            (tod_valid),
-    .tod_step             (tod_step),
-    .tod_toggle           (tod_toggle),
+    .tod_phase_bound      (tod_phase_bound),
+    .tod_phase_shift      (tod_phase_shift),
+    .tod_rx_step          (tod_step[0]),
+    .tod_tx_step          (tod_step[4]),
+    .tod_rx_toggle        (tod_toggle[0]),
+    .tod_tx_toggle        (tod_toggle[4]),
+    .tod_rx_ack           (tod_ack[0]),
+    .tod_tx_ack           (tod_ack[4]),
     .scan_en              (scan_en),
     .scan_in              (scan_in[15:0]),
     .scan_out             (scan_out[15:0])
@@ -296,12 +303,16 @@ module tsu_tile (
     .cfg_tx_latency       (cfg_tx_latency[1]),
     .cfg_rx_am_correction (cfg_rx_am_correction[1]),
     .cfg_tx_am_correction (cfg_tx_am_correction[1]),
-    .cfg_phase_bound      (cfg_phase_bound),
-    .cfg_phase_shift      (cfg_phase_shift),
     .tod_value            (tod_value),
     .tod_valid            (tod_valid),
-    .tod_step             (tod_step),
-    .tod_toggle           (tod_toggle),
+    .tod_phase_bound      (tod_phase_bound),
+    .tod_phase_shift      (tod_phase_shift),
+    .tod_rx_step          (tod_step[1]),
+    .tod_tx_step          (tod_step[5]),
+    .tod_rx_toggle        (tod_toggle[1]),
+    .tod_tx_toggle        (tod_toggle[5]),
+    .tod_rx_ack           (tod_ack[1]),
+    .tod_tx_ack           (tod_ack[5]),
     .scan_en              (scan_en),
     .scan_in              (scan_in[31:16]),
     .scan_out             (scan_out[31:16])
@@ -340,12 +351,16 @@ module tsu_tile (
     .cfg_tx_latency       (cfg_tx_latency[2]),
     .cfg_rx_am_correction (cfg_rx_am_correction[2]),
     .cfg_tx_am_correction (cfg_tx_am_correction[2]),
-    .cfg_phase_bound      (cfg_phase_bound),
-    .cfg_phase_shift      (cfg_phase_shift),
     .tod_value            (tod_value),
     .tod_valid            (tod_valid),
-    .tod_step             (tod_step),
-    .tod_toggle           (tod_toggle),
+    .tod_phase_bound      (tod_phase_bound),
+    .tod_phase_shift      (tod_phase_shift),
+    .tod_rx_step          (tod_step[2]),
+    .tod_tx_step          (tod_step[6]),
+    .tod_rx_toggle        (tod_toggle[2]),
+    .tod_tx_toggle        (tod_toggle[6]),
+    .tod_rx_ack           (tod_ack[2]),
+    .tod_tx_ack           (tod_ack[6]),
     .scan_en              (scan_en),
     .scan_in              (scan_in[47:32]),
     .scan_out             (scan_out[47:32])
@@ -384,12 +399,16 @@ module tsu_tile (
     .cfg_tx_latency       (cfg_tx_latency[3]),
     .cfg_rx_am_correction (cfg_rx_am_correction[3]),
     .cfg_tx_am_correction (cfg_tx_am_correction[3]),
-    .cfg_phase_bound      (cfg_phase_bound),
-    .cfg_phase_shift      (cfg_phase_shift),
     .tod_value            (tod_value),
     .tod_valid            (tod_valid),
-    .tod_step             (tod_step),
-    .tod_toggle           (tod_toggle),
+    .tod_phase_bound      (tod_phase_bound),
+    .tod_phase_shift      (tod_phase_shift),
+    .tod_rx_step          (tod_step[3]),
+    .tod_tx_step          (tod_step[7]),
+    .tod_rx_toggle        (tod_toggle[3]),
+    .tod_tx_toggle        (tod_toggle[7]),
+    .tod_rx_ack           (tod_ack[3]),
+    .tod_tx_ack           (tod_ack[7]),
     .scan_en              (scan_en),
     .scan_in              (scan_in[63:48]),
     .scan_out             (scan_out[63:48])
@@ -572,13 +591,18 @@ module tsu_tile (
     .set_value           (tod_set_value),
     .snapshot_strobe     (tod_snapshot_strobe),
     .cfg_reload_interval (cfg_reload_interval),
+    .cfg_phase_bound     (cfg_phase_bound),
+    .cfg_phase_shift     (cfg_phase_shift),
     .snapshot_value      (tod_snapshot_value),
     .master_valid        (tod_master_valid),
     .set_discarded       (tod_set_discarded),
     .tod_value           (tod_value),
     .tod_valid           (tod_valid),
+    .tod_phase_bound     (tod_phase_bound),
+    .tod_phase_shift     (tod_phase_shift),
     .tod_step            (tod_step),
     .tod_toggle          (tod_toggle),
+    .tod_ack             (tod_ack),
     .busy                (tod_busy)
   );
 

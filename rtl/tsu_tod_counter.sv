@@ -7,20 +7,23 @@ module tsu_tod_counter (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        core_run,
+  input  logic        enable,
   input  logic [95:0] tod_value,
   input  logic        tod_valid,
   input  logic        tod_step,
   input  logic        tod_toggle,
+  input  logic [15:0] tod_phase_bound,
+  input  logic [3:0]  tod_phase_shift,
+  output logic        tod_ack,
   input  logic [23:0] cfg_period,
-  input  logic [15:0] cfg_phase_bound,
-  input  logic [3:0]  cfg_phase_shift,
   output logic [95:0] tod,
   output logic        tod_ok,
   input  logic        scan_en
 );
 
-  // One second in 2^-16 ns
-  localparam logic signed [51:0] SECOND = 52'sd65536000000000;
+  // One second in 2^-16 ns, and the period register's reset value (1.28 ns)
+  localparam logic signed [51:0] SECOND       = 52'sd65536000000000;
+  localparam logic [23:0]        PERIOD_RESET = 24'h0147AE;
 
   // The counter register runs one period ahead: during the cycle after edge n
   // it holds T(n+1), so the latch at edge 1 needs no adder. A reload sampled by
@@ -37,15 +40,21 @@ module tsu_tod_counter (
   assign tod    = {seconds_q, nanos_q};
   assign tod_ok = ok_q;
 
-  // Static settings, registered so that the inputs end at a flop
+  // The period is taken only while the direction is enabled, when the
+  // register may not change, because the counter adds it on every cycle and
+  // software changes it while the direction is disabled.
   logic [23:0] period_q;
-  logic [15:0] bound_q;
-  logic [3:0]  shift_q;
+  logic        period_clk;
 
-  always_ff @(posedge clk) begin
-    period_q <= cfg_period;
-    bound_q  <= cfg_phase_bound;
-    shift_q  <= cfg_phase_shift;
+  tsu_clock_gate u_gate_period (
+    .clk         (clk),
+    .enable      (enable | ~rst_n),
+    .test_enable (scan_en),
+    .gclk        (period_clk)
+  );
+
+  always_ff @(posedge period_clk) begin
+    period_q <= rst_n ? cfg_period : PERIOD_RESET;
   end
 
   // ==========================================================================
@@ -87,12 +96,25 @@ module tsu_tod_counter (
 
   assign detect = (toggle_sync ^ toggle_seen_q) && (settle_q == 2'd3);
 
+  // The toggle goes back to the master once the held value is captured, or
+  // at once where reset ignores it, and the master sends this direction no
+  // other reload before that.
+  logic ack_q;
+
+  always_ff @(posedge clk) begin
+    ack_q <= toggle_seen_q;
+  end
+
+  assign tod_ack = ack_q;
+
   // Capture the held master value (edge 3)
   logic        reference_valid_q;
   logic [47:0] reference_seconds_q;
   logic [47:0] reference_nanos_q;
   logic        reference_ok_q;
   logic        reference_step_q;
+  logic [15:0] reference_bound_q;
+  logic [3:0]  reference_shift_q;
 
   logic reference_clk;
 
@@ -108,6 +130,8 @@ module tsu_tod_counter (
     reference_nanos_q   <= tod_value[47:0];
     reference_ok_q      <= tod_valid;
     reference_step_q    <= tod_step;
+    reference_bound_q   <= tod_phase_bound;
+    reference_shift_q   <= tod_phase_shift;
   end
 
   // Phase error against the free-running counter (edge 4). The reference for
@@ -162,9 +186,9 @@ module tsu_tod_counter (
   logic signed [25:0] correction;
   logic signed [27:0] step_next;
 
-  assign bound      = $signed({28'd0, bound_q, 8'd0});
+  assign bound      = $signed({28'd0, reference_bound_q, 8'd0});
   assign overwrite  = first_q || reference_step_q || error_far_q || (error_q > bound) || (error_q < -bound);
-  assign correction = $signed(error_q[25:0]) >>> shift_q;
+  assign correction = $signed(error_q[25:0]) >>> reference_shift_q;
   assign step_next  = overwrite ? $signed({1'b0, period_q, 3'b000}) : ($signed({4'b0000, period_q}) + 28'(correction));
 
   always_ff @(posedge clk) begin

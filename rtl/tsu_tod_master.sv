@@ -16,13 +16,18 @@ module tsu_tod_master (
   input  logic [95:0] set_value,
   input  logic        snapshot_strobe,
   input  logic [23:0] cfg_reload_interval,
+  input  logic [15:0] cfg_phase_bound,
+  input  logic [3:0]  cfg_phase_shift,
   output logic [95:0] snapshot_value,
   output logic        master_valid,
   output logic        set_discarded,
   output logic [95:0] tod_value,
   output logic        tod_valid,
-  output logic        tod_step,
-  output logic        tod_toggle,
+  output logic [15:0] tod_phase_bound,
+  output logic [3:0]  tod_phase_shift,
+  output logic [7:0]  tod_step,
+  output logic [7:0]  tod_toggle,
+  input  logic [7:0]  tod_ack,
   output logic        busy
 );
 
@@ -261,9 +266,7 @@ module tsu_tod_master (
   logic [23:0] interval_count_q;
   logic [23:0] interval_cycles;
   logic        periodic_request;
-  logic        reload_pending_q;
-  logic        reload_pending_d;
-  logic        step_pending_q;
+  logic        request;
   logic [3:0]  hold_q;
   logic [3:0]  hold_d;
   logic        reload_issue_q;
@@ -273,6 +276,7 @@ module tsu_tod_master (
   // Periodic
   assign interval_cycles  = (cfg_reload_interval < MIN_INTERVAL) ? MIN_INTERVAL : cfg_reload_interval;
   assign periodic_request = (cfg_reload_interval != '0) && (interval_count_q == '0);
+  assign request          = periodic_request || load_q;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
@@ -286,8 +290,44 @@ module tsu_tod_master (
     end
   end
 
-  // Pending request, merged while the outputs are held
-  assign reload_pending_d = (reload_pending_q && !reload_issue) || periodic_request || load_q;
+  // Handshake per direction: rx of ports 0 to 3, then tx. A direction
+  // acknowledges a reload by returning its toggle, and gets the next one only
+  // after that, so reloads that meet a stopped port clock merge into one and
+  // never cancel in pairs.
+  logic [7:0] ack_sync;
+  logic [7:0] idle;
+  logic [7:0] toggle_q;
+  logic [7:0] step_out_q;
+  logic [7:0] served_q;
+  logic [7:0] pending_q;
+  logic [7:0] pending_d;
+  logic [7:0] step_pending_q;
+  logic [7:0] step_pending_d;
+  logic [7:0] serve;
+  logic [7:0] stale;
+
+  tsu_sync #(
+    .WIDTH  (8),
+    .STAGES (2)
+  ) u_ack_sync (
+    .clk   (core_clk),
+    .rst_n (core_rst_n),
+    .d     (tod_ack),
+    .q     (ack_sync)
+  );
+
+  assign idle  = ~(ack_sync ^ toggle_q);
+  assign serve = {8{reload_issue}} & pending_q & idle;
+
+  // A running port returns its toggle well inside the hold. One that has not
+  // by the end of the hold is stopped, and takes that reload only when its
+  // clock restarts, with a master value from before the restart, so it is
+  // given one more reload after it has taken that one.
+  assign stale = {8{hold_q == 4'd1}} & served_q & ~idle;
+
+  // Requests, merged per direction while the direction or the hold is busy
+  assign pending_d      = (pending_q & ~serve) | {8{request}} | stale;
+  assign step_pending_d = (step_pending_q & ~serve) | {8{load_q}};
 
   always_comb begin
     if (reload_issue) begin
@@ -299,24 +339,25 @@ module tsu_tod_master (
     end
   end
 
-  // The issue is registered from the next state of the request and the hold,
-  // so that the gate request below also comes from a flop.
-  assign reload_issue_d = reload_pending_d && (hold_d == '0);
+  // The issue is registered from the next state of the requests and the
+  // hold, so that the gate request below also comes from a flop.
+  assign reload_issue_d = ((pending_d & idle) != '0) && (hold_d == '0);
   assign reload_issue   = reload_issue_q;
 
-  // Reset leaves one reload pending, with the master still invalid. The reset
-  // value of the hold counts as a change, so the first reload also waits it out.
+  // Reset leaves one reload pending for every direction, with the master
+  // still invalid. The reset value of the hold counts as a change, so the
+  // first reload also waits it out.
   always_ff @(posedge core_clk) begin
     if (!core_rst_n) begin
-      reload_pending_q <= 1'b1;
-      step_pending_q   <= 1'b0;
-      hold_q           <= 4'(HOLD_CYCLES - 1);
-      reload_issue_q   <= 1'b0;
+      pending_q      <= '1;
+      step_pending_q <= '0;
+      hold_q         <= 4'(HOLD_CYCLES - 1);
+      reload_issue_q <= 1'b0;
     end else begin
-      reload_pending_q <= reload_pending_d;
-      step_pending_q   <= (step_pending_q && !reload_issue) || load_q;
-      hold_q           <= hold_d;
-      reload_issue_q   <= reload_issue_d;
+      pending_q      <= pending_d;
+      step_pending_q <= step_pending_d;
+      hold_q         <= hold_d;
+      reload_issue_q <= reload_issue_d;
     end
   end
 
@@ -324,6 +365,8 @@ module tsu_tod_master (
   // Reload outputs
   // ==========================================================================
 
+  // The phase bound and shift travel with the value, so a reload uses the
+  // settings of the cycle that issues it.
   logic reload_gclk;
 
   tsu_clock_gate u_gate_reload (
@@ -334,20 +377,17 @@ module tsu_tod_master (
   );
 
   always_ff @(posedge reload_gclk) begin
-    tod_value <= core_rst_n ? master_next : '0;
+    tod_value       <= core_rst_n ? master_next : '0;
+    tod_valid       <= core_rst_n && master_valid;
+    tod_phase_bound <= cfg_phase_bound;
+    tod_phase_shift <= cfg_phase_shift;
+    toggle_q        <= core_rst_n ? (toggle_q ^ serve) : '0;
+    step_out_q      <= core_rst_n ? ((step_out_q & ~serve) | (step_pending_q & serve)) : '0;
+    served_q        <= core_rst_n ? serve : '0;
   end
 
-  always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      tod_valid  <= 1'b0;
-      tod_step   <= 1'b0;
-      tod_toggle <= 1'b0;
-    end else if (reload_issue) begin
-      tod_valid  <= master_valid;
-      tod_step   <= step_pending_q;
-      tod_toggle <= !tod_toggle;
-    end
-  end
+  assign tod_toggle = toggle_q;
+  assign tod_step   = step_out_q;
 
   // ==========================================================================
   // Configuration gate request

@@ -353,9 +353,11 @@ module tsu_txfifo (
       done_q  <= 1'b0;
     end else begin
       mark_q <= mark_d;
+      // Found is set with done, not at the hit, so that a status read
+      // never shows found while the taken mark is still being written.
       if (search_start) begin
         found_q <= 1'b0;
-      end else if (hit_c) begin
+      end else if ((hit_c & stale_c) | mark_q) begin
         found_q <= 1'b1;
       end
       if (search_start) begin

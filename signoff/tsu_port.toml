@@ -69,9 +69,9 @@ reason = "direction enables, static in the core clock, into two-stage synchroniz
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["tod_toggle"]
+from   = ["tod_rx_toggle", "tod_tx_toggle"]
 to     = ["u_rx_tod.u_toggle_sync.stage_q", "u_tx_tod.u_toggle_sync.stage_q"]
-reason = "reload toggle of the master time of day, into a two-stage synchronizer per direction"
+reason = "each direction's reload toggle from the master time of day, into a two-stage synchronizer of that direction"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -98,13 +98,18 @@ reason = "raw resets: asserted asynchronously and released through each domain's
 
 [[crossing]]
 scheme = "static"
-from   = ["cfg_rx_period", "cfg_tx_period", "cfg_rx_column_step", "cfg_tx_column_step", "cfg_rx_latency", "cfg_tx_latency", "cfg_rx_am_correction", "cfg_tx_am_correction", "cfg_phase_bound", "cfg_phase_shift"]
-reason = "configuration fields change only while their direction is disabled, so they are stable whenever a frame is stamped"
+from   = ["cfg_rx_column_step", "cfg_tx_column_step", "cfg_rx_latency", "cfg_tx_latency", "cfg_rx_am_correction", "cfg_tx_am_correction"]
+reason = "used only to stamp a frame, which needs the direction's synchronized enable, and changed by software only while the direction is disabled"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["tod_value", "tod_valid", "tod_step"]
-reason = "held for 16 core cycles around each toggle and taken on the edge of the synchronized toggle"
+from   = ["cfg_rx_period", "cfg_tx_period"]
+reason = "the period register of each counter loads only on a clock gate that the direction's synchronized enable opens, while software leaves the field unchanged, and in the direction's own reset, which loads a constant"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["tod_value", "tod_valid", "tod_phase_bound", "tod_phase_shift", "tod_rx_step", "tod_tx_step"]
+reason = "held for 16 core cycles around each change of the direction's toggle and taken on the edge of that direction's synchronized toggle"
 
 [[crossing]]
 scheme = "qualified"

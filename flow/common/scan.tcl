@@ -126,11 +126,13 @@ namespace eval scan {
   }
 
   # A first stage takes its data, through buffers and inverters only, from an
-  # asynchronous port or from a flop of another domain, and feeds nothing but
-  # the next stage. A register that takes a static input and feeds logic is no
+  # asynchronous port, an asynchronous pin of a block (SCAN_ASYNC_PINS, as
+  # INSTANCE/PIN) or a flop of another domain, and feeds nothing but the next
+  # stage. A register that takes a static input and feeds logic is no
   # synchronizer. Each later stage is the only load of the stage before it.
   proc synchronizer_stages {flops} {
     set async_ports [env_list SCAN_ASYNC_PORTS]
+    set async_pins [env_list SCAN_ASYNC_PINS]
     set stages {}
     foreach inst $flops {
       set data [$inst findITerm D]
@@ -140,6 +142,8 @@ namespace eval scan {
       lassign $source kind object
       if {$kind eq "bterm"} {
         set foreign [matches_any $object $async_ports]
+      } elseif {[[[$object getInst] getMaster] isBlock]} {
+        set foreign [matches_any "[[$object getInst] getName]/[[$object getMTerm] getName]" $async_pins]
       } else {
         set from [$object getInst]
         set foreign [expr {[[$from getMaster] isSequential] && [domain_of $from] ne [domain_of $inst]}]

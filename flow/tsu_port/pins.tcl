@@ -108,8 +108,8 @@ namespace eval port_pins {
     set pair [list "scan_in\[$chain\]" "scan_out\[$chain\]"]
     if {$chain < 8} { lappend scan_west {*}$pair } else { lappend scan_east {*}$pair }
   }
-  set centre [concat [ports_like {cfg_phase_*}] {scan_en core_rst_n core_gate_en core_clk core_gclk} \
-    [ports_like {tod_valid tod_step tod_toggle tod_value*}]]
+  set centre [concat [ports_like {tod_phase_* tod_rx_* tod_tx_*}] {scan_en core_rst_n core_gate_en core_clk core_gclk} \
+    [ports_like {tod_valid tod_value*}]]
   set middle [concat $rx_cfg $scan_west $centre $scan_east $tx_cfg]
 
   set tag_share 0.26

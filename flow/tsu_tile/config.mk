@@ -106,6 +106,7 @@ export TILE_ROW_MIN      = 14
 SCAN_INDICES = 64 65 66 67 68 69 70 71 72 73 74 75 76 77 78 79
 export SCAN_DOMAINS     = core:core_clk bus:hclk
 export SCAN_ASYNC_PORTS = core_rst_n hresetn scan_en
+export SCAN_ASYNC_PINS  = u_port*/tod_rx_ack u_port*/tod_tx_ack
 export SCAN_EXCLUDE     =
 export SCAN_IN_PORTS    = $(foreach index,$(SCAN_INDICES),scan_in[$(index)])
 export SCAN_OUT_PORTS   = $(foreach index,$(SCAN_INDICES),scan_out[$(index)])
