@@ -97,12 +97,18 @@ module tsu_tod_counter (
   assign detect = (toggle_sync ^ toggle_seen_q) && (settle_q == 2'd3);
 
   // The toggle goes back to the master once the held value is captured, or
-  // at once where reset ignores it, and the master sends this direction no
-  // other reload before that.
+  // where reset ignores it, and the master sends this direction no other
+  // reload before that. It waits while the crossing FIFO has not taken back a
+  // core reset, so that a reload which the master then sends for a late one
+  // arrives when ts_valid can rise again.
   logic ack_q;
 
   always_ff @(posedge clk) begin
-    ack_q <= toggle_seen_q;
+    if (!rst_n) begin
+      ack_q <= 1'b0;
+    end else if (core_run) begin
+      ack_q <= toggle_seen_q;
+    end
   end
 
   assign tod_ack = ack_q;
