@@ -1608,6 +1608,38 @@ module tsu_tile_tb;
     drain(40);
     match_check(3, lane_frames[7] - 1, 1'b1);
     reg_expect(port_register(0, P_TXFIFO_COUNT), 32'd0, 32'h1FF);
+    idle_loads_while_stopped();
+  endtask
+
+  // Two west loads while rx_clk_2 is stopped and periodic reloads are off.
+  // At the restart port 2 takes the later one as a step reload, and the
+  // reload that the master issues after it brings the port within the bound
+  // 50 ns after the restart, so stamps from 60 ns on are checked.
+  task automatic idle_loads_while_stopped();
+    realtime restart;
+    wait_lanes();
+    drain(40);
+    lane_ts_mode[2] = 2;
+    lane_ts_mode[3] = 2;
+    lane_tsv_mode[2] = 1;
+    lane_tsv_mode[3] = 1;
+
+    stop_rx_clock(2);
+    #18;
+    west_load({48'd1000, 32'd0, 16'h0});
+    #98;
+    west_load({48'd2000, 32'd0, 16'h0});
+    #98;
+    rx_run[2] = 1'b1;
+    restart = $realtime;
+
+    play_frames(3, S_FILL, 3, 24);
+    #(restart + 60.0 - $realtime);
+    play_frames(2, S_FILL, 10, 6);
+    wait_lanes();
+    drain(60);
+    check_all_tagged(2);
+    check_all_tagged(3);
   endtask
 
   // ==========================================================================
@@ -2498,6 +2530,49 @@ module tsu_tile_tb;
         fail($sformatf("rx port %0d: ts_valid never returned after the second core reset", p));
       match_check(p, lane_frames[4 + p] - 1, 1'b1);
     end
+    core_reset_stopped_load();
+  endtask
+
+  // raw core reset of 30 ns, released at a falling edge of hclk
+  task automatic core_reset_short();
+    core_reset_pulse();
+    #26;
+    @(negedge hclk);
+    core_rst_n = 1'b1;
+    repeat (4) @(posedge hclk);
+  endtask
+
+  // Core reset and a west load while rx_clk_2 is stopped. At the restart the
+  // port takes the step reload of the load, so stamps from 60 ns after the
+  // restart carry ts_valid and the master time.
+  task automatic core_reset_stopped_load();
+    realtime restart;
+    wait_lanes();
+    drain(40);
+    stop_rx_clock(2);
+    core_reset_short();
+    for (int p = 0; p < 4; p++)
+      lane_checked[p] = lane_frames[p];
+    reg_write(A_TOD_PERIOD, TOD_PERIOD_BENCH);
+    reg_write(A_RELOAD_INTERVAL, 32'd0);
+    for (int p = 0; p < 4; p++)
+      program_port(p, 1'b1, 1'b0);
+    for (int p = 0; p < 4; p++)
+      tag_idle_required[p] = 1'b0;
+    west_load({48'd42, 32'd0, 16'h0});
+    set_tolerance(0);
+
+    #200;
+    rx_run[2] = 1'b1;
+    restart = $realtime;
+    lane_tsv_mode[2] = 1;
+    lane_lost_mode[2] = 2;
+    #(restart + 60.0 - $realtime);
+    lane_drop_mode[2] = 1'b0;
+    play_frames(2, S_FILL, 85, 10);
+    wait_lanes();
+    drain(60);
+    check_all_tagged(2);
   endtask
 
   // ==========================================================================
