@@ -715,7 +715,8 @@ module tsu_tile_tb;
   // ts_valid: 0 expect low, 1 expect high, 2 low then high, 3 count every high
   int lane_tsv_mode [LANES];
   bit lane_tsv_seen_high [LANES];
-  // lost: 0 expect low, 1 either, 2 either on the next result only
+  // lost: 0 expect low, 1 either, 2 either on the next result only,
+  // 3 expect high on the next result only
   int lane_lost_mode [LANES];
   // per-lane settings programmed by program_port
   logic [23:0] lane_period [LANES];
@@ -867,7 +868,9 @@ module tsu_tile_tb;
     endcase
     if (lane_lost_mode[lane] == 0 && result[3])
       fail($sformatf("%s: lost set", what));
-    if (lane_lost_mode[lane] == 2)
+    if (lane_lost_mode[lane] == 3 && !result[3])
+      fail($sformatf("%s: lost clear, expected set", what));
+    if (lane_lost_mode[lane] >= 2)
       lane_lost_mode[lane] = 0;
   endtask
 
@@ -2530,6 +2533,7 @@ module tsu_tile_tb;
         fail($sformatf("rx port %0d: ts_valid never returned after the second core reset", p));
       match_check(p, lane_frames[4 + p] - 1, 1'b1);
     end
+    core_reset_lost();
     core_reset_stopped_load();
   endtask
 
@@ -2540,6 +2544,51 @@ module tsu_tile_tb;
     @(negedge hclk);
     core_rst_n = 1'b1;
     repeat (4) @(posedge hclk);
+  endtask
+
+  // Three results of rx port 0 wait in the crossing FIFO at a core reset,
+  // which discards them, so the first result after the reset carries lost.
+  task automatic core_reset_lost();
+    logic [31:0] value;
+    wait_lanes();
+    drain(100);
+    @(negedge core_clk);
+    rx_tag_ready[0] <= 1'b0;
+    latency_check[0] = 1'b0;
+    stale_begin[0] = lane_frames[0];
+    play_frames(0, S_FILL, 60, 3);
+    wait_lanes();
+    drain(60);
+    if (rx_tag_valid[0] !== 1'b1)
+      fail("rx port 0: no tag waiting before the core reset");
+
+    core_reset_short();
+    stale_end[0] = lane_frames[0];
+    lane_checked[0] = lane_frames[0];
+    reg_write(A_TOD_PERIOD, TOD_PERIOD_BENCH);
+    reg_write(A_RELOAD_INTERVAL, 32'd0);
+    west_load({48'd40, 32'd0, 16'h0});
+    program_port(0, 1'b1, 1'b0);
+    tag_idle_required[0] = 1'b0;
+    repeat (8) @(posedge rx_clk[0]);
+    set_tolerance(0);
+    lane_drop_mode[0] = 1'b0;
+    lane_tsv_mode[0] = 1;
+    lane_lost_mode[0] = 3;
+    @(negedge core_clk);
+    rx_tag_ready[0] <= 1'b1;
+    latency_check[0] = 1'b1;
+
+    play_frames(0, S_FILL, 70, 2);
+    wait_lanes();
+    drain(60);
+    check_all_tagged(0);
+    report_stale_tags(0);
+    if (lane_lost_mode[0] != 0)
+      fail("rx port 0: no result after the core reset");
+    reg_read(port_register(0, P_LOST_FLAGS), value);
+    if (value[15:0] != 16'd1)
+      fail($sformatf("rx port 0: LOST_FLAGS counts %0d tags with lost after the core reset, expected 1", value[15:0]));
   endtask
 
   // Core reset and a west load while rx_clk_2 is stopped. At the restart the
@@ -3397,6 +3446,61 @@ module tsu_tile_tb;
       fail("no tag with lost set: the FIFO never overflowed");
     if (lost_read != tags_lost_flag[0])
       fail($sformatf("LOST_FLAGS reads sum to %0d, %0d tags with lost taken", lost_read, tags_lost_flag[0]));
+    lost_across_disable();
+  endtask
+
+  // Results of rx port 1 dropped at a full crossing FIFO, then a disable, a
+  // configuration write and an enable: the first result after the enable
+  // still carries lost, because only the direction's reset clears it.
+  task automatic lost_across_disable();
+    logic [31:0] disabled = {29'd0, 2'(lane_speed[1]), 1'b0};
+    logic [31:0] enabled = {29'd0, 2'(lane_speed[1]), 1'b1};
+    logic [31:0] value;
+    int first;
+    int taken_before;
+    int held;
+    wait_lanes();
+    drain(100);
+    program_port(1, 1'b1, 1'b0);
+    reg_expect(port_register(1, P_LOST_FLAGS), 32'd0, 32'hFFFF_FFFF);
+
+    // results held with ready low, the rest dropped
+    @(negedge core_clk);
+    rx_tag_ready[1] <= 1'b0;
+    latency_check[1] = 1'b0;
+    lane_drop_mode[1] = 1'b1;
+    first = lane_frames[1];
+    play_frames(1, S_FILL, 100, 16);
+    wait_lanes();
+    drain(60);
+
+    // disable, take the held tags, then a configuration write
+    reg_write(port_register(1, P_RX_CFG), disabled);
+    taken_before = tags_taken[1];
+    @(negedge core_clk);
+    rx_tag_ready[1] <= 1'b1;
+    drain(40);
+    held = tags_taken[1] - taken_before;
+    note($sformatf("rx port 1: %0d of %0d results held with ready low", held, lane_frames[1] - first));
+    if (held >= lane_frames[1] - first)
+      fail($sformatf("rx port 1: all %0d results held, none dropped", held));
+    reg_write(port_register(1, P_RX_COLUMN_STEP), {12'd0, lane_column_step[1]});
+
+    // enable and two frames
+    reg_write(port_register(1, P_RX_CFG), enabled);
+    repeat (4) @(posedge rx_clk[1]);
+    lane_drop_mode[1] = 1'b0;
+    lane_lost_mode[1] = 3;
+    latency_check[1] = 1'b1;
+    play_frames(1, S_FILL, 130, 2);
+    wait_lanes();
+    drain(60);
+    check_all_tagged(1);
+    if (lane_lost_mode[1] != 0)
+      fail("rx port 1: no result after the enable");
+    reg_read(port_register(1, P_LOST_FLAGS), value);
+    if (value[15:0] != 16'd1)
+      fail($sformatf("rx port 1: LOST_FLAGS counts %0d tags with lost after the enable, expected 1", value[15:0]));
   endtask
 
   // Each run is its own process, which keeps every generated coroutine small.
