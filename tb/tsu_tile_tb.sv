@@ -139,6 +139,11 @@ module tsu_tile_tb;
     end
   end
 
+  longint hclk_edges = 0;
+
+  always @(posedge hclk)
+    hclk_edges++;
+
   initial begin
     longint total_fs = 0;
     longint total_ps = 0;
@@ -1612,6 +1617,7 @@ module tsu_tile_tb;
     match_check(3, lane_frames[7] - 1, 1'b1);
     reg_expect(port_register(0, P_TXFIFO_COUNT), 32'd0, 32'h1FF);
     idle_loads_while_stopped();
+    idle_status_sweep();
   endtask
 
   // Two west loads while rx_clk_2 is stopped and periodic reloads are off.
@@ -1643,6 +1649,58 @@ module tsu_tile_tb;
     drain(60);
     check_all_tagged(2);
     check_all_tagged(3);
+  endtask
+
+  // Searches that find their record, with MATCH_STATUS polled back to back.
+  // Records are searched newest first, so each search is one record shorter
+  // than the one before and ends earlier against the polls. Each search is
+  // padded to a multiple of four hclk cycles, which is within 0.003 of a
+  // whole number of core cycles, so the bus keeps its phase to the core
+  // clock and the end of the search steps through the phases of the poll.
+  // A search that finds its record reads 001 while busy, then 110.
+  localparam int STATUS_RECORDS = 120;
+  localparam int STATUS_SEARCHES = 90;
+
+  task automatic idle_status_sweep();
+    int reads = 0;
+    int wrong = 0;
+    int wrong_search = -1;
+    logic [2:0] wrong_status;
+    longint start;
+    wait_lanes();
+    drain(40);
+    play_frames(4, S_FILL, 10, STATUS_RECORDS);
+    wait_lanes();
+    drain(60);
+    @(posedge hclk);
+    start = hclk_edges;
+    for (int search = 0; search < STATUS_SEARCHES; search++) begin
+      logic [127:0] info = frame_info[4][(lane_frames[4] - 1 - search) % MAX_FRAMES];
+      logic [31:0] status;
+      int polls = 0;
+      reg_write(port_register(0, P_MATCH), {4'd0, info[15:8], info[7:4], info[31:16]});
+      do begin
+        reg_read(port_register(0, P_MATCH_STATUS), status);
+        reads++;
+        polls++;
+        if (status[2:0] != 3'b001 && status[2:0] != 3'b110) begin
+          if (wrong == 0) begin
+            wrong_search = search;
+            wrong_status = status[2:0];
+          end
+          wrong++;
+        end
+      end while (status[0] && polls < 400);
+      if (status[2:0] != 3'b110)
+        fail($sformatf("port 0 seq %h: search ended with status %b", info[31:16], status[2:0]));
+      @(posedge hclk);
+      while ((hclk_edges - start) % 4 != 0)
+        @(posedge hclk);
+    end
+    note($sformatf("port 0: %0d searches, %0d status reads", STATUS_SEARCHES, reads));
+    if (wrong > 0)
+      fail($sformatf("port 0: MATCH_STATUS read other than 001 or 110 in %0d of %0d reads, first %b in search %0d",
+                     wrong, reads, wrong_status, wrong_search));
   endtask
 
   // ==========================================================================
