@@ -723,6 +723,11 @@ module tsu_tile_tb;
   // lost: 0 expect low, 1 either, 2 either on the next result only,
   // 3 expect high on the next result only
   int lane_lost_mode [LANES];
+  // expected offset from the master time in absolute checking, in ns, plus
+  // a drift rate from a start time
+  real lane_offset_ns [LANES];
+  real lane_drift_rate [LANES];
+  realtime lane_drift_from [LANES];
   // per-lane settings programmed by program_port
   logic [23:0] lane_period [LANES];
   logic [19:0] lane_column_step [LANES];
@@ -761,6 +766,9 @@ module tsu_tile_tb;
       lane_tsv_mode[l] = 1;
       lane_tsv_seen_high[l] = 1'b0;
       lane_lost_mode[l] = 0;
+      lane_offset_ns[l] = 0.0;
+      lane_drift_rate[l] = 0.0;
+      lane_drift_from[l] = 0.0;
       lane_latency[l] = 32'h0001_2000 + 32'(l) * 32'h100;
       lane_period[l] = PORT_PERIOD;
       lane_column_step[l] = COLUMN_STEP;
@@ -838,20 +846,25 @@ module tsu_tile_tb;
       longint error_units = longint'(difference);
       real error_ns = units_ns(error_units);
       logic [95:0] expected = units_tod(reference);
+      real expected_ns = lane_offset_ns[lane] + lane_drift_rate[lane] * (sample - lane_drift_from[lane]);
       // Report an error beyond 64 bits of 2^-16 ns in seconds, because the
       // truncated difference could alias to a small one.
       if (difference[127:63] != '0 && difference[127:63] != '1) begin
         fail($sformatf("%s: timestamp at %0d s, master time at %0d s", what, stamp[95:48], expected[95:48]));
         return;
       end
+      error_ns -= expected_ns;
       if (absolute_count == 0 || error_ns > absolute_worst_ns)
         absolute_worst_ns = error_ns;
       if (absolute_count == 0 || error_ns < absolute_best_ns)
         absolute_best_ns = error_ns;
       absolute_count++;
       absolute_sum_ns += error_ns;
-      if (error_ns > tolerance_ns || error_ns < -tolerance_ns)
+      if ((error_ns > tolerance_ns || error_ns < -tolerance_ns) && expected_ns == 0.0)
         fail($sformatf("%s: timestamp %0.3f ns from master time", what, error_ns));
+      else if (error_ns > tolerance_ns || error_ns < -tolerance_ns)
+        fail($sformatf("%s: timestamp %0.3f ns from master time, expected %0.3f +- %0.3f ns", what,
+                       error_ns + expected_ns, expected_ns, tolerance_ns));
     end
   endtask
 
@@ -1617,6 +1630,7 @@ module tsu_tile_tb;
     match_check(3, lane_frames[7] - 1, 1'b1);
     reg_expect(port_register(0, P_TXFIFO_COUNT), 32'd0, 32'h1FF);
     idle_loads_while_stopped();
+    idle_period_while_disabled();
     idle_status_sweep();
   endtask
 
@@ -1649,6 +1663,61 @@ module tsu_tile_tb;
     drain(60);
     check_all_tagged(2);
     check_all_tagged(3);
+  endtask
+
+  // RX_PERIOD written while rx port 0 is disabled applies only from the
+  // enable, so the counter keeps the master time through two microseconds
+  // at a period 1% long and then drifts from the enable on.
+  localparam logic [23:0] PERIOD_ONE_PERCENT_LONG = 24'h014AF5;
+
+  task automatic idle_period_while_disabled();
+    logic [31:0] disabled = {29'd0, 2'(lane_speed[0]), 1'b0};
+    logic [31:0] enabled = {29'd0, 2'(lane_speed[0]), 1'b1};
+    real master_rate = real'(TOD_PERIOD_BENCH) / 16777216.0 / 0.941;
+    realtime enable_start;
+    realtime enable_end;
+    real spread;
+    wait_lanes();
+    drain(40);
+    west_load({48'd3000, 32'd0, 16'h0});
+    drain(100);
+
+    // period changed while disabled
+    reg_write(port_register(0, P_RX_CFG), disabled);
+    reg_write(port_register(0, P_RX_PERIOD), {8'd0, PERIOD_ONE_PERCENT_LONG});
+    #2000;
+
+    // The enable lands between the start of the write and three port
+    // cycles after its end, so the drift is taken from the middle and the
+    // tolerance widened by half the span.
+    enable_start = $realtime;
+    reg_write(port_register(0, P_RX_CFG), enabled);
+    enable_end = $realtime + 3 * 1.28;
+    lane_drift_rate[0] = real'(PERIOD_ONE_PERCENT_LONG) / 65536.0 / (real'(rx_period_fs[0]) * 1.0e-6) - master_rate;
+    lane_drift_from[0] = (enable_start + enable_end) / 2.0;
+    spread = lane_drift_rate[0] * (enable_end - enable_start) / 2.0;
+    tolerance_ns += spread;
+    #(enable_end + 1.0 - $realtime);
+
+    // stamps in the first 100 ns after the enable
+    lane_ts_mode[0] = 2;
+    lane_tsv_mode[0] = 1;
+    absolute_count = 0;
+    play_frames(0, S_FILL, 44, 8);
+    wait_lanes();
+    drain(60);
+    check_all_tagged(0);
+    note($sformatf("rx port 0 after the enable: error %0.3f to %0.3f ns beside the drift, %0d stamps",
+                   absolute_best_ns, absolute_worst_ns, absolute_count));
+    if (frame_time[0][(lane_frames[0] - 1) % MAX_FRAMES] > enable_end + 100.0)
+      fail("rx port 0: stamps after the enable reach past 100 ns");
+
+    // reset period
+    lane_drift_rate[0] = 0.0;
+    tolerance_ns -= spread;
+    reg_write(port_register(0, P_RX_CFG), disabled);
+    reg_write(port_register(0, P_RX_PERIOD), {8'd0, PORT_PERIOD});
+    reg_write(port_register(0, P_RX_CFG), enabled);
   endtask
 
   // Searches that find their record, with MATCH_STATUS polled back to back.
@@ -2139,6 +2208,7 @@ module tsu_tile_tb;
     tod_fast_counters();
     tod_settled_lag();
     tod_unseen_step();
+    tod_reload_setting();
   endtask
 
   // Counters three times faster than the master, corrected in full every
@@ -2308,6 +2378,75 @@ module tsu_tile_tb;
       fail($sformatf("rx port 0: %0d stamps checked after the unseen step", absolute_count));
     note($sformatf("unseen step: error %0.3f to %0.3f ns over %0d stamps", absolute_best_ns, absolute_worst_ns,
                    absolute_count));
+  endtask
+
+  // Periodic reloads with bound 0 and shift 0 (any error overwrites) run
+  // while rx_clk_0 is stopped. After they stop, RELOAD_CTRL is set to bound
+  // 0xFFFF and shift 15, which leaves an error inside 256 ns nearly
+  // uncorrected, and then the clock restarts. The port takes the last
+  // periodic reload at the restart with the setting it was issued under, so
+  // it overwrites the counter and port 0 lags the master by the time from
+  // that reload's issue to the restart, less the eight port cycles of reload
+  // latency that the counter adds. The reload that follows the restart is
+  // issued under the new setting and moves the counter by 1/32768 of the
+  // lag. Had the port applied the new setting at the restart, the frozen
+  // counter would lag by the whole stop.
+  localparam real RELOAD_SETTING_STOP_NS = 110.0;
+
+  task automatic tod_reload_setting();
+    realtime stop;
+    realtime interval_start;
+    realtime interval_end;
+    realtime restart;
+    real interval_ns = 32 * 0.941;
+    real latency_ns = 8 * real'(PORT_PERIOD) / 65536.0;
+    real lag_low;
+    real lag_high;
+    wait_lanes();
+    drain(40);
+    reg_write(A_RELOAD_CTRL, 32'h0000_0000);
+    reg_write(A_RELOAD_INTERVAL, 32'd32);
+    drain(100);
+
+    // periodic reloads through the stop
+    stop_rx_clock(0);
+    stop = $realtime;
+    #(stop + RELOAD_SETTING_STOP_NS - $realtime);
+    interval_start = $realtime;
+    reg_write(A_RELOAD_INTERVAL, 32'd0);
+    interval_end = $realtime;
+
+    // One more periodic reload may follow the landing of the write, so the
+    // new setting is written an interval later.
+    #(interval_end + interval_ns + 1.0 - $realtime);
+    reg_write(A_RELOAD_CTRL, 32'h000F_FFFF);
+    #10;
+    rx_run[0] = 1'b1;
+    restart = $realtime;
+
+    // The last reload issued between one interval before the start of the
+    // write and one after its end, and the port takes it within eight of
+    // its cycles after the restart, with one cycle of sampling error.
+    lag_low = restart - (interval_end + interval_ns) - latency_ns - 1.28;
+    lag_high = restart + 8 * 1.28 - (interval_start - interval_ns) - latency_ns + 1.28;
+    note($sformatf("rx_clk_0 stopped %0.1f ns, reload setting expects a lag of %0.1f to %0.1f ns",
+                   restart - stop, lag_low, lag_high));
+    lane_offset_ns[0] = -(lag_low + lag_high) / 2.0;
+    tolerance_ns = (lag_high - lag_low) / 2.0;
+
+    // stamps from 60 ns after the restart
+    #(restart + 60.0 - $realtime);
+    lane_ts_mode[0] = 2;
+    lane_tsv_mode[0] = 1;
+    absolute_count = 0;
+    play_frames(0, S_FILL, 20, 8);
+    wait_lanes();
+    drain(60);
+    check_all_tagged(0);
+    note($sformatf("rx port 0 lag %0.3f to %0.3f ns over %0d stamps", -(absolute_worst_ns + lane_offset_ns[0]),
+                   -(absolute_best_ns + lane_offset_ns[0]), absolute_count));
+    lane_offset_ns[0] = 0.0;
+    reg_write(A_RELOAD_CTRL, 32'h0002_0400);
   endtask
 
   // ==========================================================================
