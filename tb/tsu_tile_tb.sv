@@ -2402,11 +2402,16 @@ module tsu_tile_tb;
     real latency_ns = 8 * real'(PORT_PERIOD) / 65536.0;
     real lag_low;
     real lag_high;
+    logic [31:0] previous;
     wait_lanes();
     drain(40);
     reg_write(A_RELOAD_CTRL, 32'h0000_0000);
+
+    // A new interval may wait for the next periodic reload of the one in
+    // force, so the stop waits for that reload to pass.
+    reg_read(A_RELOAD_INTERVAL, previous);
     reg_write(A_RELOAD_INTERVAL, 32'd32);
-    drain(100);
+    drain(int'(previous[23:0]) + 100);
 
     // periodic reloads through the stop
     stop_rx_clock(0);
