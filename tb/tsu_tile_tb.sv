@@ -139,6 +139,11 @@ module tsu_tile_tb;
     end
   end
 
+  longint hclk_edges = 0;
+
+  always @(posedge hclk)
+    hclk_edges++;
+
   initial begin
     longint total_fs = 0;
     longint total_ps = 0;
@@ -715,8 +720,14 @@ module tsu_tile_tb;
   // ts_valid: 0 expect low, 1 expect high, 2 low then high, 3 count every high
   int lane_tsv_mode [LANES];
   bit lane_tsv_seen_high [LANES];
-  // lost: 0 expect low, 1 either, 2 either on the next result only
+  // lost: 0 expect low, 1 either, 2 either on the next result only,
+  // 3 expect high on the next result only
   int lane_lost_mode [LANES];
+  // expected offset from the master time in absolute checking, in ns, plus
+  // a drift rate from a start time
+  real lane_offset_ns [LANES];
+  real lane_drift_rate [LANES];
+  realtime lane_drift_from [LANES];
   // per-lane settings programmed by program_port
   logic [23:0] lane_period [LANES];
   logic [19:0] lane_column_step [LANES];
@@ -755,6 +766,9 @@ module tsu_tile_tb;
       lane_tsv_mode[l] = 1;
       lane_tsv_seen_high[l] = 1'b0;
       lane_lost_mode[l] = 0;
+      lane_offset_ns[l] = 0.0;
+      lane_drift_rate[l] = 0.0;
+      lane_drift_from[l] = 0.0;
       lane_latency[l] = 32'h0001_2000 + 32'(l) * 32'h100;
       lane_period[l] = PORT_PERIOD;
       lane_column_step[l] = COLUMN_STEP;
@@ -832,20 +846,25 @@ module tsu_tile_tb;
       longint error_units = longint'(difference);
       real error_ns = units_ns(error_units);
       logic [95:0] expected = units_tod(reference);
+      real expected_ns = lane_offset_ns[lane] + lane_drift_rate[lane] * (sample - lane_drift_from[lane]);
       // Report an error beyond 64 bits of 2^-16 ns in seconds, because the
       // truncated difference could alias to a small one.
       if (difference[127:63] != '0 && difference[127:63] != '1) begin
         fail($sformatf("%s: timestamp at %0d s, master time at %0d s", what, stamp[95:48], expected[95:48]));
         return;
       end
+      error_ns -= expected_ns;
       if (absolute_count == 0 || error_ns > absolute_worst_ns)
         absolute_worst_ns = error_ns;
       if (absolute_count == 0 || error_ns < absolute_best_ns)
         absolute_best_ns = error_ns;
       absolute_count++;
       absolute_sum_ns += error_ns;
-      if (error_ns > tolerance_ns || error_ns < -tolerance_ns)
+      if ((error_ns > tolerance_ns || error_ns < -tolerance_ns) && expected_ns == 0.0)
         fail($sformatf("%s: timestamp %0.3f ns from master time", what, error_ns));
+      else if (error_ns > tolerance_ns || error_ns < -tolerance_ns)
+        fail($sformatf("%s: timestamp %0.3f ns from master time, expected %0.3f +- %0.3f ns", what,
+                       error_ns + expected_ns, expected_ns, tolerance_ns));
     end
   endtask
 
@@ -867,7 +886,9 @@ module tsu_tile_tb;
     endcase
     if (lane_lost_mode[lane] == 0 && result[3])
       fail($sformatf("%s: lost set", what));
-    if (lane_lost_mode[lane] == 2)
+    if (lane_lost_mode[lane] == 3 && !result[3])
+      fail($sformatf("%s: lost clear, expected set", what));
+    if (lane_lost_mode[lane] >= 2)
       lane_lost_mode[lane] = 0;
   endtask
 
@@ -1608,6 +1629,147 @@ module tsu_tile_tb;
     drain(40);
     match_check(3, lane_frames[7] - 1, 1'b1);
     reg_expect(port_register(0, P_TXFIFO_COUNT), 32'd0, 32'h1FF);
+    idle_loads_while_stopped();
+    idle_period_while_disabled();
+    idle_status_sweep();
+  endtask
+
+  // Two west loads while rx_clk_2 is stopped and periodic reloads are off.
+  // At the restart port 2 takes the later one as a step reload, and the
+  // reload that the master issues after it brings the port within the bound
+  // 50 ns after the restart, so stamps from 60 ns on are checked.
+  task automatic idle_loads_while_stopped();
+    realtime restart;
+    wait_lanes();
+    drain(40);
+    lane_ts_mode[2] = 2;
+    lane_ts_mode[3] = 2;
+    lane_tsv_mode[2] = 1;
+    lane_tsv_mode[3] = 1;
+
+    stop_rx_clock(2);
+    #18;
+    west_load({48'd1000, 32'd0, 16'h0});
+    #98;
+    west_load({48'd2000, 32'd0, 16'h0});
+    #98;
+    rx_run[2] = 1'b1;
+    restart = $realtime;
+
+    play_frames(3, S_FILL, 3, 24);
+    #(restart + 60.0 - $realtime);
+    play_frames(2, S_FILL, 10, 6);
+    wait_lanes();
+    drain(60);
+    check_all_tagged(2);
+    check_all_tagged(3);
+  endtask
+
+  // RX_PERIOD written while rx port 0 is disabled applies only from the
+  // enable, so the counter keeps the master time through two microseconds
+  // at a period 1% long and then drifts from the enable on.
+  localparam logic [23:0] PERIOD_ONE_PERCENT_LONG = 24'h014AF5;
+
+  task automatic idle_period_while_disabled();
+    logic [31:0] disabled = {29'd0, 2'(lane_speed[0]), 1'b0};
+    logic [31:0] enabled = {29'd0, 2'(lane_speed[0]), 1'b1};
+    real master_rate = real'(TOD_PERIOD_BENCH) / 16777216.0 / 0.941;
+    realtime enable_start;
+    realtime enable_end;
+    real spread;
+    wait_lanes();
+    drain(40);
+    west_load({48'd3000, 32'd0, 16'h0});
+    drain(100);
+
+    // period changed while disabled
+    reg_write(port_register(0, P_RX_CFG), disabled);
+    reg_write(port_register(0, P_RX_PERIOD), {8'd0, PERIOD_ONE_PERCENT_LONG});
+    #2000;
+
+    // The enable lands between the start of the write and three port
+    // cycles after its end, so the drift is taken from the middle and the
+    // tolerance widened by half the span.
+    enable_start = $realtime;
+    reg_write(port_register(0, P_RX_CFG), enabled);
+    enable_end = $realtime + 3 * 1.28;
+    lane_drift_rate[0] = real'(PERIOD_ONE_PERCENT_LONG) / 65536.0 / (real'(rx_period_fs[0]) * 1.0e-6) - master_rate;
+    lane_drift_from[0] = (enable_start + enable_end) / 2.0;
+    spread = lane_drift_rate[0] * (enable_end - enable_start) / 2.0;
+    tolerance_ns += spread;
+    #(enable_end + 1.0 - $realtime);
+
+    // stamps in the first 100 ns after the enable
+    lane_ts_mode[0] = 2;
+    lane_tsv_mode[0] = 1;
+    absolute_count = 0;
+    play_frames(0, S_FILL, 44, 8);
+    wait_lanes();
+    drain(60);
+    check_all_tagged(0);
+    note($sformatf("rx port 0 after the enable: error %0.3f to %0.3f ns beside the drift, %0d stamps",
+                   absolute_best_ns, absolute_worst_ns, absolute_count));
+    if (frame_time[0][(lane_frames[0] - 1) % MAX_FRAMES] > enable_end + 100.0)
+      fail("rx port 0: stamps after the enable reach past 100 ns");
+
+    // reset period
+    lane_drift_rate[0] = 0.0;
+    tolerance_ns -= spread;
+    reg_write(port_register(0, P_RX_CFG), disabled);
+    reg_write(port_register(0, P_RX_PERIOD), {8'd0, PORT_PERIOD});
+    reg_write(port_register(0, P_RX_CFG), enabled);
+  endtask
+
+  // Searches that find their record, with MATCH_STATUS polled back to back.
+  // Records are searched newest first, so each search is one record shorter
+  // than the one before and ends earlier against the polls. Each search is
+  // padded to a multiple of four hclk cycles, which is within 0.003 of a
+  // whole number of core cycles, so the bus keeps its phase to the core
+  // clock and the end of the search steps through the phases of the poll.
+  // A search that finds its record reads 001 while busy, then 110.
+  localparam int STATUS_RECORDS = 120;
+  localparam int STATUS_SEARCHES = 90;
+
+  task automatic idle_status_sweep();
+    int reads = 0;
+    int wrong = 0;
+    int wrong_search = -1;
+    logic [2:0] wrong_status;
+    longint start;
+    wait_lanes();
+    drain(40);
+    play_frames(4, S_FILL, 10, STATUS_RECORDS);
+    wait_lanes();
+    drain(60);
+    @(posedge hclk);
+    start = hclk_edges;
+    for (int search = 0; search < STATUS_SEARCHES; search++) begin
+      logic [127:0] info = frame_info[4][(lane_frames[4] - 1 - search) % MAX_FRAMES];
+      logic [31:0] status;
+      int polls = 0;
+      reg_write(port_register(0, P_MATCH), {4'd0, info[15:8], info[7:4], info[31:16]});
+      do begin
+        reg_read(port_register(0, P_MATCH_STATUS), status);
+        reads++;
+        polls++;
+        if (status[2:0] != 3'b001 && status[2:0] != 3'b110) begin
+          if (wrong == 0) begin
+            wrong_search = search;
+            wrong_status = status[2:0];
+          end
+          wrong++;
+        end
+      end while (status[0] && polls < 400);
+      if (status[2:0] != 3'b110)
+        fail($sformatf("port 0 seq %h: search ended with status %b", info[31:16], status[2:0]));
+      @(posedge hclk);
+      while ((hclk_edges - start) % 4 != 0)
+        @(posedge hclk);
+    end
+    note($sformatf("port 0: %0d searches, %0d status reads", STATUS_SEARCHES, reads));
+    if (wrong > 0)
+      fail($sformatf("port 0: MATCH_STATUS read other than 001 or 110 in %0d of %0d reads, first %b in search %0d",
+                     wrong, reads, wrong_status, wrong_search));
   endtask
 
   // ==========================================================================
@@ -2046,6 +2208,7 @@ module tsu_tile_tb;
     tod_fast_counters();
     tod_settled_lag();
     tod_unseen_step();
+    tod_reload_setting();
   endtask
 
   // Counters three times faster than the master, corrected in full every
@@ -2215,6 +2378,80 @@ module tsu_tile_tb;
       fail($sformatf("rx port 0: %0d stamps checked after the unseen step", absolute_count));
     note($sformatf("unseen step: error %0.3f to %0.3f ns over %0d stamps", absolute_best_ns, absolute_worst_ns,
                    absolute_count));
+  endtask
+
+  // Periodic reloads with bound 0 and shift 0 (any error overwrites) run
+  // while rx_clk_0 is stopped. After they stop, RELOAD_CTRL is set to bound
+  // 0xFFFF and shift 15, which leaves an error inside 256 ns nearly
+  // uncorrected, and then the clock restarts. The port takes the last
+  // periodic reload at the restart with the setting it was issued under, so
+  // it overwrites the counter and port 0 lags the master by the time from
+  // that reload's issue to the restart, less the eight port cycles of reload
+  // latency that the counter adds. The reload that follows the restart is
+  // issued under the new setting and moves the counter by 1/32768 of the
+  // lag. Had the port applied the new setting at the restart, the frozen
+  // counter would lag by the whole stop.
+  localparam real RELOAD_SETTING_STOP_NS = 110.0;
+
+  task automatic tod_reload_setting();
+    realtime stop;
+    realtime interval_start;
+    realtime interval_end;
+    realtime restart;
+    real interval_ns = 32 * 0.941;
+    real latency_ns = 8 * real'(PORT_PERIOD) / 65536.0;
+    real lag_low;
+    real lag_high;
+    logic [31:0] previous;
+    wait_lanes();
+    drain(40);
+    reg_write(A_RELOAD_CTRL, 32'h0000_0000);
+
+    // A new interval may wait for the next periodic reload of the one in
+    // force, so the stop waits for that reload to pass.
+    reg_read(A_RELOAD_INTERVAL, previous);
+    reg_write(A_RELOAD_INTERVAL, 32'd32);
+    drain(int'(previous[23:0]) + 100);
+
+    // periodic reloads through the stop
+    stop_rx_clock(0);
+    stop = $realtime;
+    #(stop + RELOAD_SETTING_STOP_NS - $realtime);
+    interval_start = $realtime;
+    reg_write(A_RELOAD_INTERVAL, 32'd0);
+    interval_end = $realtime;
+
+    // One more periodic reload may follow the landing of the write, so the
+    // new setting is written an interval later.
+    #(interval_end + interval_ns + 1.0 - $realtime);
+    reg_write(A_RELOAD_CTRL, 32'h000F_FFFF);
+    #10;
+    rx_run[0] = 1'b1;
+    restart = $realtime;
+
+    // The last reload issued between one interval before the start of the
+    // write and one after its end, and the port takes it within eight of
+    // its cycles after the restart, with one cycle of sampling error.
+    lag_low = restart - (interval_end + interval_ns) - latency_ns - 1.28;
+    lag_high = restart + 8 * 1.28 - (interval_start - interval_ns) - latency_ns + 1.28;
+    note($sformatf("rx_clk_0 stopped %0.1f ns, reload setting expects a lag of %0.1f to %0.1f ns",
+                   restart - stop, lag_low, lag_high));
+    lane_offset_ns[0] = -(lag_low + lag_high) / 2.0;
+    tolerance_ns = (lag_high - lag_low) / 2.0;
+
+    // stamps from 60 ns after the restart
+    #(restart + 60.0 - $realtime);
+    lane_ts_mode[0] = 2;
+    lane_tsv_mode[0] = 1;
+    absolute_count = 0;
+    play_frames(0, S_FILL, 20, 8);
+    wait_lanes();
+    drain(60);
+    check_all_tagged(0);
+    note($sformatf("rx port 0 lag %0.3f to %0.3f ns over %0d stamps", -(absolute_worst_ns + lane_offset_ns[0]),
+                   -(absolute_best_ns + lane_offset_ns[0]), absolute_count));
+    lane_offset_ns[0] = 0.0;
+    reg_write(A_RELOAD_CTRL, 32'h0002_0400);
   endtask
 
   // ==========================================================================
@@ -2498,6 +2735,95 @@ module tsu_tile_tb;
         fail($sformatf("rx port %0d: ts_valid never returned after the second core reset", p));
       match_check(p, lane_frames[4 + p] - 1, 1'b1);
     end
+    core_reset_lost();
+    core_reset_stopped_load();
+  endtask
+
+  // raw core reset of 30 ns, released at a falling edge of hclk
+  task automatic core_reset_short();
+    core_reset_pulse();
+    #26;
+    @(negedge hclk);
+    core_rst_n = 1'b1;
+    repeat (4) @(posedge hclk);
+  endtask
+
+  // Three results of rx port 0 wait in the crossing FIFO at a core reset,
+  // which discards them, so the first result after the reset carries lost.
+  task automatic core_reset_lost();
+    logic [31:0] value;
+    wait_lanes();
+    drain(100);
+    @(negedge core_clk);
+    rx_tag_ready[0] <= 1'b0;
+    latency_check[0] = 1'b0;
+    stale_begin[0] = lane_frames[0];
+    play_frames(0, S_FILL, 60, 3);
+    wait_lanes();
+    drain(60);
+    if (rx_tag_valid[0] !== 1'b1)
+      fail("rx port 0: no tag waiting before the core reset");
+
+    core_reset_short();
+    stale_end[0] = lane_frames[0];
+    lane_checked[0] = lane_frames[0];
+    reg_write(A_TOD_PERIOD, TOD_PERIOD_BENCH);
+    reg_write(A_RELOAD_INTERVAL, 32'd0);
+    west_load({48'd40, 32'd0, 16'h0});
+    program_port(0, 1'b1, 1'b0);
+    tag_idle_required[0] = 1'b0;
+    repeat (8) @(posedge rx_clk[0]);
+    set_tolerance(0);
+    lane_drop_mode[0] = 1'b0;
+    lane_tsv_mode[0] = 1;
+    lane_lost_mode[0] = 3;
+    @(negedge core_clk);
+    rx_tag_ready[0] <= 1'b1;
+    latency_check[0] = 1'b1;
+
+    play_frames(0, S_FILL, 70, 2);
+    wait_lanes();
+    drain(60);
+    check_all_tagged(0);
+    report_stale_tags(0);
+    if (lane_lost_mode[0] != 0)
+      fail("rx port 0: no result after the core reset");
+    reg_read(port_register(0, P_LOST_FLAGS), value);
+    if (value[15:0] != 16'd1)
+      fail($sformatf("rx port 0: LOST_FLAGS counts %0d tags with lost after the core reset, expected 1", value[15:0]));
+  endtask
+
+  // Core reset and a west load while rx_clk_2 is stopped. At the restart the
+  // port takes the step reload of the load, so stamps from 60 ns after the
+  // restart carry ts_valid and the master time.
+  task automatic core_reset_stopped_load();
+    realtime restart;
+    wait_lanes();
+    drain(40);
+    stop_rx_clock(2);
+    core_reset_short();
+    for (int p = 0; p < 4; p++)
+      lane_checked[p] = lane_frames[p];
+    reg_write(A_TOD_PERIOD, TOD_PERIOD_BENCH);
+    reg_write(A_RELOAD_INTERVAL, 32'd0);
+    for (int p = 0; p < 4; p++)
+      program_port(p, 1'b1, 1'b0);
+    for (int p = 0; p < 4; p++)
+      tag_idle_required[p] = 1'b0;
+    west_load({48'd42, 32'd0, 16'h0});
+    set_tolerance(0);
+
+    #200;
+    rx_run[2] = 1'b1;
+    restart = $realtime;
+    lane_tsv_mode[2] = 1;
+    lane_lost_mode[2] = 2;
+    #(restart + 60.0 - $realtime);
+    lane_drop_mode[2] = 1'b0;
+    play_frames(2, S_FILL, 85, 10);
+    wait_lanes();
+    drain(60);
+    check_all_tagged(2);
   endtask
 
   // ==========================================================================
@@ -3322,6 +3648,61 @@ module tsu_tile_tb;
       fail("no tag with lost set: the FIFO never overflowed");
     if (lost_read != tags_lost_flag[0])
       fail($sformatf("LOST_FLAGS reads sum to %0d, %0d tags with lost taken", lost_read, tags_lost_flag[0]));
+    lost_across_disable();
+  endtask
+
+  // Results of rx port 1 dropped at a full crossing FIFO, then a disable, a
+  // configuration write and an enable: the first result after the enable
+  // still carries lost, because only the direction's reset clears it.
+  task automatic lost_across_disable();
+    logic [31:0] disabled = {29'd0, 2'(lane_speed[1]), 1'b0};
+    logic [31:0] enabled = {29'd0, 2'(lane_speed[1]), 1'b1};
+    logic [31:0] value;
+    int first;
+    int taken_before;
+    int held;
+    wait_lanes();
+    drain(100);
+    program_port(1, 1'b1, 1'b0);
+    reg_expect(port_register(1, P_LOST_FLAGS), 32'd0, 32'hFFFF_FFFF);
+
+    // results held with ready low, the rest dropped
+    @(negedge core_clk);
+    rx_tag_ready[1] <= 1'b0;
+    latency_check[1] = 1'b0;
+    lane_drop_mode[1] = 1'b1;
+    first = lane_frames[1];
+    play_frames(1, S_FILL, 100, 16);
+    wait_lanes();
+    drain(60);
+
+    // disable, take the held tags, then a configuration write
+    reg_write(port_register(1, P_RX_CFG), disabled);
+    taken_before = tags_taken[1];
+    @(negedge core_clk);
+    rx_tag_ready[1] <= 1'b1;
+    drain(40);
+    held = tags_taken[1] - taken_before;
+    note($sformatf("rx port 1: %0d of %0d results held with ready low", held, lane_frames[1] - first));
+    if (held >= lane_frames[1] - first)
+      fail($sformatf("rx port 1: all %0d results held, none dropped", held));
+    reg_write(port_register(1, P_RX_COLUMN_STEP), {12'd0, lane_column_step[1]});
+
+    // enable and two frames
+    reg_write(port_register(1, P_RX_CFG), enabled);
+    repeat (4) @(posedge rx_clk[1]);
+    lane_drop_mode[1] = 1'b0;
+    lane_lost_mode[1] = 3;
+    latency_check[1] = 1'b1;
+    play_frames(1, S_FILL, 130, 2);
+    wait_lanes();
+    drain(60);
+    check_all_tagged(1);
+    if (lane_lost_mode[1] != 0)
+      fail("rx port 1: no result after the enable");
+    reg_read(port_register(1, P_LOST_FLAGS), value);
+    if (value[15:0] != 16'd1)
+      fail($sformatf("rx port 1: LOST_FLAGS counts %0d tags with lost after the enable, expected 1", value[15:0]));
   endtask
 
   // Each run is its own process, which keeps every generated coroutine small.
