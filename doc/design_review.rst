@@ -15,7 +15,9 @@ is part of the specification or the interface specification, in the section
 named. Bench runs are named by their ``+test`` argument to the testbench. A
 run named here covers the case. It does not mean the run passes. The rows
 G1 to G11 come from the same review of release 1.1, which clocks the
-register banks through gates of their own.
+register banks through gates of their own. The rows D1 to D4 are interface
+defects found at the tile's ports and crossings after the RTL was frozen,
+each with the bench case that failed before its fix.
 
 1 Findings
 ==========
@@ -418,3 +420,50 @@ the test or run that covers it.
        before its mean clock arrival, so that the partition adds the delay
        on its short paths only (specification, section 9).
      - Sign-off hold at both levels, flat timing
+   * - D1
+     - high
+     - A port clock stops while the master issues two reloads (two west
+       loads, or the invalid reload after a core reset and the step reload
+       of the next load). The direction saw only the parity of its one
+       toggle and took neither: its tags kept the time of before the loads
+       with ``ts_valid`` set, or kept ``ts_valid`` low after a core reset.
+     - A handshake per direction: the direction returns its toggle once it
+       has taken a reload, the master merges the requests that come before
+       then, and a direction that returns late gets one more reload
+       (interface specification, sections 6.2 and 6.3).
+     - Bench ``+test=gate_idle`` (two west loads through a stop of
+       ``rx_clk_2``) and ``+test=reset_core`` (a core reset and a load
+       through a stop of ``rx_clk_2``)
+   * - D2
+     - medium
+     - Results are dropped while ``rx_tag_ready`` is low, then the direction
+       is disabled and enabled, or a core reset discards results that wait
+       in the crossing FIFO. The lost state was cleared with the frame state,
+       so the next result carried ``lost`` = 0 and ``LOST_FLAGS`` missed it.
+     - Only the direction's own reset clears the lost state, and every core
+       reset sets it when it reaches the direction (interface
+       specification, section 5.4).
+     - Bench ``+test=registers`` (disable with results dropped) and
+       ``+test=reset_core`` (core reset with results in the FIFO)
+   * - D3
+     - low
+     - A search that finds its record set found one cycle before done, so a
+       ``MATCH_STATUS`` read in that cycle returned 0x5 (busy and found, not
+       done), about once in ninety back-to-back reads.
+     - Found is set with done (interface specification, section 11).
+     - Bench ``+test=gate_idle`` (90 searches polled back to back)
+   * - D4
+     - medium
+     - ``RELOAD_CTRL`` rewritten while periodic reloads run, or a period
+       written while its direction is disabled. The phase bound, the shift
+       and the period crossed into the port clocks through one flop each,
+       unqualified, so a reload or the counter could use a mix of old and
+       new bits. The crossing entries and constraints called these fields
+       static, which they are not.
+     - The bound and shift are held with each reload's value and captured
+       with it, and the counter takes the period only while its direction's
+       synchronized enable is high (interface specification, sections 6.2
+       and 8.2).
+     - Bench ``+test=tod_accuracy`` (``RELOAD_CTRL`` rewritten while a
+       stopped port holds a reload) and ``+test=gate_idle`` (period
+       written while disabled); sign-off crossings at both levels

@@ -18,8 +18,7 @@ port, where the host finds it by sequenceId over AHB-Lite.
 This document states what is seen at the ports and registers of ``tsu_tile``.
 Internal structure is described in the specification. The clock gates of the
 tile's register banks (specification, section 6.1) change nothing that is
-seen here, and every port and register behaves in every cycle as in
-release 1.0.
+seen here.
 
 
 1 Clocks
@@ -310,9 +309,15 @@ frames always loses records, which are dropped as in section 5.4.
 -----------------
 
 Each direction of each port passes its results into ``core_clk`` through an
-8-entry FIFO. A result that finds this FIFO full, or finds the core domain in
-reset, is dropped. The next result that is written carries ``lost`` = 1. The
-first result after the direction's own reset carries ``lost`` = 0. Rx tags
+8-entry FIFO. A result that finds this FIFO full is dropped and sets the
+direction's lost state. A core reset drops every result of every direction
+that is in flight or waits in the FIFO (section 10.1), and sets the lost state
+of each direction when it reaches it, which for a stopped port clock is when
+the clock restarts. The next result that is written carries ``lost`` = 1 and
+clears the state. A disable keeps the state, and only the direction's own
+reset clears it otherwise. The first result after the direction's own reset
+therefore carries ``lost`` = 0, and the first result after a core reset
+carries ``lost`` = 1 unless the direction's own reset came later. Rx tags
 taken with ``lost`` = 1 and tx records stored with ``lost`` = 1 are counted in
 ``LOST_FLAGS``.
 
@@ -341,26 +346,42 @@ and invalid (``TOD_STATUS`` bit 0). A load or a set makes it valid.
 ----------------
 
 Every port direction has its own time of day counter on its port clock. The
-counter advances by the direction's period on every port clock cycle and runs
-also while the direction is disabled. The top reloads all counters together:
+counter advances by its period on every port clock cycle and runs also while
+the direction is disabled. It takes the period from ``RX_PERIOD`` or
+``TX_PERIOD`` while the direction is enabled and keeps the last one taken
+while the direction is disabled. The direction's own reset sets it to
+1.28 ns, the reset value of those registers.
+
+The top reloads the counters:
 
 - periodically, every ``RELOAD_INTERVAL`` core cycles,
 - after every west load and every bus set (a step reload),
 - once after a core reset, as an invalid reload.
 
-A reload delivers the master value of one core cycle to every direction, where
-it arrives through a synchronizer. The counter is overwritten with that value
-plus the synchronizer latency when the reload is the first after the
-direction's own reset, when it is a step reload, or when the magnitude of the
-phase error exceeds the phase bound. Otherwise the counter is corrected by the
-phase error shifted right (arithmetic) by the phase shift. The phase error is
-the reloaded value minus the counter, both taken at the same port cycle.
+A reload delivers the master value of one core cycle, with the phase bound
+and shift of that cycle, to every direction, where it arrives through a
+synchronizer. Each direction returns a reload to the master once it has
+taken it and its crossing FIFO runs, and the master sends that direction no
+other reload before then. Reload requests that come while a direction has
+not yet returned its last reload merge into one reload for that direction,
+which is a step reload if any of them was. A direction whose clock is stopped
+therefore takes the latest reload when its clock restarts, however many were
+issued during the stop. That reload carries a master value from before the
+restart, so a direction that has not returned a reload within 16 core cycles
+gets one more from the master after it has.
+
+The counter is overwritten with the reloaded value plus the synchronizer
+latency when the reload is the first after the direction's own reset, when it
+is a step reload, or when the magnitude of the phase error exceeds the
+reload's phase bound. Otherwise the counter is corrected by the phase error
+shifted right (arithmetic) by the reload's phase shift. The phase error is the
+reloaded value minus the counter, both taken at the same port cycle.
 
 A reload that carries the master's valid bit low (every reload while the
 master is invalid) clears ``ts_valid``. ``ts_valid`` of a direction is low from
 that direction's reset and while the core domain is in reset, and stays low
-until a reload with the valid bit high. A reset of a direction never causes a
-reload.
+until a reload with the valid bit high. A reset of a direction is never taken
+as a reload.
 
 6.3 Port Time Accuracy
 ----------------------
@@ -391,9 +412,16 @@ At the reset values (interval 1,024 core cycles = 963.8 ns, B = 4 ns,
 shift 2 so k = 1/4) and with port clocks within ±100 ppm of nominal, :math:`|\delta|` is
 at most 101 ppm, since the reset value of the port period is 0.95 ppm short of
 1.28 ns. Then D = 0.097 ns, D/k = 0.39 ns and 8|δ|T\ :sub:`p` = 1 ps, and
-the port time of day stays within 1.7 ns of the master time. This bound
-holds from the first valid reload after the direction's reset. It does not hold between a master load or set and the step
-reload that follows, which reaches every port within 50 ns.
+the port time of day stays within 1.7 ns of the master time.
+
+The bound holds from the first valid reload after the direction's reset, and
+after the direction takes a new period, from the first reload after its
+enable. It does not hold between a master load or set and the step reload
+that follows, which reaches every port within 50 ns. After a port clock stop
+during which the master issued reloads, it holds again from the further
+reload of section 6.2, at most 50 ns after the first edge of the restarted
+clock. Until then the direction's time of day may be the master value of
+before the restart, with ``ts_valid`` set.
 
 
 7 Transmit Timestamp FIFO
@@ -494,10 +522,12 @@ direction is disabled. The enable takes effect in the port at most three port
 clock cycles after the bus write completes. A direction takes the latency
 constant of its speed when its ``RX_CFG`` or ``TX_CFG`` is written, so a
 constant written later applies from the next such write, normally the one
-that enables the direction. The phase bound and shift apply to all
-directions and may be changed at any time, and a reload that meets the
-change uses the old or the new value. A new ``RELOAD_INTERVAL`` applies from
-the next periodic reload at the latest.
+that enables the direction. A new period, too, takes effect in the port when
+the direction is enabled (section 6.2). The phase bound and shift apply to
+all directions and may be changed at any time. Each reload carries the values
+of the cycle in which the master issues it, so a write applies from the next
+reload issued after it. A new ``RELOAD_INTERVAL`` applies from the next
+periodic reload at the latest.
 
 Each read-write register is held by a clock gate of its own, which opens for
 a write of that register and during a core reset. A register therefore loads
@@ -590,7 +620,9 @@ A core reset while a port clock is stopped discards the results of that
 direction that wait in its crossing FIFO, and ``rx_tag_valid_N`` stays low
 while the clock stays stopped. Once the clock restarts, the direction drops
 its frame state and results for at most 8 of its edges and 8 core cycles,
-and then works as after any core reset. A bus transfer that waits while
+and then works as after any core reset. It takes the latest reload at the
+restart and the further reload of section 6.2 within 50 ns, so ``ts_valid``
+rises as soon as the master has been loaded or set. A bus transfer that waits while
 ``hclk`` is stopped through a core reset is performed once after the reset,
 on the registers as reset, and ends normally once ``hclk`` runs again.
 
@@ -630,7 +662,9 @@ bus access and a core-side update of one    Only read-only status registers are 
 register in one cycle
 west ToD load and bus set in one cycle      The west load wins. The set is discarded and ``TOD_STATUS`` bit 1 is set.
 set and snapshot in one write               The snapshot holds the master value before the set.
-reload requested while one is held          The request waits until the hold of the current reload ends, then takes the master value of that cycle. Merged requests form one reload, which is a step reload if any of them was.
+reload requested while one is held          The request waits until the hold of the current reload ends, then takes the master value of that cycle. Merged requests form one reload, which is a step reload if any of them was. For a direction that has not yet returned its last reload, requests merge until it has (section 6.2).
+``RELOAD_CTRL`` written while a reload is   The reload keeps the phase bound and shift with which it was issued.
+in flight
 record write against a search read          The record write has priority on the SRAM. The search read waits for the next free cycle.
 ``MATCH`` written while a search runs       The write gets ERROR and changes nothing. The running search continues.
 record arriving during a search             The record may or may not be searched. It is never lost because of the search.

@@ -160,12 +160,11 @@ top's own logic               28,191      3,525.6
 ====================  ======  ==========  ===========  ==========================================================
 
 The counts in this section are those of release 1.0. With the bank gates of
-section 6.1, the flow's flat synthesis gives 30,218 cells for the partition
-against 41,595, and 17,546 for the top's own logic against 26,821. The flops
-are the same (7,393 and 4,651), and the clock gates number 50 and 106 against
-0 and 5. The flops that synthesis names as enabled, each behind a hold
-multiplexer, fall from 5,560 to 328 in the partition and from 3,651 to 263 at
-the top.
+section 6.1, the flow's flat synthesis gives 30,492 cells for the partition
+against 41,595, and 17,926 for the top's own logic against 26,821. The
+partition has 7,397 flops against 7,393 and the top 4,723 against 4,651, the
+difference being the reload handshake of section 4, and the clock gates
+number 52 and 110 against 0 and 5.
 
 The flip-flops without an enable pin (SDFHx1, the scan flop) take a
 multiplexer each to hold their value, which roughly doubles the cells of
@@ -316,22 +315,37 @@ The taken mark is bit 0 (``ptp``) cleared in the stored word.
 
 The master time of day runs on the free core clock. It adds a 32-bit period
 and a signed rate adjust in 2\ :sup:`-40` ns every cycle. A reload of the port
-counters holds ``tod_value``, ``tod_valid`` and ``tod_step`` for at least 16
-core cycles, several periods of the slowest port clock, and marks it by
-changing ``tod_toggle``. Each port direction synchronizes the toggle, and
-after its own reset takes its toggle history from the synchronized value, so
-its reset never causes a reload. Periodic reloads after the first are phase
-comparisons that correct the counter by a programmed fraction of the error,
-which averages the one-port-cycle sampling error of each reload. The first
-reload after a reset, a reload with ``tod_step`` and a reload with a large
-error overwrite the counter. ``tod_step`` lets a port tell a step of the
-master from sampling error.
+counters holds ``tod_value``, ``tod_valid`` and the phase bound and shift of
+``RELOAD_CTRL`` (``tod_phase_bound``, ``tod_phase_shift``) for at least 16 core
+cycles, several periods of the slowest port clock, and marks it by changing
+the toggle of each direction it serves, with that direction's step flag
+beside it. Each direction synchronizes its toggle, captures the held values
+on the synchronized edge and returns the toggle (``tod_rx_ack``,
+``tod_tx_ack``), which the master synchronizes. The master serves a direction
+only when it has returned its last toggle, and merges the requests that come
+in the meantime, so reloads that meet a stopped port clock are never lost in
+pairs, as one toggle per reload would lose them. A direction that has not
+returned its toggle by the end of the hold gets one more reload once it has,
+because the reload it took at its restart carried an old value. A direction
+returns its toggle only while its crossing FIFO runs, so that this further
+reload comes when ``ts_valid`` can rise. After its own reset a direction
+takes its toggle history from the synchronized value, so its reset is never
+taken as a reload. Periodic reloads after the first are phase comparisons
+that correct the counter by a programmed fraction of the error, which
+averages the one-port-cycle sampling error of each reload. The first reload
+after a reset, a step reload and a reload with a large error overwrite the
+counter. The step flag lets a port tell a step of the master from sampling
+error.
 
 Configuration lives in core clock registers in ``tsu_regs`` and reaches the
 partitions as static buses. A direction's configuration changes only while
-that direction is disabled, and the enable crosses through a synchronizer, so
-the static bits have settled before use. The AHB-Lite slave carries each
-access into the core clock through a four-phase level handshake.
+that direction is disabled, and the enable crosses through a synchronizer.
+The capture and the result use the configuration only while the synchronized
+enable is high. The counter adds its period in every cycle, also while the
+direction is disabled, so it loads the period on a gate that the
+synchronized enable opens, and a constant in the direction's own reset. The
+AHB-Lite slave carries each access into the core clock through a four-phase
+level handshake.
 
 
 5 Partition Ports
@@ -359,10 +373,13 @@ Port                            Dir  Width  Clock           Notes
 ``rx_tag_ready``                in   1      ``core_gclk``   
 ``tx_rec_data``, ``_valid``     out  128,1  ``core_gclk``   registered, event messages only
 ``tx_rec_ready``                in   1      ``core_gclk``   
-``cfg_*``                       in   238    static          enables, periods, column steps, latencies, AM corrections, phase bound and shift
+``cfg_*``                       in   218    static          enables, periods, column steps, latencies, AM corrections
 ``tod_value``                   in   96     held            master value at the toggle change
-``tod_valid``, ``tod_step``     in   1      held            master valid, master stepped since the last reload
-``tod_toggle``                  in   1      ``core_clk``    changes once per reload
+``tod_phase_*``                 in   16,4   held            phase bound and shift of the reload
+``tod_valid``                   in   1      held            master valid
+``tod_*_step``                  in   1      held            step reload for the direction (``rx``, ``tx``)
+``tod_*_toggle``                in   1      ``core_clk``    changes once per reload of the direction
+``tod_*_ack``                   out  1      port clock      flop: the direction's returned toggle
 ``scan_en``                     in   1                      
 ``scan_in``, ``scan_out``       in   16                     chains stitched by the flow
 ==============================  ===  =====  ==============  =====================================================================
@@ -476,7 +493,7 @@ A flop with a synchronous reset or clear sits behind a bank gate only when
 the gate's enable contains that reset or clear, and the flop then takes its
 reset value through its data input. The other banked flops have no reset.
 
-The partition has 50 bank gates. The following table lists the 25 of one
+The partition has 52 bank gates. The following table lists the 26 of one
 direction, which are repeated on ``rx_clk`` in the receive path (``u_rx_*``)
 and on ``tx_clk`` in the transmit path (``u_tx_*``). Flops are counted in the
 flow's flat synthesis, which removes flops that are never read, so some parser
@@ -495,12 +512,13 @@ parser tail word w, half h              ``u_*_parser.g_tail[w].g_half[h].u_gate_
 capture latch                           ``u_*_capture.u_gate_latch``                                 1      120               ``start``
 capture sum                             ``u_*_capture.u_gate_sum``                                   1      100               ``advance``
 stamp slot s                            ``u_*_capture.g_slot[s].u_gate_stamp``                       2      97                ``sum_valid_q`` and ``slot_q`` = s
-reference time of day                   ``u_*_tod.u_gate_reference``                                 1      98                ``detect``
+reference time of day                   ``u_*_tod.u_gate_reference``                                 1      118               ``detect``
+counter period                          ``u_*_tod.u_gate_period``                                    1      24                synchronized enable or the direction's reset
 ======================================  ===========================================================  =====  ================  ======================================================
 
-The bank gates of one direction hold 2,616 flops, and about 924 flops of each
-port clock sit behind no gate. The time of day counters change on every cycle
-and are not gated.
+The bank gates of one direction hold 2,660 flops, and 882 flops of each port
+clock sit behind no gate. The time of day counters change on every cycle and
+are not gated, but for their period register.
 
 The top has 101 bank gates, listed in the following table. Their clock
 inputs are the output of the configuration gate (``core_cfg_gclk``), that of
@@ -522,7 +540,7 @@ transmit lost counter      ``u_regs.g_port[p].u_gate_txfifo_lost``,            8
 master load source         ``u_tod_master.u_gate_source``                      1      94              ``core_cfg_gclk``  ``load_request``
 master load value          ``u_tod_master.u_gate_load``                        1      119             ``core_cfg_gclk``  ``source_q``
 snapshot                   ``u_tod_master.u_gate_snapshot``                    1      95              ``core_cfg_gclk``  core reset or ``snapshot_strobe``
-reload value               ``u_tod_master.u_gate_reload``                      1      95              ``core_cfg_gclk``  core reset or ``reload_issue_q``
+reload value               ``u_tod_master.u_gate_reload``                      1      140             ``core_cfg_gclk``  core reset or ``reload_issue_q``
 FIFO record data           ``u_txfifoN.u_gate_data``                           4      128             ``core_gclk[N]``   ``valid_b_q``, ``search_b_q`` and not ``hit_c``
 FIFO mark address          ``u_txfifoN.u_gate_mark``                           4      8               ``core_gclk[N]``   core reset or ``hit_c``
 =========================  ==================================================  =====  ==============  =================  ==============================================
@@ -585,9 +603,9 @@ top        single flops and banks under 8 flops                                 
 
 In the partition each port clock pin drives two root buffers (``BUFx24``),
 each placed at the centre of half of the bank gates and branch buffers. The
-roots drive the 25 bank gates of their direction directly, and the flops
-behind no gate through eight branch buffers (``BUFx4f``), each for a group of
-about 120 flops chosen by location. Each gate and each branch buffer drives
+roots drive the 26 bank gates of their direction directly, and the flops
+behind no gate through seven branch buffers (``BUFx4f``), each for a group of
+about 126 flops chosen by location. Each gate and each branch buffer drives
 leaf buffers (``BUFx12``) of at most 32 flops, in groups of equal size split
 by location, and each leaf is placed at the centre of its flops. Every flop
 of a port clock therefore sits four stages below the pin: root, gate or
@@ -676,8 +694,8 @@ neighbouring pins.
 Edge               Pins                                               Count   Slots        Used
 =================  =================================================  ======  ===========  =====
 north, each half   one tap (266) and its clock and reset (2)          268     350          77%
-south              rx tag (130), tx record (130), clocks, reset and   634     701          90%
-                   gate enable (4), ``cfg_*`` (238), ToD (99), scan
+south              rx tag (130), tx record (130), clocks, reset and   638     701          91%
+                   gate enable (4), ``cfg_*`` (218), ToD (123), scan
                    (33)
 =================  =================================================  ======  ===========  =====
 
