@@ -323,8 +323,8 @@ beside it. Each direction synchronizes its toggle, captures the held values
 on the synchronized edge and returns the toggle (``tod_rx_ack``,
 ``tod_tx_ack``), which the master synchronizes. The master serves a direction
 only when it has returned its last toggle, and merges the requests that come
-in the meantime, so reloads that meet a stopped port clock are never lost in
-pairs, as one toggle per reload would lose them. A direction that has not
+in the meantime, so the reloads that meet a stopped port clock become one,
+which the direction takes when its clock restarts. A direction that has not
 returned its toggle by the end of the hold gets one more reload once it has,
 because the reload it took at its restart carried an old value. A direction
 returns its toggle only while its crossing FIFO runs, so that this further
