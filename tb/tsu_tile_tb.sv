@@ -2312,12 +2312,12 @@ module tsu_tile_tb;
     end
   endtask
 
-  // A master step of 2^36 s plus 160 ns that rx port 0 never sees, because
-  // its clock stops through both step reloads and their toggle changes
-  // cancel. The next periodic reload comes after the master's second boundary
-  // and before the counter's, so the seconds differ by 2^36 + 1 while the
-  // nanoseconds alone lie within the phase bound. The counter must be
-  // overwritten, not corrected.
+  // A master step of 2^36 s plus 160 ns, made by two west loads while
+  // rx_clk_0 is stopped. The port takes the step at its restart. The next
+  // periodic reload comes after the master's second boundary and before the
+  // counter's, where a counter that had missed the step would differ by
+  // 2^36 + 1 s with the nanoseconds alone inside the phase bound. The stamps
+  // must follow the master.
   localparam longint UNSEEN_OFFSET_NS = 160;
   localparam longint UNSEEN_RESTART_NS = 40;
   localparam int UNSEEN_INTERVAL = 2000;
