@@ -82,13 +82,22 @@ tsu_port-route:
 tsu_port-finish:
 	$(ORFS) finish
 
-# Setup and hold left after routing, repaired on the routed database. The
-# result replaces 5_route.odb, so tsu_port-finish then rebuilds the GDS.
+# Setup and hold left after routing, repaired on the routed database with
+# the functional constraints and extracted parasitics. The shift mode's hold
+# repair on the global routes adds buffers that it times at 200 MHz, some on
+# the functional read path from rx_tag_ready, so routing can leave that path
+# short of setup. The repair keeps 10 ps of setup margin, because sign-off's
+# extraction reads a few picoseconds slower than the flow's. It reads the
+# route stage's database (5_3_fillcell.odb) and runs once a route. Its
+# result replaces 5_route.odb, and the final stage runs again from it here,
+# because the stage stamps date the final files after 5_route.odb.
 tsu_port-eco:
-	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SDC=$(PROJECT)/constraints/tsu_port.func.sdc
-	cp $(BUILD)/results/5_route.odb $(BUILD)/results/5_route_before_eco.odb
-	cp $(BUILD)/results/5_4_eco.odb $(BUILD)/results/5_route.odb
-	$(ORFS) do-finish do-gds
+	if [ ! -f $(BUILD)/results/5_4_eco.odb ]; then \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_INPUT=5_3_fillcell.odb ECO_SDC=$(PROJECT)/constraints/tsu_port.func.sdc SETUP_SLACK_MARGIN=10 || exit 1; \
+	  cp $(BUILD)/results/5_4_eco.odb $(BUILD)/results/5_route.odb; \
+	  $(ORFS) do-finish do-gds || exit 1; \
+	fi
 
 # Hand-off views of the partition: the views that the tile was built and
 # signed off with (tsu_tile-views), the netlists, SPEF, GDS and both modes'
