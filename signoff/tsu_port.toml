@@ -75,9 +75,9 @@ reason = "each direction's reload toggle from the master time of day, into a two
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_rx_fifo.wr_gray", "u_tx_fifo.wr_gray", "u_rx_fifo.rd_gray", "u_tx_fifo.rd_gray", "u_rx_fifo.rd_ptr[3]"]
+from   = ["u_rx_fifo.wr_gray", "u_tx_fifo.wr_gray", "u_rx_fifo.rd_gray", "u_tx_fifo.rd_gray", "u_rx_fifo.rd_ptr[3]", "u_tx_fifo.rd_ptr[3]"]
 stages = 3
-reason = "Gray FIFO pointers, each into a three-stage synchronizer of the other side; a pointer's top Gray bit equals its binary top bit, and synthesis keeps the receive read pointer's binary flop for both"
+reason = "Gray FIFO pointers, each into a three-stage synchronizer of the other side; a pointer's top Gray bit equals its binary top bit, and synthesis keeps the read pointers' binary flop for both"
 
 [[crossing]]
 scheme = "synchroniser"
