@@ -87,14 +87,17 @@ tsu_port-finish:
 # repair on the global routes adds buffers that it times at 200 MHz, some on
 # the functional read path from rx_tag_ready, so routing can leave that path
 # short of setup. The repair keeps 10 ps of setup margin, because sign-off's
-# extraction reads a few picoseconds slower than the flow's. It reads the
-# route stage's database (5_3_fillcell.odb) and runs once a route. Its
-# result replaces 5_route.odb, and the final stage runs again from it here,
-# because the stage stamps date the final files after 5_route.odb.
+# extraction reads a few picoseconds slower than the flow's, and no hold
+# margin: the route stage's hold repair stands, and hold buffers added here
+# left a scan flop's pin without access for the detailed route (DRT-1231).
+# It reads the route stage's database (5_3_fillcell.odb) and runs once a
+# route. Its result replaces 5_route.odb, and the final stage runs again from
+# it here, because the stage stamps date the final files after 5_route.odb.
 tsu_port-eco:
 	if [ ! -f $(BUILD)/results/5_4_eco.odb ]; then \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_INPUT=5_3_fillcell.odb ECO_SDC=$(PROJECT)/constraints/tsu_port.func.sdc SETUP_SLACK_MARGIN=10 || exit 1; \
+	    ECO_INPUT=5_3_fillcell.odb ECO_SDC=$(PROJECT)/constraints/tsu_port.func.sdc \
+	    SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=0 || exit 1; \
 	  cp $(BUILD)/results/5_4_eco.odb $(BUILD)/results/5_route.odb; \
 	  $(ORFS) do-finish do-gds || exit 1; \
 	fi
