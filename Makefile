@@ -67,7 +67,7 @@ stamps:
 	python3 scripts/stage_stamp.py tsu_tile
 
 tsu_port-synth tsu_port-floorplan tsu_port-place tsu_port-ci-place tsu_port-cts \
-tsu_port-grt tsu_port-route tsu_port-eco tsu_port-finish: | tsu_port-stamp
+tsu_port-grt tsu_port-route tsu_port-finish: | tsu_port-stamp
 tsu_tile-synth tsu_tile-floorplan tsu_tile-place tsu_tile-cts tsu_tile-grt tsu_tile-route \
 tsu_tile-finish: | tsu_tile-stamp
 
@@ -97,7 +97,7 @@ SIGNOFF_FLAGS ?= --release
 
 # Each stage's start and end go to build/signoff/stages.log.
 PORT_STAGES = tsu_port-synth tsu_port-floorplan tsu_port-place tsu_port-cts tsu_port-grt \
-              tsu_port-route tsu_port-eco tsu_port-finish tsu_tile-views
+              tsu_port-route tsu_port-finish tsu_tile-views
 TILE_STAGES = tsu_tile-synth tsu_tile-floorplan tsu_tile-place tsu_tile-cts tsu_tile-grt \
               tsu_tile-route tsu_tile-finish handoff
 

@@ -62,16 +62,27 @@ tsu_port-cts:
 PORT_GRT_SHIFT = ECO_HOLD_ONLY=1 ECO_HOLD_LIMIT=150 ECO_PARASITICS=global_routing ECO_ROUTE=0 \
                  ECO_OPEN_GATES=1 ECO_SDC=$(PROJECT)/constraints/tsu_port.shift.sdc
 
+# The shift runs time their buffers at 200 MHz, and some sit on the
+# functional read path from rx_tag_ready to the FIFO read data, which then
+# missed setup by 18.8 ps at sign-off. A last functional run repairs setup
+# with 20 ps of margin for the loss to the routed extraction, at SS, without
+# removing buffers, so the shift hold buffers stay, and with no hold margin,
+# so the functional hold repair of the stage stands.
+PORT_GRT_FUNC = ECO_PARASITICS=global_routing ECO_ROUTE=0 SETUP_SLACK_MARGIN=20 HOLD_SLACK_MARGIN=0 \
+                SKIP_BUFFER_REMOVAL=1 ECO_SDC=$(PROJECT)/constraints/tsu_port.func.sdc
+
 tsu_port-grt:
 	$(ORFS) grt
-	if [ ! -f $(BUILD)/results/5_1_3_eco_shift.odb ]; then \
+	if [ ! -f $(BUILD)/results/5_1_4_eco_func.odb ]; then \
 	  [ -f $(BUILD)/results/5_1_1_grt_base.odb ] || \
 	    cp $(BUILD)/results/5_1_grt.odb $(BUILD)/results/5_1_1_grt_base.odb; \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_1_2_eco_shift_fast \
 	    $(PORT_GRT_SHIFT) CORNERS=fast ECO_INPUT=5_1_1_grt_base.odb ECO_OUTPUT=5_1_2_eco_shift_fast.odb || exit 1; \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_1_3_eco_shift \
 	    $(PORT_GRT_SHIFT) CORNERS=slow ECO_INPUT=5_1_2_eco_shift_fast.odb ECO_OUTPUT=5_1_3_eco_shift.odb || exit 1; \
-	  cp $(BUILD)/results/5_1_3_eco_shift.odb $(BUILD)/results/5_1_grt.odb; \
+	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_1_4_eco_func \
+	    $(PORT_GRT_FUNC) CORNERS=slow ECO_INPUT=5_1_3_eco_shift.odb ECO_OUTPUT=5_1_4_eco_func.odb || exit 1; \
+	  cp $(BUILD)/results/5_1_4_eco_func.odb $(BUILD)/results/5_1_grt.odb; \
 	fi
 
 # Detailed route and filler cells
@@ -82,25 +93,13 @@ tsu_port-route:
 tsu_port-finish:
 	$(ORFS) finish
 
-# Setup and hold left after routing, repaired on the routed database with
-# the functional constraints and extracted parasitics. The shift mode's hold
-# repair on the global routes adds buffers that it times at 200 MHz, some on
-# the functional read path from rx_tag_ready, so routing can leave that path
-# short of setup. The repair keeps 10 ps of setup margin, because sign-off's
-# extraction reads a few picoseconds slower than the flow's, and no hold
-# margin: the route stage's hold repair stands, and hold buffers added here
-# left a scan flop's pin without access for the detailed route (DRT-1231).
-# It reads the route stage's database (5_3_fillcell.odb) and runs once a
-# route. Its result replaces 5_route.odb, and the final stage runs again from
-# it here, because the stage stamps date the final files after 5_route.odb.
+# Setup and hold left after routing, repaired on the routed database. The
+# result replaces 5_route.odb, so tsu_port-finish then rebuilds the GDS.
 tsu_port-eco:
-	if [ ! -f $(BUILD)/results/5_4_eco.odb ]; then \
-	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_INPUT=5_3_fillcell.odb ECO_SDC=$(PROJECT)/constraints/tsu_port.func.sdc \
-	    SETUP_SLACK_MARGIN=10 HOLD_SLACK_MARGIN=0 || exit 1; \
-	  cp $(BUILD)/results/5_4_eco.odb $(BUILD)/results/5_route.odb; \
-	  $(ORFS) do-finish do-gds || exit 1; \
-	fi
+	$(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco ECO_SDC=$(PROJECT)/constraints/tsu_port.func.sdc
+	cp $(BUILD)/results/5_route.odb $(BUILD)/results/5_route_before_eco.odb
+	cp $(BUILD)/results/5_4_eco.odb $(BUILD)/results/5_route.odb
+	$(ORFS) do-finish do-gds
 
 # Hand-off views of the partition: the views that the tile was built and
 # signed off with (tsu_tile-views), the netlists, SPEF, GDS and both modes'
