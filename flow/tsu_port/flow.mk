@@ -65,10 +65,11 @@ PORT_GRT_SHIFT = ECO_HOLD_ONLY=1 ECO_HOLD_LIMIT=150 ECO_PARASITICS=global_routin
 # The shift runs time their buffers at 200 MHz, and some sit on the
 # functional read path from rx_tag_ready to the FIFO read data, which then
 # missed setup by 18.8 ps at sign-off. A last functional run repairs setup
-# with 20 ps of margin for the loss to the routed extraction, at SS, without
-# removing buffers, so the shift hold buffers stay, and with no hold margin,
-# so the functional hold repair of the stage stands.
-PORT_GRT_FUNC = ECO_PARASITICS=global_routing ECO_ROUTE=0 SETUP_SLACK_MARGIN=20 HOLD_SLACK_MARGIN=0 \
+# with 20 ps of margin for the loss to the routed extraction and hold with
+# the stage's margin, at both corners, since its resizing speeds up the same
+# paths from rx_tag_ready, whose minimum delay the partition pads. It removes
+# no buffer, so the shift hold buffers stay.
+PORT_GRT_FUNC = ECO_PARASITICS=global_routing ECO_ROUTE=0 SETUP_SLACK_MARGIN=20 \
                 SKIP_BUFFER_REMOVAL=1 ECO_SDC=$(PROJECT)/constraints/tsu_port.func.sdc
 
 tsu_port-grt:
@@ -81,7 +82,7 @@ tsu_port-grt:
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_1_3_eco_shift \
 	    $(PORT_GRT_SHIFT) CORNERS=slow ECO_INPUT=5_1_2_eco_shift_fast.odb ECO_OUTPUT=5_1_3_eco_shift.odb || exit 1; \
 	  $(ORFS) run RUN_SCRIPT=$(PROJECT)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_1_4_eco_func \
-	    $(PORT_GRT_FUNC) CORNERS=slow ECO_INPUT=5_1_3_eco_shift.odb ECO_OUTPUT=5_1_4_eco_func.odb || exit 1; \
+	    $(PORT_GRT_FUNC) ECO_INPUT=5_1_3_eco_shift.odb ECO_OUTPUT=5_1_4_eco_func.odb || exit 1; \
 	  cp $(BUILD)/results/5_1_4_eco_func.odb $(BUILD)/results/5_1_grt.odb; \
 	fi
 
