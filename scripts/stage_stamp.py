@@ -37,9 +37,11 @@ GROUPS = {
         ("grt", ["flow/common/eco.tcl", PORT + "flow.mk"], 5.1),
     ],
     "tsu_tile": [
-        ("synth", ["rtl/*.sv", "constraints/tsu_tile.*.sdc", "constraints/clock_gates.tcl", "constraints/scan_ports.tcl", TILE + "config.mk"], 1),
-        ("floorplan", [TILE + name for name in TILE_EARLY[:-1]] +
-                      ["flow/common/scan.tcl", "build/tsu_tile/views/*.lef", "build/tsu_tile/views/*.lib"], 2),
+        # Synthesis writes the partition's abstract into 1_synth.odb, which
+        # every later stage reads, so the views belong to its inputs.
+        ("synth", ["rtl/*.sv", "constraints/tsu_tile.*.sdc", "constraints/clock_gates.tcl", "constraints/scan_ports.tcl", TILE + "config.mk",
+                   "build/tsu_tile/views/*.lef", "build/tsu_tile/views/*.lib"], 1),
+        ("floorplan", [TILE + name for name in TILE_EARLY[:-1]] + ["flow/common/scan.tcl"], 2),
         ("place", [TILE + "post_global_place.tcl", "flow/common/place_gate*.tcl"], 3),
         ("cts", [TILE + "*", "flow/common/clock_cells.tcl"], 4),
         ("eco", ["flow/common/eco.tcl", "flow/common/open_gates.tcl"] + [TILE + name for name in TILE_ECO], 5.1),
