@@ -419,7 +419,7 @@ after the direction takes a new period, from the first reload after its
 enable. It does not hold between a master load or set and the step reload
 that follows, which reaches every port within 50 ns. After a port clock stop
 during which the master issued reloads, it holds again from the further
-reload of section 6.2, at most 50 ns after the first edge of the restarted
+reload of section 6.2, at most 60 ns after the first edge of the restarted
 clock. Until then the direction's time of day may be the master value of
 before the restart, with ``ts_valid`` set.
 
@@ -621,7 +621,7 @@ direction that wait in its crossing FIFO, and ``rx_tag_valid_N`` stays low
 while the clock stays stopped. Once the clock restarts, the direction drops
 its frame state and results for at most 8 of its edges and 8 core cycles,
 and then works as after any core reset. It takes the latest reload at the
-restart and the further reload of section 6.2 within 50 ns, so ``ts_valid``
+restart and the further reload of section 6.2 within 60 ns, so ``ts_valid``
 rises as soon as the master has been loaded or set. A bus transfer that waits while
 ``hclk`` is stopped through a core reset is performed once after the reset,
 on the registers as reset, and ends normally once ``hclk`` runs again.

@@ -51,4 +51,9 @@ roots, sign-off      tsu_port    GDS               +14.6       0           +5.0 
 roots, balance       tsu_tile    global route      -169.6      --          +2.2         0           --     --            gated_roots.rst
 leaves, global rte   tsu_tile    global route      +12.2       --          +15.0        0           --     --            gated_roots.rst
 leaves, routed       tsu_tile    GDS               +15.4       0           +6.1         0           --     4,220         gated_roots.rst
+fixes, layout        tsu_port    GDS               -18.8       -81.5       --           0           --     --            interface_defects.rst
+fixes, routed ECO    tsu_port    detailed route    --          --          --           --          --     --            interface_defects.rst
+fixes, func at SS    tsu_port    GDS               --          0           -2.5         0           --     --            interface_defects.rst
+fixes, sign-off      tsu_port    GDS               +28.5       0           +2.8         0           0      5,148         interface_defects.rst
+fixes, old abstract  tsu_tile    GDS               --          --          -8.2         0           --     --            interface_defects.rst
 ===================  ==========  ================  ==========  ==========  ===========  ==========  =====  ============  ==========================

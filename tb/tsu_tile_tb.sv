@@ -1637,7 +1637,7 @@ module tsu_tile_tb;
   // Two west loads while rx_clk_2 is stopped and periodic reloads are off.
   // At the restart port 2 takes the later one as a step reload, and the
   // reload that the master issues after it brings the port within the bound
-  // 50 ns after the restart, so stamps from 60 ns on are checked.
+  // by 60 ns after the restart, and stamps from there on are checked.
   task automatic idle_loads_while_stopped();
     realtime restart;
     wait_lanes();
