@@ -9,26 +9,75 @@ passes a 128-bit result into the core clock. The top (`tsu_tile`) holds the
 partitions, one 256 x 128 SRAM per port for transmit records, the master time
 of day, the register block and the core clock trunk.
 
-![Routed tile: the four port partitions (blue) under the north edge, the SRAMs (green) and the top's placed cells (grey) in the south strip, and the core clock trunk (orange) up the west edge and along the top of the strip, with the five regional gates (red) and their taps (black)](runs/trim.png)
+![Routed tile of 2026-12-24 with the interface fixes: the four port partitions (blue) under the north edge, the SRAMs (green) and the top's placed cells (grey) in the south strip, and the core clock trunk (orange) up the west edge and along the top of the strip, with the five regional gates (red) and their taps (black)](runs/interface_fixes_tile.png)
 
 ## Status
+
+**Main is not signed off.** The sources on `main` hold release 1.1's clock
+gates on the register banks (specification, section 6.1) and the fixes of
+four interface defects found after release 1.0 (review rows D1 to D4, below).
+One layout of both levels on 2026-12-24, the partition from the sources of
+commit 2a26c22 and the tile from those of commit 1da89f4
+(`runs/interface_defects.rst`), gave the sign-off verdicts below. Later
+commits change documents, bench comments and sign-off entries only.
+
+- `signoff run signoff/tsu_port.toml -j 3 --record`: **SIGNOFF FAIL**,
+  26 passed and `clocks` failed: clock pin slew 63.1 ps at TT against 60 ps
+  on 4 of 7,397 clock pins (one leaf of the transmit parser). Setup
+  +28.5 ps (func SS), hold +2.8 ps (FF), power at the workload 3.547 mW
+  (1.0: 12.210 mW), IR drop 0.25% (VDD), mutants 26 of 30 and 19 of 20,
+  coverage 99.51% of lines and 99.35% of branches; DRC, LVS, crossings,
+  equivalence and gate-level runs passed.
+- `signoff run signoff/tsu_tile.toml -j 10 --record`: **SIGNOFF FAIL**.
+  Failed: `slack`, shift hold 34.1 ps short at SS on one endpoint
+  (`scan_in[69]` to `u_tod_master.source_q`). Passed among others:
+  crossings, electrical, macros, equivalence, LVS, routing, IR drop,
+  power, bench, gate-level runs, DRC, mutants and coverage.
+- Own checks (`make check-*`): floorplan 29 of 29 and 24 of 24, SLVT
+  share, clocked registers 4 of 4, scan shift 99 of 99 and the four-state
+  reset simulation 86 of 86 pass. The trunk report passes 83 of 85:
+  core clock insertion 532.6 ps, gated share 85.2% (5,013 of 5,881), port
+  clock skews 75.2 ps (`rx_clk`) and 79.4 to 79.5 ps (`tx_clk`) and every
+  gate enable pass, and the core clock skew over both levels reads 103.7 ps
+  against 100 ps. Flat timing passes 748 of 756: func setup at SS reads
+  -6.6 ps across the hierarchy at `u_port1/u_rx_fifo.rd_data[83]`, and the
+  shift hold of `scan_in[69]` fails as at the tile. The hand-off read-back
+  passes the functional views of both levels and stops in shift, whose SDC
+  sources `clock_gates.tcl`, which the hand-off does not carry.
+- Each miss stands in `signoff/pending` with its figure.
+
+All figures in this section come from that layout; the rest of the README
+gives release 1.0's unless it says otherwise.
 
 **Release 1.0 is signed off.** One `make signoff` of commit 09b10ca, in a
 fresh clone with `build/` linked to an empty folder, gave **SIGNOFF PASS**
 with `--release` at both levels, and every own check passed
-(`runs/release.rst`). All figures in this README come from that run unless
-a row says otherwise.
+(`runs/release.rst`). Its RTL has the four interface defects below.
 
-**Release 1.1 is under way and not signed off.** It replaces the hold
-multiplexers of the register banks that hold their value behind an enable
-by clock gates (specification, section 6.1), with the function unchanged at
-every port, to recover power and area. The RTL, constraints and flow on
-`main` are those of 1.1; no `make signoff` of them has run yet. What has
-run is listed below; the partition's figures come from the build of commit
-6a35e40, the tile's from the build of commit d957c0f (the commits after it change
-only the tile's bump list for the drop analysis, and docs).
+### Interface defects D1 to D4
+
+Each was found at the tile's ports or crossings, has a bench case that
+fails on the RTL before its fix (commit a20aba9) and passes after it at
+both levels (`runs/interface_defects.rst`), and is fixed in the RTL from
+commit cf66912 (interface specification, sections given).
+
+| Row | Defect | Fix | Bench run |
+|---|---|---|---|
+| D1 | Reloads issued while a port clock was stopped cancelled in pairs (one toggle per reload) | Handshake per direction: merged requests, the latest reload at the restart, one more reload after a late one (6.2, 6.3) | `gate_idle`, `reset_core` |
+| D2 | A disable or a core reset cleared a pending lost state | Only the direction's own reset clears it, and every core reset sets it (5.4) | `registers`, `reset_core` |
+| D3 | `MATCH_STATUS` read 0x5 (found before done) for one cycle | Found set with done (11) | `gate_idle` |
+| D4 | Phase bound, shift and period crossed into the port clocks unqualified while they may change | Bound and shift carried with each reload; the period taken only while the direction is enabled (6.2, 8.2) | `tod_accuracy`, `gate_idle` |
+
+The partition's pins changed with D1 and D4: each direction has its own
+reload toggle, step flag and returned toggle (`tod_rx_*`, `tod_tx_*`), and
+the phase bound and shift arrive with the reload (`tod_phase_*`).
 
 ### Release 1.1, work so far
+
+Release 1.1 is under way and not signed off. The items below record its
+work before the interface fixes, on the builds they name (the partition's of
+commit 6a35e40, the tile's of commit d957c0f); the layout above supersedes
+their figures.
 
 - Power of 1.0 at the workload by cell group (`runs/power_baseline.txt`):
   the clock network and the register clock pins are 91.7% of the
@@ -36,8 +85,8 @@ only the tile's bump list for the drop analysis, and docs).
 - Hold cells of 1.0 by the paths they repair (`runs/hold_cells_1.0.txt`)
   and the hold that sign-off's extraction lost against the flow's estimates
   (`runs/hold_margin_1.0.txt`).
-- RTL: 50 bank gates in the partition and 105 at the top, every one the
-  RTL's clock gate wrapper on `scan_en`. The locked testbench passes at the
+- RTL: bank gates in the partition (now 52) and 105 at the top, every one
+  the RTL's clock gate wrapper on `scan_en`. The testbench passes at the
   tile with the partition's and the top's gates (sign-off `--only
   design,bench`), coverage stays above 99% of lines at both levels, the
   four-state reset simulation passes 86 of 86, and mutants pass their bars
@@ -145,7 +194,12 @@ typical-only model are estimates (integration notes, section 1).
 - the trunk report gives the core clock latency of the west region, each
   port region, each partition and the SRAMs (all four and each), with
   minimum, mean and maximum;
-- `signoff/pending` holds no row;
+- the interface defects D1 to D4, with bench cases that pass at both
+  levels;
+- CI runs coverage and mutants at both levels: `.ci/run` of a fresh
+  clone of 28fa39b with an empty HOME, 9 passed, 0 failed in 22.5 minutes
+  (1,348 s) beside a partition flow run, the partition's function step
+  (lock, design, bench, coverage, mutants) 302 s;
 - CI (`.ci/run`, fresh clone, empty HOME): commit 09b10ca, 9 passed,
   0 failed in 11.2 minutes (672 s) beside the release run's partition
   route; commit 69fc346 passed in 19.3 minutes (1,155 s) in the CI run
@@ -153,33 +207,29 @@ typical-only model are estimates (integration notes, section 1).
 
 ### Open
 
-Release 1.1:
+Release 1.1 and the interface fixes (layout of 2026-12-24, Status above):
 
-- No `make signoff` of the 1.1 sources has run, and release 1.1 is not
-  signed off. The tile has been routed once with the bank gates (build of
-  d957c0f); its full sign-off, flat timing, the trunk report, the tile's
-  hold cell classes and the hand-off views of 1.1 have not run on it.
-- Core clock skew over the top and the partitions: 105.6 ps (trunk report,
-  SS, extracted, 5% OCV, 9.2 ps shared-path credit) against the 100 ps
-  limit and 5 ps of spare; late end a configuration bank of port 0 along
-  the top of the strip (554.0 ps), early end `u_txfifo3.head_q[3]`
-  (439.1 ps). With OCV every region's early end lies 64 to 66 ps below its
-  late start, so the late arrivals may spread by about 40 ps; the tree
-  stage balances on placement estimates, and the routed groups' middles
-  spread over 57 ps. Balancing on the global routes ran away; a trial
-  balancing on the extracted routed database with a full reroute made it
-  worse (133.6 ps), its reroute lacking the tile's clock layer settings
+- No `make signoff` of `main` as one command from an empty build has run;
+  the layout above ran stage by stage with stamps by content. Release 1.1
+  is not signed off.
+- Partition clock pin slew 63.1 ps at TT on 4 pins against 60 ps, tile
+  shift hold on `scan_in[69]`, core clock skew 103.7 ps, flat setup
+  -6.6 ps and the hand-off's shift SDC (`signoff/pending`). The skew was
+  105.6 ps on the tile build of d957c0f: with OCV every region's early end
+  lies 64 to 66 ps below its late start, the tree stage balances on
+  placement estimates, balancing on the global routes ran away, and a trial
+  on the extracted routed database with a full reroute made it worse
   (`runs/gated_roots.rst`).
-- Port clock skew in the partition: `rx_clk` 80.8 to 80.9 ps and `tx_clk`
-  84.1 to 84.2 ps in the trunk report against the 80 ps limit. The tap
-  flops, clocked about 30 ps before the partition's mean arrival to save
-  hold cells, set the early end; the partition's sign-off passed without
-  judging this limit.
-- The 5 ps skew spare and the two-gate late end (job target: no sink behind
-  two gates after 543.3 ps; the latest such sink reads 554.0 ps) are open
-  with the skew.
-- The record check at the tile holds release 1.0's figures
-  (`signoff/pending`); the tile's 1.1 sign-off run records new ones.
+- The partition's last functional run on the global routes
+  (`5_1_4_eco_func`) repairs the setup that the shift-mode hold runs take
+  from the paths out of `rx_tag_ready`; the repair of the routed database
+  (`make tsu_port-eco`) stops in its detailed route on a pin without access
+  (DRT-1231) and is not part of the flow (`runs/interface_defects.rst`).
+- Partition mutant 19 (`seconds_diff[36]` stuck at 0 in the counter's
+  second-ahead compare) survives now that a stopped port takes a missed
+  step at its restart. By reasoning, not proof, no input reaches it
+  (`runs/interface_defects.rst`, with the bench weaknesses of the new
+  cases).
 - Hold cells by class after the change (`runs/hold_cells_1.1_dev.txt`,
   development builds): the partition's hold buffers fell from 3,681 to
   1,745 with chains stitched by clock net, an 11 ps margin and the tap
