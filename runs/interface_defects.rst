@@ -118,3 +118,33 @@ also found:
   lie up to 145 um from the gate at x = 65.7 um;
 - shift hold at SS 8.2 ps short on ``scan_in[69]`` to
   ``u_tod_master.source_q``, one endpoint.
+
+The tile laid out again from synthesis (commit 1da89f4) passed sign-off's
+macros, crossings and electrical checks; the leaves of the reload value bank
+no longer exceed the slew limit there. Its sign-off failed on one shift hold
+endpoint, ``scan_in[69]`` to ``u_tod_master.source_q`` (-34.1 ps at SS,
+-21.8 ps at TT, -16.4 ps at FF): the scan port's delay counts from the mean
+arrival of its chain's clock, and this first flop of the chain sits 40 ps
+later behind the west balance chain, which the flow's hold repair did not
+cover. The own checks on both levels' final databases:
+
+=====================  ================================================================
+Check                  Result
+=====================  ================================================================
+trunk report           83 passed, 2 failed: core clock skew 103.7 ps (limit 100), spare
+                       -3.7 ps; insertion 532.6 ps, gated share 85.2%, ``rx_clk`` skew
+                       75.2 ps, ``tx_clk`` skew 79.4 to 79.5 ps
+flat timing            748 passed, 8 failed: func setup at SS -6.6 ps at
+                       ``u_port1/u_rx_fifo.rd_data[83]``, shift hold of ``scan_in[69]``
+scan shift             99 of 99 chains
+clocked registers      4 of 4
+floorplan              29 of 29 and 24 of 24
+SLVT share             2 of 2
+reset simulation       86 of 86
+hand-off read-back     functional views pass; shift stops on ``clock_gates.tcl``, which
+                       the hand-off folders do not carry
+=====================  ================================================================
+
+Not checked: the tile's sign-off run was still in its last clock checks when
+this record was written, and no ``make signoff`` of the final commit as one
+command from an empty build has run.

@@ -56,4 +56,5 @@ fixes, routed ECO    tsu_port    detailed route    --          --          --   
 fixes, func at SS    tsu_port    GDS               --          0           -2.5         0           --     --            interface_defects.rst
 fixes, sign-off      tsu_port    GDS               +28.5       0           +2.8         0           0      5,148         interface_defects.rst
 fixes, old abstract  tsu_tile    GDS               --          --          -8.2         0           --     --            interface_defects.rst
+fixes, rebuilt       tsu_tile    GDS               --          0           -34.1        0           0      --            interface_defects.rst
 ===================  ==========  ================  ==========  ==========  ===========  ==========  =====  ============  ==========================
