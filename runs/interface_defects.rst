@@ -145,6 +145,7 @@ hand-off read-back     functional views pass; shift stops on ``clock_gates.tcl``
                        the hand-off folders do not carry
 =====================  ================================================================
 
-Not checked: the tile's sign-off run was still in its last clock checks when
-this record was written, and no ``make signoff`` of the final commit as one
-command from an empty build has run.
+The tile's sign-off ended with 27 passed and ``slack`` and ``levels``
+failed (the partition's run failed on its clock pin slew); clocks passed,
+setup +4.2 ps, power at the workload 43.819 mW (estimate). Not run: a
+``make signoff`` of the final commit as one command from an empty build.

@@ -18,16 +18,16 @@ tsu_port,wire_length_um,179016
 tsu_tile,bench_record_rate_pct,100
 tsu_tile,bench_tag_latency_ns,10.765
 tsu_tile,bench_tag_rate_pct,100
-tsu_tile,cell_area_um2,4875.06
-tsu_tile,core_area_um2,95738.1
-tsu_tile,die_area_um2,97493.5
-tsu_tile,excepted_endpoints,12106
-tsu_tile,exceptions,34
-tsu_tile,hold_slack_ns,0.001842
+tsu_tile,cell_area_um2,4329.74
+tsu_tile,core_area_um2,84912.1
+tsu_tile,die_area_um2,86548.5
+tsu_tile,excepted_endpoints,12170
+tsu_tile,exceptions,38
+tsu_tile,hold_slack_ns,-0.03406
 tsu_tile,max_delays_ns,0.941
 tsu_tile,period_ns,0.941
-tsu_tile,power_mw,79.3408
-tsu_tile,setup_slack_ns,1.2e-05
-tsu_tile,synth_cells,26821
-tsu_tile,timed_endpoints,28078
-tsu_tile,wire_length_um,482341
+tsu_tile,power_mw,43.8192
+tsu_tile,setup_slack_ns,0.004226
+tsu_tile,synth_cells,17918
+tsu_tile,timed_endpoints,28592
+tsu_tile,wire_length_um,520023

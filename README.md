@@ -28,11 +28,13 @@ commits change documents, bench comments and sign-off entries only.
   (1.0: 12.210 mW), IR drop 0.25% (VDD), mutants 26 of 30 and 19 of 20,
   coverage 99.51% of lines and 99.35% of branches; DRC, LVS, crossings,
   equivalence and gate-level runs passed.
-- `signoff run signoff/tsu_tile.toml -j 10 --record`: **SIGNOFF FAIL**.
-  Failed: `slack`, shift hold 34.1 ps short at SS on one endpoint
-  (`scan_in[69]` to `u_tod_master.source_q`). Passed among others:
-  crossings, electrical, macros, equivalence, LVS, routing, IR drop,
-  power, bench, gate-level runs, DRC, mutants and coverage.
+- `signoff run signoff/tsu_tile.toml -j 10 --record`: **SIGNOFF FAIL**,
+  27 passed; failed `slack`, shift hold 34.1 ps short at SS on one endpoint
+  (`scan_in[69]` to `u_tod_master.source_q`), and `levels`, because the
+  partition's run failed. Setup +4.2 ps (func SS), power at the workload
+  43.819 mW (estimate; 1.0: 79.211 mW), die 86,549 um2; clocks, crossings,
+  electrical, macros, equivalence, LVS, DRC, routing, IR drop, bench,
+  gate-level runs, mutants and coverage passed.
 - Own checks (`make check-*`): floorplan 29 of 29 and 24 of 24, SLVT
   share, clocked registers 4 of 4, scan shift 99 of 99 and the four-state
   reset simulation 86 of 86 pass. The trunk report passes 83 of 85:
