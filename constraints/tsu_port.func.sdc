@@ -110,11 +110,12 @@ set crossing_bound $core_period
 # A direction takes its configuration only while its synchronized enable is
 # high, when software leaves it unchanged. The time of day, its phase bound
 # and shift, valid and step are held 16 core cycles around each change of the
-# direction's toggle and captured on the synchronized toggle. The raw resets
-# enter reset synchronizers. So each is bounded by the shortest period and has
-# no hold check. The bound is shared with the tile: the tile's half (the
-# partition's port budget) stands as the input delay, so the partition's own
-# half is what the bound leaves.
+# direction's toggle and captured on the synchronized toggle. A direction
+# whose clock restarts may take them while they change, and the further
+# reload replaces what it took. The raw resets enter reset synchronizers. So
+# each is bounded by the shortest period and has no hold check. The bound is
+# shared with the tile: the tile's half (the partition's port budget) stands
+# as the input delay, so the partition's own half is what the bound leaves.
 set async_inputs [get_ports {cfg_* tod_value[*] tod_valid tod_phase_* tod_*_step tod_*_toggle
                              rx_rst_n tx_rst_n core_rst_n}]
 set async_share [expr {$core_period / 2}]

@@ -190,9 +190,11 @@ set_false_path -hold -to $partition_config
 
 # The time-of-day value, its phase bound and shift, valid and each
 # direction's step are held 16 core cycles around each change of that
-# direction's toggle, which the direction synchronizes before use. They are
-# bounded by the shortest period and have no hold check. All come from flops
-# of the master at the west end.
+# direction's toggle, which the direction synchronizes before use. A
+# direction whose clock restarts may take them while they change, and the
+# further reload replaces what it took. They are bounded by the shortest
+# period and have no hold check. All come from flops of the master at the
+# west end.
 set partition_tod [partition_pins $partitions {tod_value[*] tod_valid tod_phase_* tod_*_step tod_*_toggle}]
 set_max_delay 941 -ignore_clock_latency -to $partition_tod
 set_false_path -hold -to $partition_tod

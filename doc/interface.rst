@@ -414,14 +414,16 @@ at most 101 ppm, since the reset value of the port period is 0.95 ppm short of
 1.28 ns. Then D = 0.097 ns, D/k = 0.39 ns and 8|δ|T\ :sub:`p` = 1 ps, and
 the port time of day stays within 1.7 ns of the master time.
 
-The bound holds from the first valid reload after the direction's reset, and
-after the direction takes a new period, from the first reload after its
-enable. It does not hold between a master load or set and the step reload
-that follows, which reaches every port within 50 ns. After a port clock stop
-during which the master issued reloads, it holds again from the further
+The bound holds from the first valid reload after the direction's reset. It
+does not hold between a master load or set and the step reload that follows,
+which reaches every port within 50 ns, nor after the direction takes a new
+period at an enable or its port clock stops, until the next step reload.
+Until then each reload removes the remaining error when it exceeds the phase
+bound, and otherwise reduces it by the factor 1-k. After a stop during which
+the master issued reloads, the direction's time of day may be any value, with
+``ts_valid`` set, until it has taken the reload at the restart and any further
 reload of section 6.2, at most 60 ns after the first edge of the restarted
-clock. Until then the direction's time of day may be the master value of
-before the restart, with ``ts_valid`` set.
+clock.
 
 
 7 Transmit Timestamp FIFO

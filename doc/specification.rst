@@ -326,11 +326,11 @@ only when it has returned its last toggle, and merges the requests that come
 in the meantime, so the reloads that meet a stopped port clock become one,
 which the direction takes when its clock restarts. A direction that has not
 returned its toggle by the end of the hold gets one more reload once it has,
-because the reload it took at its restart carried an old value. A direction
-returns its toggle only while its crossing FIFO runs, so that this further
-reload comes when ``ts_valid`` can rise. After its own reset a direction
-takes its toggle history from the synchronized value, so its reset is never
-taken as a reload. Periodic reloads after the first are phase comparisons
+because the reload it took at its restart carried an old value, or one taken
+while it changed. A direction returns its toggle only while its crossing FIFO
+runs, so that this further reload comes when ``ts_valid`` can rise. After its
+own reset a direction takes its toggle history from the synchronized value,
+so its reset is never taken as a reload. Periodic reloads after the first are phase comparisons
 that correct the counter by a programmed fraction of the error, which
 averages the one-port-cycle sampling error of each reload. The first reload
 after a reset, a step reload and a reload with a large error overwrite the

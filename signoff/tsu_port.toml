@@ -109,7 +109,7 @@ reason = "the period register of each counter loads only on a clock gate that th
 [[crossing]]
 scheme = "qualified"
 from   = ["tod_value", "tod_valid", "tod_phase_bound", "tod_phase_shift", "tod_rx_step", "tod_tx_step"]
-reason = "held for 16 core cycles around each change of the direction's toggle and taken on the edge of that direction's synchronized toggle"
+reason = "held for 16 core cycles around each change of the direction's toggle and taken on the edge of that direction's synchronized toggle. A direction whose clock restarts may take them while they change, and the further reload replaces what it took."
 
 [[crossing]]
 scheme = "qualified"

@@ -15,11 +15,12 @@ of day, the register block and the core clock trunk.
 
 **Main is not signed off.** The sources on `main` hold release 1.1's clock
 gates on the register banks (specification, section 6.1) and the fixes of
-four interface defects found after release 1.0 (review rows D1 to D4, below).
-One layout of both levels on 2026-12-24, the partition from the sources of
-commit 2a26c22 and the tile from those of commit 1da89f4
+four interface defects found after release 1.0 (design review, rows D1 to
+D4). One layout of both levels on 2026-12-24, the partition from the sources
+of commit 2a26c22 and the tile from those of commit 1da89f4
 (`runs/interface_defects.rst`), gave the sign-off verdicts below. Later
-commits change documents, bench comments and sign-off entries only.
+commits change documents, bench comments, sign-off entries and comments in
+the constraints only.
 
 - `signoff run signoff/tsu_port.toml -j 3 --record`: **SIGNOFF FAIL**,
   26 passed and `clocks` failed: clock pin slew 63.1 ps at TT against 60 ps
@@ -54,25 +55,8 @@ gives release 1.0's unless it says otherwise.
 **Release 1.0 is signed off.** One `make signoff` of commit 09b10ca, in a
 fresh clone with `build/` linked to an empty folder, gave **SIGNOFF PASS**
 with `--release` at both levels, and every own check passed
-(`runs/release.rst`). Its RTL has the four interface defects below.
-
-### Interface defects D1 to D4
-
-Each was found at the tile's ports or crossings, has a bench case that
-fails on the RTL before its fix (commit a20aba9) and passes after it at
-both levels (`runs/interface_defects.rst`), and is fixed in the RTL from
-commit cf66912 (interface specification, sections given).
-
-| Row | Defect | Fix | Bench run |
-|---|---|---|---|
-| D1 | Reloads issued while a port clock was stopped cancelled in pairs (one toggle per reload) | Handshake per direction: merged requests, the latest reload at the restart, one more reload after a late one (6.2, 6.3) | `gate_idle`, `reset_core` |
-| D2 | A disable or a core reset cleared a pending lost state | Only the direction's own reset clears it, and every core reset sets it (5.4) | `registers`, `reset_core` |
-| D3 | `MATCH_STATUS` read 0x5 (found before done) for one cycle | Found set with done (11) | `gate_idle` |
-| D4 | Phase bound, shift and period crossed into the port clocks unqualified while they may change | Bound and shift carried with each reload; the period taken only while the direction is enabled (6.2, 8.2) | `tod_accuracy`, `gate_idle` |
-
-The partition's pins changed with D1 and D4: each direction has its own
-reload toggle, step flag and returned toggle (`tod_rx_*`, `tod_tx_*`), and
-the phase bound and shift arrive with the reload (`tod_phase_*`).
+(`runs/release.rst`). Its RTL has the four interface defects of review rows
+D1 to D4.
 
 ### Release 1.1, work so far
 
